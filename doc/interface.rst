@@ -193,9 +193,9 @@ falling edge and presents bit 63 before the first rising edge.
      - the frame logic is cleared and MISO returns to 0. The rise must come after
        the falling edge that follows the last rising edge
 
-MISO is 0 from the fall of ``spi_cs_n`` until edge 32, throughout a write frame
-and a frame with a nonzero reserved field, and while ``spi_cs_n`` is high. After
-edge 64 it keeps bit 0 until ``spi_cs_n`` rises. Edges after the 64th have no
+MISO is 0 from the fall of ``spi_cs_n`` until edge 32, from edge 64 on,
+throughout a write frame and a frame with a nonzero reserved field, and while
+``spi_cs_n`` is high. Edges after the 64th have no
 effect, so a frame longer than 64 bits makes exactly the access of its first 64.
 
 A frame cut short by ``spi_cs_n`` before edge 64 writes nothing. A read cut short
@@ -255,17 +255,18 @@ Registers
      - RO
      - 0
      - [0] lane reset active, [1] filter reset active, [2] filter busy, [3] BIST done,
-       [4] BIST failed, [31:16] filter epoch of the last completed filter cycle
+       [4] BIST failed, [5] host rate transfer pending, [31:16] filter epoch of the
+       last completed filter cycle
    * - 0x03
      - LANE_EN
      - RW
      - 0
-     - bit n enables lane n. Bits N_LANES and above read 0
+     - [11:0] bit n enables lane n. Bits 31:12 read 0
    * - 0x04
      - LANE_BAND
      - RW
      - 0
-     - bit n selects the band of lane n (0 L1, 1 L2). Bits N_LANES and above read 0
+     - [11:0] bit n selects the band of lane n (0 L1, 1 L2). Bits 31:12 read 0
    * - 0x05
      - MEAS_PUB
      - RO
@@ -301,25 +302,35 @@ Registers
      - HOST_RATE_GO
      - WO
      -
-     - [3:0] lane index, [15:8] rate sequence number. A write starts a rate
-       transfer of HOST_CODE_RATE and HOST_CARR_RATE to that lane. Reads return 0
+     - [3:0] lane index. A write starts a rate transfer of HOST_CODE_RATE and
+       HOST_CARR_RATE to that lane. Reads return 0
 
 The bits of MBIST[7:0] and their macros are: 0 ``u_mem_cov0``, 1
 ``u_mem_cov1``, 2 ``u_mem_fp0``, 3 ``u_mem_fp1``, 4 ``u_mem_chan``, 5
 ``u_mem_filt``, 6 ``u_mem_meas``, 7 ``u_mem_dump``. STATUS[3] and STATUS[4] are
 copies of ``mbist_done`` and ``mbist_fail``.
 
-A write to LANE_EN or LANE_BAND sends the new lane control to the lanes at once.
-A write of HOST_RATE_GO with a lane index of N_LANES or more is ignored.
+A write to LANE_EN, LANE_BAND or CTRL that changes a lane bit, PPS_EN or IRQ_EN
+sends the new lane control to the sample clock domain at once. Bits of lanes at
+or above N_LANES are stored and have no effect.
+
+A write of HOST_RATE_GO is ignored when bits 31:4 are not all 0, when the index
+is 12 or more, while STATUS[5] shows the previous host transfer still waiting,
+and while a host reset is active. Poll STATUS[5] before the next one. A transfer
+to a lane at or above N_LANES has no effect. Rates sent by the host carry rate
+sequence number 0.
 
 Lanes
 -----
 
 Each lane works on the band that LANE_BAND selects and runs one sample per
-``fe_clk`` cycle while it is enabled. A disabled lane holds its state and has
-its clock stopped. Enabling a lane (a 0 to 1 change of its LANE_EN bit) starts it
-from code phase 0, carrier phase 0, half-chip 0 and cleared integrators, on its
-pending rates if it has any and otherwise on its active rates.
+``fe_clk`` cycle while it is enabled. A disabled lane holds its phases, code
+state and code-epoch count, and has its clock stopped. After a chip or lane reset
+a lane stands at code phase 0, carrier phase 0, half-chip 0 and code-epoch count
+0. Enabling a lane (a 0 to 1 change of its LANE_EN bit) restarts its integrators
+and applies its pending rates and band, and the lane resumes from the state it
+held. A lane that is disabled in mid-epoch dumps nothing for the part of the
+epoch that it ran.
 
 The arithmetic is exact and is given here so that a model can match every dump
 word. For each sample, with register values as they stand before the sample:
@@ -337,7 +348,8 @@ word. For each sample, with register values as they stand before the sample:
   (IE, QE, IP, QP, IL, QL, 24 bits signed, wrapping).
 * Then ``carr_phase`` += ``carr_rate`` and ``code_phase`` += ``code_rate``, both
   modulo 2^32, and a carry out of ``code_phase`` advances hc by one, from 1021
-  to 0.
+  to 0. The rates used here are those active before the sample, so a sample at
+  which new rates are applied still advances by the old ones.
 
 The code epoch is the first sample with hc = 0 after hc has wrapped from 1021.
 At that sample, before its own product is added, the dump record takes the
@@ -358,7 +370,8 @@ Rates reach a lane by a rate transfer, from the sequencer (one per lane per
 filter cycle) or from the host (HOST_RATE_GO). A transfer carries the code rate,
 the carrier rate and an 8-bit rate sequence number, which the lane holds as its
 pending rates. The lane applies its pending rates at its next code epoch, so the
-code epoch sample is the first to use them. Where a lane had no code epoch during
+phase step after the sample that follows the code epoch sample is the first to
+use them. Where a lane had no code epoch during
 the whole previous filter epoch, it applies them at the first sample of the
 filter epoch, so that no rate can stop a lane for good. A second transfer before
 the pending rates are applied replaces them whole.
@@ -410,9 +423,9 @@ it running. The pipeline from the front-end pins to the lanes and to the epoch
 timer adds a fixed latency of one to four sample clocks, the same for every lane,
 every epoch and after every reset.
 
-With CTRL.IRQ_EN set, ``epoch_irq`` is high for the first 32 samples of each
-filter epoch. With CTRL.PPS_EN set, ``pps`` is high for 35,000 samples once a
-second, starting at the sample and the epoch (modulo 1000) given by the last PPS
+With CTRL.IRQ_EN set, ``epoch_irq`` is high for the first 64 samples of each
+filter epoch. With CTRL.PPS_EN set, ``pps`` is high for 3,500 samples (100 us)
+once a second, starting at the sample and the epoch (modulo 1000) given by the last PPS
 phase transfer, or at sample 0 of an epoch whose count modulo 1000 is 0 before
 the first. Both outputs are low while their enable bit is 0 and during the chip
 reset.
@@ -441,14 +454,18 @@ frequency update is skipped, without setting LANE_SKIP, when its code-epoch
 count is not exactly one above that of the previous prompt.
 
 Clearing FILT_RUN lets a running cycle finish and starts no new one. A half ready
-that arrives while a cycle is still running is dropped and the cycle already
-under way completes.
+that arrives while FILT_RUN is 0 or during a BIST run is discarded, so a stale
+half is never processed when the filter is started later. One that arrives while
+a cycle is still running is kept and starts the next cycle as soon as the running
+one ends. A second one replaces it.
 
 Measurements
 ------------
 
 ``u_mem_meas`` is double-buffered. Half 0 is words 0 to 127 and half 1 words 128
-to 255. A filter cycle writes only the half that is not published, and publishes
+to 255. Each half holds the filter epoch, the state after the updates and, for
+every lane, its residuals, discriminators, prompt power, the rate words sent and
+the dump tag, at the word offsets of the sequencer document. A filter cycle writes only the half that is not published, and publishes
 it at its end through MEAS_PUB, in one core cycle. A published half is not
 written again until the next filter cycle after the one that replaces it, one
 filter epoch later at the earliest. To read a consistent set, read MEAS_PUB,
@@ -464,12 +481,12 @@ compacts its read data in a signature register with an inverter in its main
 feedback, and checks that register with its own test sequence before the
 signature is trusted.
 
-The run begins once the sequencer is idle. A filter cycle under way when
-``mbist_en`` rises completes and publishes its results, and no new cycle starts
-while ``mbist_en`` is high. The lanes are held from dumping for the whole run.
-``mbist_done`` rises within 20,000 core cycles after the start of the run, or
-within 90,000 cycles of the rise of ``mbist_en`` when a filter cycle was under
-way.
+Before you raise ``mbist_en`` you should clear CTRL.FILT_RUN and wait for
+STATUS[2] to fall. The run holds the filter in reset and the dump writer idle
+from its start until after its end, so STATUS[1] is high for the whole run. A
+filter cycle still under way is abandoned as by a filter reset, and the run and
+its result are unaffected. ``mbist_done`` rises within 20,000 core cycles of the
+rise of ``mbist_en``, and a new run starts at each rise.
 
 .. list-table::
    :header-rows: 1
@@ -491,11 +508,11 @@ way.
      - 1
      - bit k and [9] set, [8] = 1
 
-The result holds after ``mbist_en`` falls, until the next chip reset or BIST
-run. A BIST run overwrites every word of every macro, so apply a chip reset and
-load the memories again before functional use. While ``mbist_en`` is high the
-registers stay accessible, a read of a memory window returns an undefined value
-and a write to it is lost.
+``mbist_done``, ``mbist_fail`` and the MBIST register are cleared at the start
+of a run and hold their result after ``mbist_en`` falls, until the next chip
+reset or run. A run overwrites every word of every macro, so load the memories
+again before functional use. During the run the registers stay accessible, a
+read of a memory window returns 0 and a write to it is lost.
 
 Resets
 ------
@@ -515,17 +532,17 @@ Resets
      - 60 ns
    * - lane
      - CTRL.LANE_RST
-     - the lanes (all disabled, active rates to their reset values, pending rates
-       dropped), the dump writer, both ends of the half-ready and rate-transfer
-       crossings, LANE_EN and LANE_BAND
-     - epoch timer, ``pps``, ``epoch_irq``, sequencer, SRAM contents, other
-       registers
+     - the lanes (phases, code state, code-epoch counts, integrators, active and
+       pending rates to their reset values), the dump writer, both ends of the
+       half-ready and rate-transfer crossings
+     - lane enables and bands, epoch timer, ``pps``, ``epoch_irq``, sequencer,
+       SRAM contents, registers
      - one register write
    * - filter
      - CTRL.FILT_RST
-     - the sequencer (a cycle under way is abandoned), both ends of the half-ready
-       and rate-transfer crossings, STATUS[2] and [31:16], MEAS_PUB, FILT_CYCLES,
-       LANE_SKIP
+     - the sequencer (a cycle under way is abandoned, the next one initializes
+       the filter), both ends of the half-ready and rate-transfer crossings,
+       STATUS[2] and [31:16], MEAS_PUB, FILT_CYCLES, LANE_SKIP
      - lanes (they run on their active rates, a transfer in flight is dropped),
        epoch timer, SRAM contents, other registers
      - one register write
@@ -554,12 +571,14 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * During the chip reset the SPI frame logic is held cleared, so no frame is
   received, and MISO is 0.
-* While STATUS[0] or STATUS[1] is high, writes to LANE_EN, LANE_BAND and
-  HOST_RATE_GO are ignored, and those registers keep their values.
+* While STATUS[0] or STATUS[1] is high, a write of HOST_RATE_GO is ignored. A
+  write to LANE_EN or LANE_BAND is stored, and the lane control is sent when the
+  reset ends, so the lanes follow the registers after every host reset.
 * While the lanes are in reset the front-end pins are not used and no record is
   dumped. While the filter is in reset no half ready is taken and no cycle runs.
-* The memory windows and the other registers stay accessible during the host
-  resets, because the host bridge and the memories are not reset by them.
+* While STATUS[1] is high a read of a memory window returns 0 and a write to it
+  is lost, because the sequencer's side of the memories is in reset. The
+  registers stay accessible during both host resets.
 
 A host reset never writes to an SRAM, so every word that the host wrote and the
 sequencer never writes keeps its value through both host resets and through the
@@ -609,11 +628,13 @@ Colliding requests
    * - a write to LANE_EN or LANE_BAND during a filter cycle
      - taken at once. A lane disabled in mid-epoch dumps nothing for that epoch
    * - half ready while a filter cycle runs
-     - dropped, the running cycle completes
+     - kept, and the next cycle starts when the running one ends. A second half
+       ready replaces the kept one
    * - clearing FILT_RUN during a filter cycle
      - the cycle completes, no new one starts
    * - ``mbist_en`` rises during a filter cycle
-     - the cycle completes and publishes, then the BIST run starts
+     - the BIST run starts at once and passes on good macros. The rates,
+       measurements and PPS phase of that cycle are undefined
    * - host reset during a rate transfer or a half-ready transfer
      - the transfer is dropped at both ends. A lane keeps its old rates or
        takes the new ones whole, never a mixture
