@@ -61,11 +61,14 @@ module vtl_host_bridge
   input  logic [2:0][31:0]  mem_dout,
 
   // Host port of the rate transfer
-  output logic              host_req,
+  output logic              host_valid,
+  input  logic              host_ready,
   output logic [3:0]        host_index,
+  output logic [7:0]        host_seq,
   output logic [31:0]       host_word0,
   output logic [31:0]       host_word1,
-  input  logic              host_done
+  input  logic              host_done,
+  input  logic              host_dropped
 );
 
   typedef enum logic [2:0] {
@@ -107,6 +110,8 @@ module vtl_host_bridge
   logic [31:0] go_carr;
   logic        ctrl_dirty;
   logic        xfer_is_ctrl;
+  logic        in_flight;
+  logic        rate_waiting;
   logic        reset_active_q;
   logic        reset_ended;
 
@@ -153,7 +158,7 @@ module vtl_host_bridge
     case (access_addr)
       REG_ID: reg_rdata = CHIP_ID;
       REG_CTRL: reg_rdata = {27'd0, ctrl_irq_en, ctrl_pps_en, ctrl_filt_rst, ctrl_lane_rst, ctrl_filt_run};
-      REG_STATUS: reg_rdata = {filt_epoch, 10'd0, go_pending, mbist_fail, mbist_done, filt_busy, filt_reset_active, lane_reset_active};
+      REG_STATUS: reg_rdata = {filt_epoch, 10'd0, rate_waiting, mbist_fail, mbist_done, filt_busy, filt_reset_active, lane_reset_active};
       REG_LANE_EN: reg_rdata = {20'd0, lane_en};
       REG_LANE_BAND: reg_rdata = {20'd0, lane_band};
       REG_MEAS_PUB: reg_rdata = {meas_pub_epoch, 14'd0, meas_pub_valid, meas_pub_half};
@@ -267,6 +272,12 @@ module vtl_host_bridge
 
   assign seq_rdata = (seq_sel_d2 == 2'd3) ? 32'd0 : capture[seq_sel_d2];
 
+  // Host rates carry sequence number 0
+  assign host_seq = 8'd0;
+
+  // A rate start waits from its write until the rate transfer accepts it
+  assign rate_waiting = go_pending | (host_valid & ~xfer_is_ctrl);
+
   // Note a change of anything the lane control transfer carries
   assign ctrl_change = (write_ctrl && (access_wdata[4:3] != {ctrl_irq_en, ctrl_pps_en}))
                      | (write_lane_en && (access_wdata[11:0] != lane_en))
@@ -293,7 +304,8 @@ module vtl_host_bridge
       go_carr <= '0;
       ctrl_dirty <= 1'b0;
       reset_active_q <= 1'b0;
-      host_req <= 1'b0;
+      host_valid <= 1'b0;
+      in_flight <= 1'b0;
       xfer_is_ctrl <= 1'b0;
       host_index <= '0;
       host_word0 <= '0;
@@ -322,34 +334,48 @@ module vtl_host_bridge
       end
 
       // Offer one transfer at a time, a rate before a lane control
-      if (xfer_blocked) begin
-        if (host_req && xfer_is_ctrl) begin
-          ctrl_dirty <= 1'b1;
-        end
-        host_req <= 1'b0;
-        go_pending <= 1'b0;
-      end else if (host_req) begin
+      if (in_flight) begin
         if (host_done) begin
-          host_req <= 1'b0;
+          in_flight <= 1'b0;
+        end else if (host_dropped || !rst_xfer_core_n) begin
+          in_flight <= 1'b0;
+          if (xfer_is_ctrl) begin
+            ctrl_dirty <= 1'b1;
+          end
         end
-      end else if (go_pending) begin
-        host_req <= 1'b1;
+      end else if (host_valid) begin
+        if (host_ready) begin
+          host_valid <= 1'b0;
+          in_flight <= 1'b1;
+        end else if (xfer_blocked) begin
+          host_valid <= 1'b0;
+          if (xfer_is_ctrl) begin
+            ctrl_dirty <= 1'b1;
+          end
+        end
+      end else if (go_pending && !xfer_blocked) begin
+        host_valid <= 1'b1;
         xfer_is_ctrl <= 1'b0;
         host_index <= go_index;
         host_word0 <= go_code;
         host_word1 <= go_carr;
         go_pending <= 1'b0;
-      end else if (ctrl_dirty) begin
-        host_req <= 1'b1;
+      end else if (ctrl_dirty && !xfer_blocked) begin
+        host_valid <= 1'b1;
         xfer_is_ctrl <= 1'b1;
         host_index <= XFER_LANE_CTRL;
-        host_word0 <= {14'd0, ctrl_pps_en, ctrl_irq_en, 4'd0, lane_en};
-        host_word1 <= {20'd0, lane_band};
+        host_word0 <= {20'd0, lane_en};
+        host_word1 <= {ctrl_irq_en, ctrl_pps_en, 18'd0, lane_band};
         ctrl_dirty <= 1'b0;
       end
 
+      // Drop a rate start that a host reset overtakes
+      if (xfer_blocked) begin
+        go_pending <= 1'b0;
+      end
+
       // Accept a rate start only for a lane, with no start waiting and no reset under way
-      if (write_rate_go && !xfer_blocked && !go_pending && access_wdata[31:4] == 28'd0
+      if (write_rate_go && !xfer_blocked && !rate_waiting && access_wdata[31:4] == 28'd0
           && access_wdata[3:0] < 4'(MAX_LANES)) begin
         go_pending <= 1'b1;
         go_index <= access_wdata[3:0];

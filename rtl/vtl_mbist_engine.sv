@@ -192,7 +192,7 @@ module vtl_mbist_engine (
         end
 
         CHECK: begin
-          fail <= compare_fail | (signature != MARCH_SIGNATURE);
+          fail <= compare_fail | misr_fail | (signature != MARCH_SIGNATURE);
           done <= 1'b1;
           state <= IDLE;
         end
