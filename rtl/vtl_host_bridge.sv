@@ -86,7 +86,8 @@ module vtl_host_bridge
   logic        access_write;
   logic [9:0]  access_addr;
   logic [31:0] access_wdata;
-  logic [1:0]  access_sel;
+  logic [2:0]  access_macro;
+  logic [31:0] access_capture;
   logic        mem_blocked;
   logic        xfer_blocked;
   logic [2:0]  seq_hit;
@@ -130,7 +131,8 @@ module vtl_host_bridge
   assign mem_blocked = filt_reset_active | mbist_busy | ~rst_filt_n;
   assign xfer_blocked = quiesce_core | ~rst_xfer_core_n | lane_reset_active | filt_reset_active;
 
-  assign access_sel = access_addr[9:8] - 2'd1;
+  // One-hot macro of the access (chan, filt, meas)
+  assign access_macro = {access_addr[9:8] == 2'd3, access_addr[9:8] == 2'd2, access_addr[9:8] == 2'd1};
 
   // Decode register writes
   always_comb begin
@@ -215,7 +217,7 @@ module vtl_host_bridge
               spi_rdata <= '0;
             end
             state <= ANSWER;
-          end else if (host_grant[access_sel]) begin
+          end else if (|host_grant) begin
             state <= access_write ? ANSWER : MEM_READ1;
           end
         end
@@ -225,7 +227,7 @@ module vtl_host_bridge
         end
 
         MEM_READ2: begin
-          spi_rdata <= capture[access_sel];
+          spi_rdata <= access_capture;
           state <= ANSWER;
         end
 
@@ -245,7 +247,7 @@ module vtl_host_bridge
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       seq_hit[m] = seq_req & (seq_sel == 2'(m));
-      host_grant[m] = (state == MEM_WAIT) & (access_sel == 2'(m)) & ~seq_hit[m] & ~mem_blocked;
+      host_grant[m] = (state == MEM_WAIT) & access_macro[m] & ~seq_hit[m] & ~mem_blocked;
       mem_men[m] = seq_hit[m] | host_grant[m];
       mem_wen[m] = seq_hit[m] ? seq_we : access_write;
       mem_ren[m] = seq_hit[m] ? ~seq_we : ~access_write;
@@ -270,7 +272,16 @@ module vtl_host_bridge
     end
   end
 
-  assign seq_rdata = (seq_sel_d2 == 2'd3) ? 32'd0 : capture[seq_sel_d2];
+  always_comb begin
+    case (seq_sel_d2)
+      2'd0: seq_rdata = capture[0];
+      2'd1: seq_rdata = capture[1];
+      2'd2: seq_rdata = capture[2];
+      default: seq_rdata = '0;
+    endcase
+  end
+
+  assign access_capture = access_macro[0] ? capture[0] : (access_macro[1] ? capture[1] : capture[2]);
 
   // Host rates carry sequence number 0
   assign host_seq = 8'd0;

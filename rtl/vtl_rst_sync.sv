@@ -25,7 +25,12 @@ module vtl_rst_sync (
     .q     (released)
   );
 
-  // Bypass the synchronizer in test mode
-  assign rst_sync_n = test_mode ? rst_n : released;
+  // Bypass the synchronizer in test mode through a mux cell, which does not glitch on one changing input
+  vtl_clkmux u_bypass (
+    .clk0   (released),
+    .clk1   (rst_n),
+    .select (test_mode),
+    .clk    (rst_sync_n)
+  );
 
 endmodule
