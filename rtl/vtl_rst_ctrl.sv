@@ -1,7 +1,7 @@
 // Lane and filter reset controller
 
 module vtl_rst_ctrl #(
-  parameter int MIN_HOLD_CYCLES = 96,
+  parameter int MIN_HOLD_CYCLES = 72,
   parameter int TIMEOUT_CYCLES = 255
 ) (
   input  logic clk,
@@ -143,7 +143,7 @@ module vtl_rst_ctrl #(
         end
 
         HOLD: begin
-          // Take in a request that arrives during the hold and restart the minimum length
+          // Take in a request that arrives during the hold
           if (grow) begin
             select_lane <= select_lane | want_lane;
             select_filt <= select_filt | want_filt;
@@ -151,10 +151,14 @@ module vtl_rst_ctrl #(
             lane_clear <= lane_clear | want_lane;
             filt_clear <= filt_clear | want_filt;
             dump_clear <= dump_clear | want_dump;
+          end
+
+          // Count the minimum length from the moment every request has dropped
+          if (want_any) begin
             timer <= '0;
           end else if (timer != MIN_HOLD_CYCLES[7:0]) begin
             timer <= timer + 8'd1;
-          end else if (!want_any) begin
+          end else begin
             lane_clear <= 1'b0;
             filt_clear <= 1'b0;
             dump_clear <= 1'b0;
