@@ -1,7 +1,7 @@
 // Lherzolite-VTL chip top
 
 module vtl_chip #(
-  parameter int N_LANES = 10
+  parameter int N_LANES = 8
 ) (
   input  wire       clk_core,
   input  wire       rst_n,

@@ -3,7 +3,7 @@
 module vtl_core
   import vtl_pkg::*;
 #(
-  parameter int N_LANES = 10
+  parameter int N_LANES = 8
 ) (
   input  logic       clk_core,
   input  logic       rst_n,
