@@ -21,6 +21,9 @@ module vtl_mbist_engine (
   localparam logic [31:0] SELF_SIGNATURE = 32'hFDC07009;
   localparam logic [31:0] MARCH_SIGNATURE = 32'h685CE8DF;
 
+  // Expand March C- to whole words, as section 3 of the paper on March-BIST online testing of RFID
+  // transponder memories does for word-oriented memories. The run is made with an alternating
+  // background and then with zeros, because one solid background leaves coupling inside a word unseen.
   localparam logic [31:0] CHECKERBOARD = 32'hAAAA_AAAA;
 
   typedef enum logic [3:0] {
@@ -235,7 +238,9 @@ module vtl_mbist_engine (
     end
   end
 
-  // Check the compactor with zero input first, then compact the read data
+  // Check the compactor with zero input first, then compact the read data. This check is not the test
+  // procedure of the MISR-NOT paper, whose chapters 3 to 5 were not available here; the generator's
+  // fault simulation shows that it detects every single fault of its compactor model.
   assign misr_clear = (state == IDLE && start) | (state == SELF_CHECK);
   assign misr_step = (state == SELF_TEST) | pipe_read[1];
   assign misr_data = pipe_read[1] ? capture : 32'd0;
