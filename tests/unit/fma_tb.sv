@@ -159,7 +159,9 @@ module fma_tb;
   end
 
   initial begin
-    rst_n = 1'b0;
+    // Start high so that two-state simulators see the reset edge too
+    rst_n = 1'b1;
+    #1 rst_n = 1'b0;
     if (!$value$plusargs("report_limit=%d", report_limit)) begin
       report_limit = 20;
     end

@@ -8,6 +8,7 @@ cd "$root"
 work=${UNIT_WORK:-build/model/unit}
 simulator=${SIM:-poppy}
 export PYTHONDONTWRITEBYTECODE=1
+rm -rf "$work"
 mkdir -p "$work"
 
 passed=0
@@ -26,6 +27,59 @@ report() {
   fi
 }
 
+# Kit cells behind the wrappers: the kit's own models in the simulator, a
+# behavioural clock gate in Verilator, which cannot run the kit's gate
+kit_verilog=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+case $simulator in
+  poppy)
+    cell_options="-nospecify -v $kit_verilog/sg13g2_stdcell.v -v $kit_verilog/sg13g2_udp.v"
+    cell_files="$kit_verilog/sg13g2_stdcell.v $kit_verilog/sg13g2_udp.v"
+    ;;
+  verilator)
+    cell_options="tests/unit/cell_models.sv"
+    cell_files="tests/unit/cell_models.sv"
+    ;;
+  *)
+    echo "unknown simulator $simulator"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+esac
+
+# Run one testbench and return its exit status; Verilator builds once per top
+run_bench() {
+  local top=$1
+  local sources=$2
+  local log=$3
+  shift 3
+
+  case $simulator in
+    poppy)
+      timeout 120 poppy sim $sources $cell_options --top "$top" --seed 1 "$@" > "$log" 2>&1
+      ;;
+    verilator)
+      if [ ! -x "$work/$top.obj/V$top" ]; then
+        timeout 600 verilator --binary --timing -j 4 -Wno-fatal --top-module "$top" \
+          --Mdir "$work/$top.obj" $sources $cell_options > "$work/$top.build.log" 2>&1 || return 1
+      fi
+      timeout 120 "$work/$top.obj/V$top" "$@" > "$log" 2>&1
+      ;;
+  esac
+}
+
+# Check that every source exists before a run
+sources_present() {
+  local name=$1
+  local file
+  shift
+  for file in "$@" $cell_files; do
+    if [ ! -f "$file" ]; then
+      report FAIL "$name" "$file is missing"
+      return 1
+    fi
+  done
+}
+
 # Build and run one testbench, then look for its own verdict line
 simulate() {
   local name=$1
@@ -33,32 +87,11 @@ simulate() {
   local sources=$3
   shift 3
   local log=$work/$name.log
-  local file
 
-  for file in $sources; do
-    if [ ! -f "$file" ]; then
-      report FAIL "$name" "$file is missing"
-      return
-    fi
-  done
-
+  sources_present "$name" $sources || return
   echo "running $name with $simulator"
-  case $simulator in
-    poppy)
-      timeout 120 poppy sim $sources --top "$top" --seed 1 "$@" > "$log" 2>&1
-      ;;
-    verilator)
-      timeout 300 verilator --binary --timing -j 4 -Wno-fatal --top-module "$top" \
-        --Mdir "$work/$name.obj" $sources > "$log.build" 2>&1 &&
-        timeout 120 "$work/$name.obj/V$top" "$@" > "$log" 2>&1
-      ;;
-    *)
-      report FAIL "$name" "unknown simulator $simulator"
-      return
-      ;;
-  esac
+  run_bench "$top" "$sources" "$log" "$@"
   local status=$?
-
   grep -E "^(mismatch|FAIL|PASS)" "$log" | head -5 | sed 's/^/  /'
   if [ $status -eq 0 ] && grep -q "^PASS $top" "$log"; then
     report PASS "$name" ""
@@ -67,56 +100,64 @@ simulate() {
   fi
 }
 
-# Expect a testbench to reject a vector file with one wrong result
+# Expect a testbench to reject vectors with one wrong expected word
 expect_rejection() {
   local name=$1
   local top=$2
   local sources=$3
-  local vectors=$4
-  local column=$5
-  local bad=$work/$name.hex
+  local pattern=$4
+  shift 4
   local log=$work/$name.log
 
-  python3 - "$vectors" "$bad" "$column" <<'EOF'
-import sys
-source, target, column = sys.argv[1], sys.argv[2], int(sys.argv[3])
-lines = open(source).read().splitlines()
-fields = lines[7].split()
-fields[column] = f"{int(fields[column], 16) ^ 1:08x}"
-lines[7] = " ".join(fields)
-open(target, "w").write("\n".join(lines) + "\n")
-EOF
-  echo "running $name with one corrupted vector"
-  case $simulator in
-    poppy)
-      timeout 120 poppy sim $sources --top "$top" --seed 1 +vectors="$bad" > "$log" 2>&1
-      ;;
-    verilator)
-      timeout 120 "$work/${top%_tb}.obj/V$top" +vectors="$bad" > "$log" 2>&1
-      ;;
-  esac
+  sources_present "$name" $sources || return
+  echo "running $name with one corrupted expected word"
+  run_bench "$top" "$sources" "$log" "$@"
   local status=$?
-  if [ $status -ne 0 ] && grep -q "^FAIL $top" "$log" && grep -q "^mismatch vector 5:" "$log"; then
+  if [ $status -ne 0 ] && grep -q "^FAIL $top" "$log" && grep -q "$pattern" "$log"; then
     report PASS "$name" ""
   else
-    report FAIL "$name" "corrupted vector not reported, exit $status, log $log"
+    report FAIL "$name" "corruption not reported, exit $status, log $log"
   fi
 }
 
-# Model self-check
-echo "running model_fp_check"
-if python3 model/check_vtl_fp.py > "$work/model_fp_check.log" 2>&1; then
-  report PASS model_fp_check ""
-else
-  report FAIL model_fp_check "log $work/model_fp_check.log"
-fi
+# Flip bit 0 of one field of one line in a copy of a vector file
+corrupt() {
+  python3 - "$@" <<'EOF'
+import sys
+source, target, line, field = sys.argv[1], sys.argv[2], int(sys.argv[3]), int(sys.argv[4])
+lines = open(source).read().splitlines()
+fields = lines[line].split()
+fields[field] = f"{int(fields[field], 16) ^ 1:08x}"
+lines[line] = " ".join(fields)
+open(target, "w").write("\n".join(lines) + "\n")
+EOF
+}
 
-# Arithmetic units
+# Model self-checks
+for check in fp lane; do
+  echo "running model_${check}_check"
+  if python3 model/check_vtl_$check.py > "$work/model_${check}_check.log" 2>&1; then
+    report PASS "model_${check}_check" ""
+  else
+    report FAIL "model_${check}_check" "log $work/model_${check}_check.log"
+  fi
+done
+
+# FMA, with vector 5 corrupted once
 fma_sources="rtl/vtl_fma_tree.sv rtl/vtl_fma_lzc.sv rtl/vtl_fma.sv tests/unit/fma_tb.sv"
 simulate fma fma_tb "$fma_sources"
-if [ -f rtl/vtl_fma.sv ]; then
-  expect_rejection fma_bad_result fma_tb "$fma_sources" tests/cases/fma_vectors.hex 4
-fi
+corrupt tests/cases/fma_vectors.hex "$work/fma_bad.hex" 7 4
+expect_rejection fma_bad_result fma_tb "$fma_sources" "^mismatch vector 5:" +vectors="$work/fma_bad.hex"
+
+# Correlator lane, one run per scenario, with word 3 of record 1 corrupted once
+lane_sources="rtl/vtl_pkg.sv rtl/vtl_clkgate.sv rtl/vtl_code_gen.sv rtl/vtl_lane_mixer.sv rtl/vtl_lane.sv tests/unit/lane_tb.sv"
+for scenario in track events tick; do
+  simulate "lane_$scenario" lane_tb "$lane_sources" +scenario=$scenario
+done
+mkdir -p "$work/lane_bad"
+cp tests/cases/lane_tick_samples.hex tests/cases/lane_tick_events.hex "$work/lane_bad/"
+corrupt tests/cases/lane_tick_dumps.hex "$work/lane_bad/lane_tick_dumps.hex" 3 4
+expect_rejection lane_bad_record lane_tb "$lane_sources" "^mismatch record 1 word 3" +scenario=tick +cases="$work/lane_bad"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
