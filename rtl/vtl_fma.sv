@@ -83,14 +83,17 @@ module vtl_fma (
   // Resolve the product and its window exponent
   logic        [47:0] product;
   logic signed [9:0]  product_top_exp;
+  logic signed [9:0]  product_limit_exp;
 
   assign product = s1_sum + s1_carry;
   assign product_top_exp = s1_zero ? 10'sd0 : $signed({1'b0, s1_exp_sum}) - 10'sd100;
+  assign product_limit_exp = product_top_exp - 10'(MAX_SHIFT);
 
   // Stage 2 registers
   logic               s2_valid;
   logic        [47:0] s2_product;
   logic signed [9:0]  s2_top_exp;
+  logic signed [9:0]  s2_limit_exp;
   logic               s2_inf;
   logic               s2_invalid;
   logic               s2_sign;
@@ -100,6 +103,7 @@ module vtl_fma (
       s2_valid <= 1'b0;
       s2_product <= '0;
       s2_top_exp <= '0;
+      s2_limit_exp <= '0;
       s2_inf <= 1'b0;
       s2_invalid <= 1'b0;
       s2_sign <= 1'b0;
@@ -107,6 +111,7 @@ module vtl_fma (
       s2_valid <= s1_valid;
       s2_product <= product;
       s2_top_exp <= product_top_exp;
+      s2_limit_exp <= product_limit_exp;
       s2_inf <= s1_inf;
       s2_invalid <= s1_invalid;
       s2_sign <= s1_sign;
@@ -125,50 +130,62 @@ module vtl_fma (
   assign c_significand = c_zero ? 24'd0 : {1'b1, c[22:0]};
 
   // Find the addend shift
-  logic signed [9:0] shift_raw;
+  logic signed [9:0] c_exp;
+  logic        [6:0] shift_amount;
   logic              shift_negative;
   logic              shift_saturated;
-  logic        [6:0] shift_amount;
   logic signed [9:0] top_exp;
 
-  assign shift_raw = s2_top_exp - $signed({2'b0, c[30:23]});
-  assign shift_negative = shift_raw < 10'sd0;
-  assign shift_saturated = shift_raw > 10'sd74;
-  assign shift_amount = shift_negative ? 7'd0 : (shift_saturated ? 7'(MAX_SHIFT) : shift_raw[6:0]);
-  assign top_exp = (shift_negative && !c_zero) ? $signed({2'b0, c[30:23]}) : s2_top_exp;
+  assign c_exp = $signed({2'b0, c[30:23]});
+  assign shift_amount = s2_top_exp[6:0] - c[29:23];
+  assign shift_negative = s2_top_exp < c_exp;
+  assign shift_saturated = s2_limit_exp > c_exp;
+  assign top_exp = (shift_negative && !c_zero) ? c_exp : s2_top_exp;
 
   // Align the addend
+  // Shift by the low difference bits and clamp behind the shifter, so that
+  // the range compares run beside the shifter instead of in front of it.
   logic [WINDOW+22:0] addend_shifted;
   logic [WINDOW-1:0]  addend_window;
   logic [WINDOW-1:0]  product_window;
 
   assign addend_shifted = {c_significand, {(WINDOW - 1){1'b0}}} >> shift_amount;
-  assign addend_window = {addend_shifted[WINDOW+22:24], |addend_shifted[23:0]};
+
+  always_comb begin
+    if (shift_negative) begin
+      addend_window = {c_significand, {(WINDOW - 24){1'b0}}};
+    end else if (shift_saturated) begin
+      addend_window = {{(WINDOW - 1){1'b0}}, ~c_zero};
+    end else begin
+      addend_window = {addend_shifted[WINDOW+22:24], |addend_shifted[23:0]};
+    end
+  end
+
   assign product_window = {26'd0, s2_product, 1'b0};
 
-  // Add or subtract the magnitudes
+  // Add, or subtract in ones' complement with both carry-ins
   logic              effective_sub;
-  logic [WINDOW-1:0] magnitude_sum;
-  logic [WINDOW:0]   product_minus_addend;
-  logic [WINDOW-1:0] addend_minus_product;
+  logic [WINDOW-1:0] addend_operand;
+  logic [WINDOW-1:0] sum_plain;
+  logic [WINDOW:0]   sum_plus_one;
   logic [WINDOW-1:0] magnitude;
   logic              magnitude_sign;
 
   assign effective_sub = s2_sign ^ c[31];
-  assign magnitude_sum = product_window + addend_window;
-  assign product_minus_addend = {1'b0, product_window} - {1'b0, addend_window};
-  assign addend_minus_product = addend_window - product_window;
+  assign addend_operand = addend_window ^ {WINDOW{effective_sub}};
+  assign sum_plain = product_window + addend_operand;
+  assign sum_plus_one = {1'b0, product_window} + {1'b0, addend_operand} + 76'd1;
 
   always_comb begin
     if (!effective_sub) begin
-      magnitude = magnitude_sum;
+      magnitude = sum_plain;
       magnitude_sign = s2_sign;
-    end else if (product_minus_addend[WINDOW]) begin
-      magnitude = addend_minus_product;
-      magnitude_sign = c[31];
+    end else if (sum_plus_one[WINDOW]) begin
+      magnitude = sum_plus_one[WINDOW-1:0];
+      magnitude_sign = s2_sign;
     end else begin
-      magnitude = product_minus_addend[WINDOW-1:0];
-      magnitude_sign = s2_sign;
+      magnitude = ~sum_plain;
+      magnitude_sign = c[31];
     end
   end
 
@@ -216,16 +233,22 @@ module vtl_fma (
     .all_zero (magnitude_zero)
   );
 
-  // Normalize
+  // Normalize and collect the sticky bit
   logic [WINDOW-1:0] normalized;
+  logic [WINDOW-1:0] sticky_mask;
+  logic              normalized_sticky;
   logic signed [9:0] normalized_exp;
 
   assign normalized = s3_magnitude << leading_zeros;
+  assign sticky_mask = {WINDOW{1'b1}} >> (8'(leading_zeros) + 8'd25);
+  assign normalized_sticky = |(s3_magnitude & sticky_mask);
   assign normalized_exp = s3_top_exp - $signed({3'b0, leading_zeros});
 
   // Stage 4 registers
   logic               s4_valid;
-  logic [WINDOW-1:0]  s4_normalized;
+  logic [23:0]        s4_significand;
+  logic               s4_guard;
+  logic               s4_sticky;
   logic signed [9:0]  s4_exp;
   logic               s4_sign;
   logic               s4_zero;
@@ -237,7 +260,9 @@ module vtl_fma (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-      s4_normalized <= '0;
+      s4_significand <= '0;
+      s4_guard <= 1'b0;
+      s4_sticky <= 1'b0;
       s4_exp <= '0;
       s4_sign <= 1'b0;
       s4_zero <= 1'b0;
@@ -247,7 +272,9 @@ module vtl_fma (
       s4_inf_sign <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
-      s4_normalized <= normalized;
+      s4_significand <= normalized[WINDOW-1:WINDOW-24];
+      s4_guard <= normalized[WINDOW-25];
+      s4_sticky <= normalized_sticky;
       s4_exp <= normalized_exp;
       s4_sign <= s3_sign;
       s4_zero <= magnitude_zero;
@@ -259,18 +286,14 @@ module vtl_fma (
   end
 
   // Round to nearest even
-  logic              guard;
-  logic              sticky;
   logic              round_up;
   logic [24:0]       rounded;
   logic signed [9:0] rounded_exp;
   logic              overflow;
   logic              underflow;
 
-  assign guard = s4_normalized[50];
-  assign sticky = |s4_normalized[49:0];
-  assign round_up = guard & (sticky | s4_normalized[51]);
-  assign rounded = {1'b0, s4_normalized[74:51]} + 25'(round_up);
+  assign round_up = s4_guard & (s4_sticky | s4_significand[0]);
+  assign rounded = {1'b0, s4_significand} + 25'(round_up);
   assign rounded_exp = s4_exp + $signed({9'b0, rounded[24]});
   assign overflow = rounded_exp > 10'sd254;
   assign underflow = rounded_exp < 10'sd1;

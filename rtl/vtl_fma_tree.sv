@@ -7,7 +7,7 @@ module vtl_fma_tree (
   output logic [47:0] carry
 );
 
-  localparam int ROWS = 24;
+  localparam int ROWS = 13;
 
   function automatic int rows_after(int level);
     int rows;
@@ -31,9 +31,35 @@ module vtl_fma_tree (
 
   logic [47:0] rows [DEPTH+1][ROWS];
 
-  // Form the partial products
-  for (genvar row = 0; row < ROWS; row++) begin : partial
-    assign rows[0][row] = multiplier[row] ? (48'(multiplicand) << row) : '0;
+  // Recode the multiplier in radix-4 Booth digits
+  logic [26:0] multiplier_ext;
+  logic [12:0] negative;
+
+  assign multiplier_ext = {2'b00, multiplier, 1'b0};
+
+  // Select the partial products
+  // Each row carries its own sign extension as leading constants and the
+  // ones'-complement correction of the row below, so the sum is exact modulo
+  // 2^48 without sign-extended rows.
+  for (genvar digit = 0; digit < ROWS; digit++) begin : booth
+    logic        one;
+    logic        two;
+    logic [24:0] magnitude;
+    logic [24:0] selected;
+
+    assign negative[digit] = multiplier_ext[2*digit+2];
+    assign one = multiplier_ext[2*digit+1] ^ multiplier_ext[2*digit];
+    assign two = (multiplier_ext[2*digit+2] & ~multiplier_ext[2*digit+1] & ~multiplier_ext[2*digit]) | (~multiplier_ext[2*digit+2] & multiplier_ext[2*digit+1] & multiplier_ext[2*digit]);
+    assign magnitude = ({25{one}} & {1'b0, multiplicand}) | ({25{two}} & {multiplicand, 1'b0});
+    assign selected = magnitude ^ {25{negative[digit]}};
+
+    if (digit == 0) begin : first
+      assign rows[0][digit] = 48'({~negative[digit], negative[digit], negative[digit], selected});
+    end else if (digit < ROWS - 1) begin : middle
+      assign rows[0][digit] = (48'({1'b1, ~negative[digit], selected}) << (2 * digit)) | (48'(negative[digit-1]) << (2 * digit - 2));
+    end else begin : last
+      assign rows[0][digit] = (48'(selected) << (2 * digit)) | (48'(negative[digit-1]) << (2 * digit - 2));
+    end
   end
 
   // Compress three rows into two at every level
