@@ -204,8 +204,10 @@ def generate_cvt(rng, count):
     for index in range(count):
         width = rng.choice([8, 16, 24, 25, 28, 32])
         integers.append(fp.to_signed32(rng.getrandbits(width)) if width == 32 else rng.getrandbits(width) - (1 << (width - 1)))
+    # the shift input must not touch int2fp
     for value in integers:
-        rows.append((0, value, 0, fp.int2fp(value), 0))
+        shift = rng.choice([0, 0, rng.getrandbits(8)])
+        rows.append((0, value, shift, fp.int2fp(value), 0))
 
     # fp2int, op 1
     inputs = list(SPECIALS)

@@ -167,12 +167,12 @@ def recip(x):
 
 
 # Converters
-def int2fp(value, shift=0):
-    """Signed 32-bit integer times 2**shift to FP32, RNE."""
+def int2fp(value):
+    """Signed 32-bit integer to FP32, RNE. The converter's shift does not apply."""
     value = to_signed32(value)
     if value == 0:
         return 0
-    result, overflow = round_exact(1 if value < 0 else 0, abs(value), shift)
+    result, overflow = round_exact(1 if value < 0 else 0, abs(value), 0)
     return result
 
 

@@ -149,6 +149,17 @@ simulate fma fma_tb "$fma_sources"
 corrupt tests/cases/fma_vectors.hex "$work/fma_bad.hex" 7 4
 expect_rejection fma_bad_result fma_tb "$fma_sources" "^mismatch vector 5:" +vectors="$work/fma_bad.hex"
 
+# Reciprocal seed and converters, each with one corrupted expected word
+recip_sources="rtl/vtl_recip_seed.sv tests/unit/recip_seed_tb.sv"
+simulate recip_seed recip_seed_tb "$recip_sources"
+corrupt tests/cases/recip_vectors.hex "$work/recip_bad.hex" 7 1
+expect_rejection recip_seed_bad_result recip_seed_tb "$recip_sources" "^mismatch vector 5:" +vectors="$work/recip_bad.hex"
+
+cvt_sources="rtl/vtl_fma_lzc.sv rtl/vtl_fp_cvt.sv tests/unit/fp_cvt_tb.sv"
+simulate fp_cvt fp_cvt_tb "$cvt_sources"
+corrupt tests/cases/cvt_vectors.hex "$work/cvt_bad.hex" 7 3
+expect_rejection fp_cvt_bad_result fp_cvt_tb "$cvt_sources" "^mismatch vector 5:" +vectors="$work/cvt_bad.hex"
+
 # Correlator lane, one run per scenario, with word 3 of record 1 corrupted once
 lane_sources="rtl/vtl_pkg.sv rtl/vtl_clkgate.sv rtl/vtl_code_gen.sv rtl/vtl_lane_mixer.sv rtl/vtl_lane.sv tests/unit/lane_tb.sv"
 for scenario in track events tick; do
