@@ -1,0 +1,240 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it from the requirements and the plan alone, and reviewed again after the
+architecture changed. Every finding below has been fixed in the plan. A
+finding counts as tested only when the test or run named for it has landed
+and passes. Until then its state is "fixed in the plan, test pending".
+
+The first review recomputed these budgets and found them to hold: a core of
+about 1,490 um at 56%, 1,120 of 1,640 um of pad ring per side, SRAM read data
+into a register at the pins (about 1 ns of setup slack), ``pps`` and
+``epoch_irq``, MISO, front-end hold at the fast corner, the filter cycle, the
+spare-cell grid (worst point 177 um) and the drop limit of 1.6% at the
+workload's own power. FMA stage 3 and the 1.5 ns insertion target of
+``clk_core`` came out close to their limits.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-1
+     - A lane ending its code epoch in the last sample of an epoch is written
+       after the tick, so the sequencer read stale words or a word in the cycle
+       of its write. A lane whose code period differs from 35,000 samples
+       drifts across the tick, leaving one half without its dump and the next
+       with two.
+     - high
+     - Each dump is tagged with the filter epoch and code-epoch counts and
+       written into the half its tag selects. The half ready is sent only when
+       no dump of the closing epoch is queued. A lane without a new dump is
+       skipped, and the frequency update needs a code-epoch count exactly one
+       above the stored prompt's.
+     - Testbench runs with a lane ending in each of the last 10 x N_LANES
+       samples before the tick, all lanes ending together, and a lane drifting
+       across the tick both ways.
+     - fixed in the plan, test pending
+   * - DR-2
+     - After reset every lane is disabled and gated, so an enable applied at
+       the next code epoch never takes effect, and a rate transfer into a gated
+       register never acknowledges and blocks every later one.
+     - high
+     - The lane enable and its clock-gate enable sit in an ungated register
+       set when the transfer completes, and the rate transfer's receiving
+       registers lie outside the lane gates.
+     - Testbench run enabling lanes one by one from reset, then disabling and
+       re-enabling one in mid-traffic.
+     - fixed in the plan, test pending
+   * - DR-3
+     - With SCLK idle during reset, the SPI reset synchronizer released only
+       inside the first frame, so its first bits were lost and the access went
+       to a shifted address.
+     - high
+     - The frame logic is cleared while ``spi_cs_n`` is high and by ``rst_n``,
+       and released when ``spi_cs_n`` falls. ``spi_cs_n`` is timed for recovery
+       and removal against ``clk_spi``.
+     - Testbench run with a frame in the first cycle after each reset ends,
+       and frames of every length cut short.
+     - fixed in the plan, test pending
+   * - DR-4
+     - A lane reset alone left the half-ready toggle out of step, so a used
+       half was filtered again. A filter reset during a rate transfer could
+       give a lane a torn rate or a code rate of 0, which stops it for good.
+     - high
+     - A lane or filter reset clears both ends of every crossing between the
+       two domains, asserted together and released by each end's own
+       synchronizer. The sequencer drops a cleared transfer. A lane without a
+       code epoch in the previous filter epoch applies its pending rate at the
+       tick, and code rates are clamped to a valid range.
+     - Testbench runs with each reset alone in mid-traffic, in every cycle of
+       a rate transfer and of a half-ready transfer, and both together, from a
+       random start state.
+     - fixed in the plan, test pending
+   * - DR-5
+     - Near the sensitivity limit cross over dot is Cauchy-distributed, and an
+       exact zero gives infinity from the reciprocal. Through the state the
+       fault reaches every lane's rates. A lane's first dump has zero early and
+       late power.
+     - high
+     - The frequency discriminator is the cross product times the sign of the
+       dot product over the prompt power. A reciprocal of zero or of a flushed
+       value returns the largest finite value and skips the update. Residuals
+       are clamped, and a lane with zero early-plus-late power is skipped.
+     - FMA unit testbench on 31,362 vectors of the bit-accurate model,
+       including zero, subnormal, overflow, infinite and NaN cases (passes in
+       the unit test run). Reciprocal testbench and the model and testbench
+       cases with zero, tiny and noise-only dumps are pending.
+     - fixed in the plan, FMA tested, the rest pending
+   * - DR-6
+     - The two-port macro's Liberty times port A's read data only from the
+       sample clock, so a BIST read on port A at core speed was never timed.
+       A dump write could fall in the cycle in which the BIST enable changes.
+     - medium
+     - The two-port macro is written through port A's BIST inputs and read
+       through port B, both on ``clk_core``. The BIST controller holds the
+       dump writer in reset from one sample period before the BIST enable
+       rises until after it falls.
+     - ``mbist`` mode timed at sign-off with no exception on the read data.
+       BIST simulation on the final netlist with the lanes running at its
+       start and with a faulty bit in each macro's model.
+     - fixed in the plan, test pending
+   * - DR-7
+     - Two strips side by side with open channels did not fit the east
+       quadrant, the ``clk_core`` pad sat over a strip, and a stacked macro's
+       pins faced the back of the macro above.
+     - high
+     - The strip block runs from about x = 537 to 1,450 um (at a core of
+       1,490 um) with 40 um channels at both ends, ``clk_core`` enters at its
+       west end, and the other three 1P macros form a column in the south-east
+       corner, pins north, with 80 um pin channels.
+     - Floorplan check in CI (macro places, orientation, channels, pin sides)
+       and global route with no overflow.
+     - fixed in the plan, test pending
+   * - DR-8
+     - At 300 um high the band between the strip pairs held 61 to 68% of cells
+       before repair and 70 to 80% after hold fixing, with 744 macro pins in
+       the same region.
+     - medium
+     - The band is about 400 um high (349,000 um2), 46 to 51% before repair,
+       and the strip block about 638 um high.
+     - Placement density map of the band in the run record and global route
+       with no overflow there.
+     - fixed in the plan, test pending
+
+Second review
+-------------
+
+The second review's cases are numbered on from the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-9
+     - No code phase was recorded, so neither the pseudorange nor the 1PPS
+       alignment could be obtained.
+     - high
+     - Each dump also holds the sample count within the filter epoch and the
+       code and carrier NCO phases at the code epoch. Records are 10 words,
+       120 words a half at 12 lanes, and the half ready follows within
+       10 x N_LANES sample clocks.
+     - Lane testbench comparing words 7 to 9 with the reference model, and a
+       top-level run reading them through the host.
+     - fixed in the plan and the dump record, test pending. The measurement
+       layout in *Filter sequencer* does not carry words 7 to 9 yet, so the
+       host cannot read them
+   * - DR-10
+     - Each scalar update reused a residual formed before the earlier
+       updates, so a common error was corrected once per lane. With ten lanes
+       and a 30 m clock-bias error the gains summed to 2.9 and the state moved
+       87 m.
+     - high
+     - Before each scalar update the residual is corrected by
+       H (x - x_start), x_start being the state before the epoch's first
+       update, about five FMA operations an update.
+     - Model and testbench case with ten lanes and a 30 m common clock-bias
+       error, in which the clock bias moves by no more than the 30 m error.
+     - fixed in the plan, test pending
+   * - DR-11
+     - Dumps integrated on old NCO rates were compared with a state that had
+       already been corrected for them.
+     - high
+     - Each dump carries the sequence number of the rates it ran on. The two
+       most recent rate entries of each lane are kept in ``u_mem_chan``, and
+       the residual is formed from those rates plus the discriminator minus
+       the prediction from the current state.
+     - Testbench case with rates changing every epoch and dumps one rate
+       sequence behind.
+     - fixed in the plan, test pending
+   * - DR-12
+     - After a reset of one domain the epoch that the sequencer expected never
+       matched the dump tags again, so no lane was updated.
+     - high
+     - The half-ready crossing carries the closing filter epoch count with the
+       half index, and each lane's tag is compared with that count.
+     - Testbench runs with a lane reset alone and a filter reset alone in
+       mid-traffic, checking that updates resume within two epochs.
+     - fixed in the plan, test pending
+   * - DR-13
+     - A host reading on the epoch interrupt got measurements from two epochs,
+       because the filter cycle was rewriting them during the read.
+     - medium
+     - ``u_mem_meas`` is written in alternate halves, and the half index and
+       epoch are published in MEAS_PUB at the end of each filter cycle.
+     - Testbench run in which the host reads on every epoch interrupt and
+       checks that every word read belongs to the published epoch.
+     - fixed in the plan, test pending
+   * - DR-14
+     - A host-requested reset could land during an SRAM access and corrupt
+       words that should survive it.
+     - high
+     - The reset controller first drops the affected memory enables
+       synchronously in each port's own clock domain, waits one cycle of that
+       clock, and only then asserts the reset.
+     - Testbench runs with host resets in every cycle of an SRAM access,
+       then a check of every host-written word.
+     - fixed in the plan, test pending
+
+Open points
+-----------
+
+These weaknesses were found after the reviews, by working through the trial
+chip synthesis, the kit's views and the other documents. None of them is
+tested yet.
+
+* The measurement layout does not carry words 7 to 9 of the dump record, and a
+  half of ``u_mem_meas`` is full at 12 lanes, so DR-9 is not closed until the
+  layout changes.
+* The trial synthesis gives about 1,089,000 um2 of standard cells at 8 lanes
+  with scan flops, against the first estimate of 800,000 um2, so the core grows
+  from about 1,490 to about 1,654 um.
+* FMA stage 3 misses the core period by 1.38 ns in the trial synthesis with
+  ideal clocks. A sixth FMA stage would keep the covariance loop within its
+  limit at 7 cycles.
+* Counted from the instruction timings, the filter cycle is about twice the
+  first estimate (about 35,400 core cycles at 12 lanes). It stays within the
+  70,000-cycle limit.
+* The four strip BIST engines do not fit the band at 400 um, and their nets do
+  not fit the channels through the strip block if they are placed outside it.
+  A band of 500 um is the fallback.
+* The kit's fast SRAM Liberty is characterized at -55 C, the standard cells'
+  fast corner at -40 C.
+* *Lherzolite-VTL interface* states the SPI input timing from the falling SCLK
+  edge, while the constraints time ``spi_mosi`` and ``spi_cs_n`` from the
+  rising edge. One of them must change so that the two agree.
