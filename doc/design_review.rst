@@ -90,11 +90,12 @@ First review
        dot product over the prompt power. A reciprocal of zero or of a flushed
        value returns the largest finite value and skips the update. Residuals
        are clamped, and a lane with zero early-plus-late power is skipped.
-     - FMA unit testbench on 31,362 vectors of the bit-accurate model,
-       including zero, subnormal, overflow, infinite and NaN cases (passes in
-       the unit test run). Reciprocal testbench and the model and testbench
-       cases with zero, tiny and noise-only dumps are pending.
-     - fixed in the plan, FMA tested, the rest pending
+     - Unit testbenches of the FMA (31,362 vectors) and of the reciprocal
+       seed (4,554 vectors) against the bit-accurate model, with zero,
+       subnormal, overflow, infinite and NaN operands, both passing in the
+       unit test run. The model and testbench cases with zero, tiny and
+       noise-only dumps are pending.
+     - fixed in the plan, FMA and seed tested, dump cases pending
    * - DR-6
      - The two-port macro's Liberty times port A's read data only from the
        sample clock, so a BIST read on port A at core speed was never timed.
@@ -154,11 +155,12 @@ The second review's cases are numbered on from the first.
        code and carrier NCO phases at the code epoch. Records are 10 words,
        120 words a half at 12 lanes, and the half ready follows within
        10 x N_LANES sample clocks.
-     - Lane testbench comparing words 7 to 9 with the reference model, and a
-       top-level run reading them through the host.
-     - fixed in the plan and the dump record, test pending. The measurement
-       layout in *Filter sequencer* does not carry words 7 to 9 yet, so the
-       host cannot read them
+     - Lane testbench comparing all ten words of every record with the
+       reference model (three scenarios, passing in the unit test run), and a
+       top-level run reading words 7 to 9 through the host.
+     - dump record tested, host path open. The measurement layout in *Filter
+       sequencer* does not carry words 7 to 9 yet, so the host cannot read
+       them
    * - DR-10
      - Each scalar update reused a residual formed before the earlier
        updates, so a common error was corrected once per lane. With ten lanes
