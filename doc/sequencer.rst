@@ -11,9 +11,11 @@ integer converters, and it reaches ``u_mem_chan``, ``u_mem_filt``,
 ``u_mem_meas`` and port B of ``u_mem_dump``. The covariance path runs the
 vector loops that touch the covariance matrix at one element per cycle.
 
-An instruction executes completely before the next one is fetched. There is no
-forwarding and no hazard logic, so the program may use a result in the very
-next instruction.
+An instruction completes before the next one starts. There is no forwarding and
+no hazard logic, so the program may use a result in the very next instruction.
+The program counter runs one word ahead of the instruction being executed, so
+the next word is read from the ROM while the current one executes, and only a
+taken branch costs a cycle to fetch its target.
 
 The microprogram source is ``firmware/filter.s``. The assembler
 ``scripts/asm_filter.py`` turns it into the ROM module ``rtl/vtl_seq_rom.sv``
@@ -49,7 +51,7 @@ Registers
 ================== ======= ============================================================
 Register           Width   Use
 ================== ======= ============================================================
-``pc``             10      program counter, 0 after reset, wraps from 1023 to 0
+``pc``             10      address of the next instruction, wraps from 1023 to 0
 ``r0``             32      reads as 0, writes are ignored
 ``r1`` to ``r31``  32      general registers (integer or FP32), not reset
 ``F``              1       reciprocal flag, written only by ``RCP``, 0 after reset
@@ -77,68 +79,68 @@ Instruction set
 ~~~~~~~~~~~~~~~
 
 ``R[x]`` is the value of register ``x``. ``sext`` and ``zext`` extend a
-16-bit immediate by sign or by zero. Cycles count from the fetch of the
-instruction to the fetch of the next one. An opcode that is not in the table
-executes as ``NOP``.
+16-bit immediate by sign or by zero. Cycles count from the first cycle of the
+instruction to the first cycle of the next one. A taken branch takes one cycle
+more than the table gives (the fetch of the target). An opcode that is not in
+the table executes as ``NOP``. Execution starts at address 0 after reset.
 
 ======= ========= ======= =========================================================== ========
 Opcode  Mnemonic  Format  Operation                                                   Cycles
 ======= ========= ======= =========================================================== ========
-0x00    NOP       R       none                                                        3
-0x01    FMA       R       ``R[rd] = fma(R[ra], R[rb], R[rc])``                         9
-0x02    FMS       R       ``R[rd] = fms(R[ra], R[rb], R[rc])``                         9
-0x03    RCP       R       ``R[rd] = seed(R[ra])``, ``F`` = seed flag                   4
-0x04    ITOF      R       ``R[rd] = int2fp(R[ra])``                                    5
-0x05    FTOI      I       ``R[rd] = fp2int(R[ra], shift = imm16[7:0])``                5
-0x06    FSGN      R       fn 0: ``{R[rb][31], R[ra][30:0]}``, fn 1:                    3
+0x00    NOP       R       none                                                        2
+0x01    FMA       R       ``R[rd] = fma(R[ra], R[rb], R[rc])``                        8
+0x02    FMS       R       ``R[rd] = fms(R[ra], R[rb], R[rc])``                        8
+0x03    RCP       R       ``R[rd] = seed(R[ra])``, ``F`` = seed flag                  3
+0x04    ITOF      R       ``R[rd] = int2fp(R[ra])``                                   4
+0x05    FTOI      I       ``R[rd] = fp2int(R[ra], shift = imm16[7:0])``               4
+0x06    FSGN      R       fn 0: ``{R[rb][31], R[ra][30:0]}``, fn 1:                   2
                           ``{~R[rb][31], R[ra][30:0]}``, fn 2:
                           ``{R[ra][31] ^ R[rb][31], R[ra][30:0]}``
-0x07    FMIN      R       ``R[rd]`` = the lower of ``R[ra]``, ``R[rb]`` by key order   3
-0x08    FMAX      R       ``R[rd]`` = the higher of ``R[ra]``, ``R[rb]`` by key order  3
-0x10    IADD      R       ``R[rd] = R[ra] + R[rb]``                                    3
-0x11    ISUB      R       ``R[rd] = R[ra] - R[rb]``                                    3
-0x12    IAND      R       ``R[rd] = R[ra] & R[rb]``                                    3
-0x13    IOR       R       ``R[rd] = R[ra] | R[rb]``                                    3
-0x14    ISLL      R       ``R[rd] = R[ra] << R[rb][4:0]``                              3
-0x15    ISRL      R       ``R[rd] = R[ra] >> R[rb][4:0]`` (logical)                    3
-0x18    IADDI     I       ``R[rd] = R[ra] + sext(imm16)``                              3
-0x19    IANDI     I       ``R[rd] = R[ra] & zext(imm16)``                              3
-0x1A    IORI      I       ``R[rd] = R[ra] | zext(imm16)``                              3
-0x1B    LIH       I       ``R[rd] = {imm16, 16'h0000}``                                3
-0x1C    IEXT      I       ``R[rd] = (R[ra] >> p) & (2^w - 1)``, p = imm16[4:0],        3
+0x07    FMIN      R       ``R[rd]`` = the lower of ``R[ra]``, ``R[rb]`` by key order  2
+0x08    FMAX      R       ``R[rd]`` = the higher of ``R[ra]``, ``R[rb]`` by key order 2
+0x10    IADD      R       ``R[rd] = R[ra] + R[rb]``                                   2
+0x11    ISUB      R       ``R[rd] = R[ra] - R[rb]``                                   2
+0x12    IAND      R       ``R[rd] = R[ra] & R[rb]``                                   2
+0x13    IOR       R       ``R[rd] = R[ra] | R[rb]``                                   2
+0x14    ISLL      R       ``R[rd] = R[ra] << R[rb][4:0]``                             2
+0x15    ISRL      R       ``R[rd] = R[ra] >> R[rb][4:0]`` (logical)                   2
+0x18    IADDI     I       ``R[rd] = R[ra] + sext(imm16)``                             2
+0x19    IANDI     I       ``R[rd] = R[ra] & zext(imm16)``                             2
+0x1A    IORI      I       ``R[rd] = R[ra] | zext(imm16)``                             2
+0x1B    LIH       I       ``R[rd] = {imm16, 16'h0000}``                               2
+0x1C    IEXT      I       ``R[rd] = (R[ra] >> p) & (2^w - 1)``, p = imm16[4:0],       2
                           w = imm16[9:5] (0 means 32)
-0x20    LD        M       ``R[rd] = MEM[mem][(R[ra] + imm8) mod 256]``                 7 (6)
-0x21    ST        M       ``MEM[mem][(R[ra] + imm8) mod 256] = R[rd]``                 3
-0x28    BR        B       ``pc = target``                                             3
-0x29    BEQ       B       if ``R[ra] == R[rb]`` then ``pc = target``                   3
-0x2A    BNE       B       if ``R[ra] != R[rb]`` then ``pc = target``                   3
-0x2B    BLT       B       if ``R[ra] < R[rb]`` (signed) then ``pc = target``           3
-0x2C    BF        B       if ``F`` then ``pc = target``                                3
-0x2D    BNF       B       if not ``F`` then ``pc = target``                            3
-0x2E    JAL       B       ``R[rd] = pc + 1``, ``pc = target`` (rd in bits 25:21)       3
-0x2F    JR        B       ``pc = R[ra][9:0]``                                          3
-0x30    WAITH     R       wait for a filter cycle start, see below                    3 + wait
-0x31    MFS       I       ``R[rd]`` = special source ``imm16[3:0]``                    3
-0x32    MTS       I       special action ``imm16[3:0]`` with ``R[ra]``                 3
-0x33    XFER      R       rate transfer: index ``R[ra][3:0]``, seq ``R[rd][7:0]``,     4 + wait
+0x20    LD        M       ``R[rd] = MEM[mem][(R[ra] + imm8) mod 256]``                4
+0x21    ST        M       ``MEM[mem][(R[ra] + imm8) mod 256] = R[rd]``                2
+0x28    BR        B       ``pc = target``                                             2
+0x29    BEQ       B       if ``R[ra] == R[rb]`` then ``pc = target``                  2
+0x2A    BNE       B       if ``R[ra] != R[rb]`` then ``pc = target``                  2
+0x2B    BLT       B       if ``R[ra] < R[rb]`` (signed) then ``pc = target``          2
+0x2C    BF        B       if ``F`` then ``pc = target``                               2
+0x2D    BNF       B       if not ``F`` then ``pc = target``                           2
+0x2E    JAL       B       ``R[rd]`` = address of the JAL + 1, ``pc = target``         2
+0x2F    JR        B       ``pc = R[ra][9:0]``                                         2
+0x30    WAITH     R       wait for a filter cycle start, see below                    2 + wait
+0x31    MFS       I       ``R[rd]`` = special source ``imm16[3:0]``                   2
+0x32    MTS       I       special action ``imm16[3:0]`` with ``R[ra]``                2
+0x33    XFER      R       rate transfer: index ``R[ra][3:0]``, seq ``R[rd][7:0]``,    3 + wait
                           word0 ``R[rb]``, word1 ``R[rc]``
-0x34    RDPHT     R       ``R[rd] = PHt(R[ra][4:0])``                                  5
-0x35    WRG       R       ``g(R[ra][4:0]) = R[rb]``                                    5
-0x36    VINIT     R       covariance from ``g``, see vector operations                 see below
-0x37    VPHT      R       ``PHt = PHt +/- R[ra] * P(:, R[rb][4:0])``                   see below
-0x38    VGAIN     R       ``g = PHt * R[ra]``                                          see below
-0x39    VXUPD     R       ``x = x + g * R[ra]``                                        see below
-0x3A    VPUPD     R       ``P = P - g * PHt'``                                         see below
-0x3B    VCOPY     R       copy the current covariance bank to the other                see below
-0x3C    VPROPA    R       ``M = P * F'`` with ``dt = R[ra]``                           see below
-0x3D    VPROPB    R       ``P = F * M`` with ``dt = R[ra]``                            see below
-0x3E    VQADD     R       ``P(i,i) = P(i,i) + g(i)``                                   see below
+0x34    RDPHT     R       ``R[rd] = PHt(R[ra][4:0])``                                 3
+0x35    WRG       R       ``g(R[ra][4:0]) = R[rb]``                                   3
+0x36    VINIT     R       covariance from ``g``, see vector operations                see below
+0x37    VPHT      R       ``PHt = PHt +/- R[ra] * P(:, R[rb][4:0])``                  see below
+0x38    VGAIN     R       ``g = PHt * R[ra]``                                         see below
+0x39    VXUPD     R       ``x = x + g * R[ra]``                                       see below
+0x3A    VPUPD     R       ``P = P - g * PHt'``                                        see below
+0x3B    VCOPY     R       copy the current covariance bank to the other               see below
+0x3C    VPROPA    R       ``M = P * F'`` with ``dt = R[ra]``                          see below
+0x3D    VPROPB    R       ``P = F * M`` with ``dt = R[ra]``                           see below
+0x3E    VQADD     R       ``P(i,i) = P(i,i) + g(i)``                                  see below
 ======= ========= ======= =========================================================== ========
 
 The memory selector ``mem`` is 0 for ``u_mem_chan``, 1 for ``u_mem_filt``, 2
-for ``u_mem_meas`` and 3 for the dump buffer (port B, read only). ``LD`` takes
-7 cycles from the three arbitrated macros and 6 from the dump buffer. A store
-to ``mem`` = 3 is not issued, and the assembler rejects it. A store and a later
+for ``u_mem_meas`` and 3 for the dump buffer (port B, read only). A store to
+``mem`` = 3 is not issued, and the assembler rejects it. A store and a later
 load of the same word always return the stored value, because requests reach a
 macro in program order.
 
@@ -179,7 +181,7 @@ Special registers
 0        ``lane_skip = R[ra][11:0]``
 1        publish: ``meas_pub_half = R[ra][0]``, ``meas_pub_epoch = epoch``,
          ``meas_pub_valid = 1``
-2        ``filter_cycles`` = cycles since the start of this filter cycle
+2        ``filter_cycles`` = the cycle counter (see below)
 3        end of cycle: ``busy = 0``, ``last_epoch = epoch``
 4        ``first = 0``
 ======== ============================================================================
@@ -193,45 +195,52 @@ event captures ``half_index`` and ``half_epoch`` at once. Those two signals are
 held by the sample domain until the next toggle, so they are stable when the
 synchronized edge arrives.
 
-One event is kept pending. ``WAITH`` takes it when ``filt_run`` is 1 and
-``mbist_active`` is 0, copies the captured index and epoch into ``half`` and
-``epoch``, raises ``busy`` and restarts the cycle counter. ``WAITH`` completes
-in the cycle after the event is taken. An event that arrives while
-``filt_run`` is 0 or ``mbist_active`` is 1 is discarded, so a stale half is
-never processed when the filter is started later. An event that arrives during
-a filter cycle stays pending, and a second one replaces it.
+An event is taken when ``busy`` is 0, ``filt_run`` is 1 and ``mbist_active``
+is 0. Taking it copies the captured index and epoch into ``half`` and
+``epoch``, raises ``busy``, clears the cycle counter and marks the cycle as
+started. Any other event is dropped: one that arrives during a filter cycle
+(the cycle under way completes), and one that arrives while ``filt_run`` is 0 or
+memory BIST runs, so that a stale half is never processed later. ``WAITH``
+completes in the first cycle, at least two cycles after its own first cycle, in
+which the mark is set, and clears the mark. Because the event is taken while
+the program is still on its way back to ``WAITH``, none is lost between two
+filter cycles.
 
-The cycle counter counts every core cycle after the event is taken, and
-``MTS 2`` copies it to ``filter_cycles``.
+The cycle counter is 0 in the cycle after the one in which the event is taken
+and counts up by one in every cycle. ``MTS 2`` stores the value that it has in
+the cycle in which ``MTS 2`` executes (the second cycle of the instruction).
 
 Rate transfer
 ~~~~~~~~~~~~~
 
-``XFER`` waits until ``xfer_busy`` is low and ``quiesce`` is low, then asserts
-``xfer_req`` for one cycle with the index, sequence number and both words. The
-words stay on the port until the transfer ends. The instruction completes at
-the first cycle, at least two cycles after the request, in which ``xfer_busy``
-is low. A transfer that a lane or filter reset clears ends in the same way
-(``xfer_busy`` falls without ``xfer_done``), and the sequencer drops it with no
-retry.
+``XFER`` offers the transfer on the sequencer port of ``vtl_rate_xfer``: from
+its third cycle it asserts ``xfer_valid`` with the index, sequence number and
+both words, and holds them until a cycle in which ``xfer_valid`` and
+``xfer_ready`` are both 1. ``xfer_valid`` stays low while ``quiesce`` is 1. The
+instruction then waits for ``xfer_done`` or ``xfer_dropped`` and completes in
+that cycle. A transfer that a lane or filter reset clears ends with
+``xfer_dropped``, and the sequencer goes on with no retry.
 
 Memory access and the host
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer requests ``u_mem_chan``, ``u_mem_filt`` and ``u_mem_meas``
-through the host bridge, which grants it every request one cycle later and
-returns the data captured at the macro pins. Read data is valid on
-``*_dout`` in the third cycle after the request cycle. The sequencer never
-requests one of these macros in more than 50 consecutive cycles (the longest
-run is the ``VXUPD`` stream on ``u_mem_filt``), which is within the bound of 64
-that the host bridge relies on.
+The sequencer reaches ``u_mem_chan``, ``u_mem_filt`` and ``u_mem_meas`` through
+one request port of the host bridge (``seq_req``, ``seq_sel`` 0, 1 or 2,
+``seq_we``, ``seq_addr``, ``seq_wdata``), driven from registers. The bridge
+passes a request to the macro in the same cycle, ahead of any host access, and
+returns the read data captured at the pins on ``seq_rdata`` in the second
+cycle after the request cycle. ``LD`` and ``ST`` form the address in their
+first cycle and the request goes out in their second. The sequencer requests
+the three macros in at most 38 consecutive cycles (the ``VXUPD`` stream on
+``u_mem_filt``), which is within the bound of 64 that the host bridge relies
+on.
 
 The dump buffer's port B is driven from registers (``b_men``, ``b_ren``,
 ``b_addr``) and ``b_dout`` is captured in a register with no logic in front of
 it. While ``quiesce`` or ``mbist_active`` is 1 every memory enable is forced to
-0 in the next cycle. A filter cycle that overlaps either of them gives
-undefined results, so the host clears ``CTRL.FILT_RUN`` and waits for
-``busy`` to fall before it starts memory BIST.
+0 in the next cycle. The BIST controller starts only while ``busy`` is 0, and
+``quiesce`` comes before a filter reset, so no complete filter cycle overlaps
+either of them.
 
 
 Covariance path
@@ -310,29 +319,43 @@ Timing
 
 Each element starts one cycle after the previous one, except in ``VXUPD``,
 where an element takes two cycles so that the reads and writes of
-``u_mem_filt`` alternate. An element reads ``P(i, j)`` at the bank in cycle 0,
-the macro is accessed and the data captured at the pins in cycle 1, the
-addend enters the multiply-add in cycle 2, and the result register drives the
-write of the other bank in cycle 5. The product is formed from ``g(i)`` (read
-from ``u_mem_fp0`` three cycles earlier) and ``PHt(j)`` during cycles 0 and 1.
-The read-to-write latency of the ``VPUPD`` loop is therefore 6 cycles. The next
-operation starts only after the last write of the previous one, so every read
-sees the data that the previous operation wrote.
+``u_mem_filt`` alternate. In the loop of ``VPUPD`` an element puts the address
+of ``P(i, j)`` on bank ``cur`` in cycle 0, the macro is accessed and the data
+captured at the pins in cycle 1, the addend enters stage 3 of the multiply-add
+in cycle 2, and the result register drives the write of the other bank in
+cycle 5. The product is formed from ``g(i)``, read from ``u_mem_fp0`` three
+cycles earlier, and ``PHt(j)`` during cycles 0 and 1. The read-to-write latency
+of the loop is therefore 6 cycles.
 
-==========  ========  ======================
-Operation   Elements  Cycles (with fetch)
-==========  ========  ======================
-VPHT        22        36
-VGAIN       22        36
-VXUPD       22        60
-VPUPD       253       267
-VCOPY       253       267
-VPROPA      484       498
-VPROPB      253       267
-VQADD       22        36
-VINIT       253       267
-RDPHT, WRG  1         5
-==========  ========  ======================
+The addend of every element comes either straight from the capture register of
+``u_mem_cov0`` or ``u_mem_cov1`` (``VPUPD``, ``VCOPY``, ``VPROPA``, ``VQADD``)
+or from a register that is loaded in cycle 1 (``PHt(i)`` in ``VPHT``,
+``x(i)`` in ``VXUPD``, zero in ``VGAIN`` and ``VINIT``). ``VPROPB`` and the
+diagonal of ``VINIT`` read their addend together with the multiplier operand,
+three cycles early, and delay it by two registers, because in ``VPROPB`` the row
+``a(i)`` of a later element can lie in the macro that the current element
+reads.
+
+An operation ends in the cycle in which its last element is written, and the
+next instruction starts in the cycle after. Every read of a later operation
+therefore sees the data that the previous one wrote.
+
+=========== ========= ==========================
+Operation   Elements  Cycles
+=========== ========= ==========================
+VPHT        22        33
+VGAIN       22        33
+VXUPD       22        54
+VPUPD       253       264
+VCOPY       253       264
+VPROPA      484       495
+VPROPB      253       264
+VQADD       22        33
+VINIT       253       264
+=========== ========= ==========================
+
+In general an operation of ``N`` elements takes ``12 + (N - 1)`` cycles, and
+``VXUPD`` takes ``12 + 2(N - 1)``.
 
 
 Memory layouts
@@ -487,7 +510,7 @@ The program runs the steps below once per event. ``x`` is ``u_mem_filt`` words
      ``cs = FSGN fn 2 (cross, dot)``. If ``RCP(pp)`` sets ``F`` there is none.
      Else ``y`` is the reciprocal of ``pp`` and ``Df = fma(cs, y, +0)``.
    * The rate entry is ``p = tag mod 2``. If its sequence number differs from
-     the tag's ``rate_seq`` no residual is formed.
+     the tag's ``rate_seq``, or there is no ``Dc``, no residual is formed.
    * Code residual, if ``Dc`` exists: ``rc = fma(Gc, Dc, rho_end)``, then
      ``rc = fma(ex, x(0), rc)``, ``fma(ey, x(1), rc)``, ``fma(ez, x(2), rc)``,
      ``fms(1.0, x(6), rc)``, ``fms(1.0, x(q), rc)``, and flag bit 0 is set.
@@ -517,14 +540,23 @@ The program runs the steps below once per event. ``x`` is ``u_mem_filt`` words
      update counts as applied.
 
 6. Measurement words 0, 1 and 2 to 23 are written. ``lane_skip`` is set to the
-   enabled lanes that had no update applied.
+   lanes below ``N_LANES`` that had no code update applied. A frequency update
+   needs a code residual, so a lane with a frequency update always has its
+   code update formed, and a lane whose frequency update alone is skipped is
+   not marked.
 
 7. Propagation: ``x(0) = fma(dt, x(3), x(0))``, then ``x(1)``, ``x(2)``
    likewise and ``x(6) = fma(dt, x(7), x(6))``. ``VCOPY``, ``VPROPA dt``,
    ``VPROPB dt``, ``g(i) = Q(i)`` for every state, ``VQADD``.
 
-8. Rates. The sequence number becomes ``seq = (word 208 + 1) mod 256`` and is
-   stored. For every enabled lane ``n`` in order:
+8. PPS phase. The sequence number becomes ``seq = (word 208 + 1) mod 256`` and
+   is stored. Then ``t = fp2int(fma(kpps, x(6), pps_base), 0)`` and ``v =
+   pps_epoch``. If ``t < 0``, ``t += 35000`` and ``v -= 1``, else if ``t >=
+   35000``, ``t -= 35000`` and ``v += 1``. ``t`` is then limited to 0 to 34999,
+   and ``v`` is brought into 0 to 999 by adding or subtracting 1000 once.
+   ``XFER`` index 14, sequence ``seq``, word0 ``v*65536 + t``, word1 0.
+
+9. Rates, for every enabled lane ``n`` in order:
 
    * ``rdot = fms(ex, x(3), s)``, ``fms(ey, x(4), rdot)``, ``fms(ez, x(5),
      rdot)``, ``fma(1.0, x(7), rdot)``.
@@ -540,13 +572,8 @@ The program runs the steps below once per event. ``x`` is ``u_mem_filt`` words
      words 37 + 8n and 38 + 8n take the two rate words.
    * ``XFER`` index ``n``, sequence ``seq``, word0 ``code``, word1 ``carrier``.
 
-   After the last lane ``MTS 2`` stores ``filter_cycles``.
-
-9. PPS phase: ``t = fp2int(fma(kpps, x(6), pps_base), 0)`` and ``v =
-   pps_epoch``. If ``t < 0``, ``t += 35000`` and ``v -= 1``. If ``t >= 35000``,
-   ``t -= 35000`` and ``v += 1``. ``t`` is then limited to 0 to 34999, and
-   ``v`` is brought into 0 to 999 by adding or subtracting 1000 once. ``XFER``
-   index 14, sequence ``seq``, word0 ``v*65536 + t``, word1 0.
+   After the last lane ``MTS 2`` stores ``filter_cycles``, so the count ends
+   with the last rate transfer.
 
 10. Publish half ``m`` (``MTS 1``), store ``m`` in word 209, end the cycle
     (``MTS 3``) and return to step 1.
@@ -576,28 +603,30 @@ Ports
 vtl_sequencer
 ~~~~~~~~~~~~~
 
-========================================== ===== =================================================
+The parameter ``N_LANES`` (8 to 12) sets the lanes that the program may enable.
+
+========================================== ===== ===================================================
 Port                                       Dir   Function
-========================================== ===== =================================================
+========================================== ===== ===================================================
 ``clk_core``                               in    core clock
 ``rst_filt_n``                             in    chip or filter reset, asynchronous, active low
 ``rst_xfer_n``                             in    reset of the core end of the half-ready crossing
-``quiesce``                                in    drop memory enables, issue no new transfer
-``mbist_active``                           in    memory BIST running, stay idle
+``quiesce``                                in    drop memory enables, offer no new transfer
+``mbist_active``                           in    memory BIST running, take no event
 ``filt_run``                               in    ``CTRL.FILT_RUN``
 ``lane_enable[11:0]``                      in    ``LANE_EN``
 ``half_toggle``                            in    half-ready toggle from the dump writer
 ``half_index``, ``half_epoch[15:0]``       in    held by the dump writer with the toggle
 ``b_men``, ``b_ren``, ``b_addr[7:0]``      out   dump buffer port B, from registers
-``b_dout[31:0]``                           in    dump buffer port B read data
-``chan_men``, ``chan_wen``, ``chan_ren``   out   request to ``u_mem_chan`` through the host bridge
-``chan_addr[7:0]``, ``chan_din[31:0]``     out   address and write data of the request
-``chan_dout[31:0]``                        in    read data captured at the pins
-``filt_*``, ``meas_*``                     both  the same for ``u_mem_filt`` and ``u_mem_meas``
-``xfer_req``, ``xfer_index[3:0]``          out   rate transfer request, index
-``xfer_seq[7:0]``                          out   sequence number
-``xfer_word0[31:0]``, ``xfer_word1[31:0]`` out   rate words, held until the transfer ends
-``xfer_busy``, ``xfer_done``               in    rate transfer state
+``b_dout[31:0]``                           in    dump buffer port B read data, captured at once
+``seq_req``, ``seq_sel[1:0]``, ``seq_we``  out   request to the host bridge (0 chan, 1 filt, 2 meas)
+``seq_addr[7:0]``, ``seq_wdata[31:0]``     out   address and write data of the request
+``seq_rdata[31:0]``                        in    read data, second cycle after the request
+``xfer_valid``                             out   rate transfer offered
+``xfer_ready``                             in    rate transfer accepts an offer
+``xfer_index[3:0]``, ``xfer_seq[7:0]``     out   index and sequence number
+``xfer_word0[31:0]``, ``xfer_word1[31:0]`` out   rate words
+``xfer_done``, ``xfer_dropped``            in    end of the accepted transfer
 ``busy``                                   out   filter cycle running (``STATUS[2]``)
 ``filter_cycles[31:0]``                    out   ``FILT_CYCLES``
 ``lane_skip[11:0]``                        out   ``LANE_SKIP``
@@ -605,43 +634,63 @@ Port                                       Dir   Function
 ``meas_pub_half``, ``meas_pub_valid``      out   ``MEAS_PUB`` bits 0 and 1
 ``meas_pub_epoch[15:0]``                   out   ``MEAS_PUB`` bits 31:16
 ``cov_*``                                  both  to ``vtl_cov_path``, connected by name
-========================================== ===== =================================================
+========================================== ===== ===================================================
+
+The operation codes on ``cov_op`` are 0 FMA, 1 RDPHT, 2 WRG, 3 VPHT, 4 VGAIN,
+5 VXUPD, 6 VPUPD, 7 VCOPY, 8 VPROPA, 9 VPROPB, 10 VQADD and 11 VINIT. The
+sequencer passes ``R[ra]`` on ``cov_a``, ``R[rb]`` on ``cov_b`` and ``R[rc]`` on
+``cov_c``, and ``cov_fn`` bit 0 is 1 for FMS.
 
 vtl_cov_path
 ~~~~~~~~~~~~
 
-================================================= ===== ========================================
+================================================= ===== ==============================================
 Port                                              Dir   Function
-================================================= ===== ========================================
+================================================= ===== ==============================================
 ``clk_core``, ``rst_filt_n``                      in    as above
 ``quiesce``, ``mbist_active``                     in    as above
-``cov0_men``, ``cov0_wen``, ``cov0_ren``          out   ``u_mem_cov0`` functional port
+``cov0_men``, ``cov0_wen``, ``cov0_ren``          out   ``u_mem_cov0`` functional port, from registers
 ``cov0_addr[7:0]``, ``cov0_din[31:0]``            out   address and write data
-``cov0_dout[31:0]``                               in    ``u_mem_cov0`` read data
+``cov0_dout[31:0]``                               in    ``u_mem_cov0`` read data, captured at once
 ``cov1_*``, ``fp0_*``, ``fp1_*``                  both  the same for the other three strips
 ``cov_start``, ``cov_op[3:0]``, ``cov_fn[1:0]``   in    operation, a one-cycle start
 ``cov_a[31:0]``, ``cov_b[31:0]``, ``cov_c[31:0]`` in    operands, held until ``cov_done``
-``cov_index[4:0]``                                in    column or index, held until ``cov_done``
-``cov_done``                                      out   one cycle at the end of the operation
+``cov_index[4:0]``                                in    column or index
+``cov_done``                                      out   the last cycle of the operation
 ``cov_result[31:0]``                              out   scalar result, valid with ``cov_done``
-``cov_filt_men``, ``cov_filt_wen``                out   ``u_mem_filt`` requests during ``VXUPD``
-``cov_filt_addr[7:0]``, ``cov_filt_din[31:0]``    out   address and write data of those requests
-``filt_dout[31:0]``                               in    ``u_mem_filt`` read data
-================================================= ===== ========================================
+``cov_filt_req``, ``cov_filt_we``                 out   ``u_mem_filt`` requests of ``VXUPD``
+``cov_filt_addr[7:0]``, ``cov_filt_wdata[31:0]``  out   address and write data of those requests
+``seq_rdata[31:0]``                               in    read data from the host bridge
+================================================= ===== ==============================================
 
 
 Cycle estimate
 --------------
 
-The estimate below counts the instructions of the program at 12 lanes, every
-lane with both updates.
+The figures below come from a simulation of ``vtl_sequencer`` and
+``vtl_cov_path`` with behavioral memories and a rate-transfer model that
+completes a transfer 18 cycles after it accepts it, running the ROM of this
+document at ``N_LANES`` = 12 with every lane enabled, a matching dump in every
+lane and both updates applied in every lane (the fourth to sixth filter cycles
+after the initialization). They are counted from the cycle in which the event
+is taken.
 
-========================================== ==============
-Step                                       Core cycles
-========================================== ==============
-Discriminators, 12 lanes                   to be measured
-24 updates                                 to be measured
-Propagation                                to be measured
-Rates and PPS                              to be measured
-Total, against 70,000                      to be measured
-========================================== ==============
+=================================================== ==============
+Step                                                Core cycles
+=================================================== ==============
+Start, copy of the state, selection of the halves   276
+Discriminators and residuals, 12 lanes              6,739
+24 updates                                          18,715
+Report of the state and the lane flags              313
+Propagation of the state and the covariance         1,399
+PPS phase and rates, 12 lanes                       3,381
+``filter_cycles``, against 70,000                   30,827
+=================================================== ==============
+
+One update takes about 780 cycles, of which 516 are vector operations (five
+``VPHT``, ``VGAIN``, ``VXUPD`` and ``VPUPD`` for a code update) and the rest
+scalar work. A lane costs about 2,070 cycles in all, so the cycle stays under
+70,000 at every lane count from 8 to 12. Every cycle that a rate transfer takes
+beyond the 18 of the model adds 13 cycles (12 lanes and the PPS phase). The
+first cycle after a reset or an initialization request adds about 700 cycles
+for the initialization.

@@ -178,9 +178,13 @@ class Assembler:
         if mnemonic in IMMEDIATE_OPS:
             opcode = IMMEDIATE_OPS[mnemonic]
             word = opcode << 26
-            if mnemonic in ("itof", "ftoi"):
+            if mnemonic == "itof":
+                self.count(operands, 2, mnemonic, line_number)
+                return (word | self.register(operands[0], line_number) << 21
+                        | self.register(operands[1], line_number) << 16)
+            if mnemonic == "ftoi":
                 if len(operands) not in (2, 3):
-                    raise AsmError(f"line {line_number}: {mnemonic} takes rd, ra[, shift]")
+                    raise AsmError(f"line {line_number}: ftoi takes rd, ra[, shift]")
                 shift = self.ranged(operands[2], -128, 127, line_number) if len(operands) == 3 else 0
                 return (word | self.register(operands[0], line_number) << 21
                         | self.register(operands[1], line_number) << 16 | (shift & 0xFF))
