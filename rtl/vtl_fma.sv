@@ -163,29 +163,31 @@ module vtl_fma (
 
   assign product_window = {26'd0, s2_product, 1'b0};
 
-  // Add, or subtract in ones' complement with both carry-ins
+  // Add and subtract both ways
+  // All three sums run in parallel and the effective operation only selects
+  // behind them, because its fan-out to every window bit costs a buffer tree.
   logic              effective_sub;
-  logic [WINDOW-1:0] addend_operand;
-  logic [WINDOW-1:0] sum_plain;
-  logic [WINDOW:0]   sum_plus_one;
+  logic [WINDOW-1:0] magnitude_sum;
+  logic [WINDOW:0]   product_minus_addend;
+  logic [WINDOW-1:0] addend_minus_product;
   logic [WINDOW-1:0] magnitude;
   logic              magnitude_sign;
 
   assign effective_sub = s2_sign ^ c[31];
-  assign addend_operand = addend_window ^ {WINDOW{effective_sub}};
-  assign sum_plain = product_window + addend_operand;
-  assign sum_plus_one = {1'b0, product_window} + {1'b0, addend_operand} + 76'd1;
+  assign magnitude_sum = product_window + addend_window;
+  assign product_minus_addend = {1'b0, product_window} - {1'b0, addend_window};
+  assign addend_minus_product = addend_window - product_window;
 
   always_comb begin
     if (!effective_sub) begin
-      magnitude = sum_plain;
+      magnitude = magnitude_sum;
       magnitude_sign = s2_sign;
-    end else if (sum_plus_one[WINDOW]) begin
-      magnitude = sum_plus_one[WINDOW-1:0];
-      magnitude_sign = s2_sign;
-    end else begin
-      magnitude = ~sum_plain;
+    end else if (product_minus_addend[WINDOW]) begin
+      magnitude = addend_minus_product;
       magnitude_sign = c[31];
+    end else begin
+      magnitude = product_minus_addend[WINDOW-1:0];
+      magnitude_sign = s2_sign;
     end
   end
 
