@@ -214,7 +214,7 @@ Rate transfer
 ~~~~~~~~~~~~~
 
 ``XFER`` offers the transfer on the sequencer port of ``vtl_rate_xfer``: from
-its third cycle it asserts ``xfer_valid`` with the index, sequence number and
+its fourth cycle it asserts ``xfer_valid`` with the index, sequence number and
 both words, and holds them until a cycle in which ``xfer_valid`` and
 ``xfer_ready`` are both 1. ``xfer_valid`` stays low while ``quiesce`` is 1. The
 instruction then waits for ``xfer_done`` or ``xfer_dropped`` and completes in
