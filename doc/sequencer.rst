@@ -56,8 +56,8 @@ Register           Width   Use
 ``r1`` to ``r31``  32      general registers (integer or FP32), not reset
 ``F``              1       reciprocal flag, written only by ``RCP``, 0 after reset
 ``first``          1       1 after reset, cleared by ``MTS 4``
-``half``           1       half index captured by ``WAITH``
-``epoch``          16      filter epoch captured by ``WAITH``
+``half``           1       half index, captured when an event is taken
+``epoch``          16      filter epoch, captured when an event is taken
 ================== ======= ============================================================
 
 Instruction formats
