@@ -12,28 +12,31 @@ module vtl_fma_lzc #(
   localparam int LEVELS = COUNT_WIDTH;
   localparam int PADDED = 1 << LEVELS;
 
-  logic [PADDED-1:0]  padded;
-  logic               found [LEVELS+1][PADDED];
-  logic [LEVELS-1:0]  zeros [LEVELS+1][PADDED];
+  // Build the tree from single bits, merging neighbouring blocks upwards
+  for (genvar level = 0; level <= LEVELS; level++) begin : tier
+    localparam int NODES = PADDED >> level;
 
-  // Pad below the LSB so that the count is taken from the MSB
-  assign padded = {value, {(PADDED - WIDTH){1'b0}}};
+    logic [NODES-1:0]             found;
+    logic [NODES-1:0][LEVELS-1:0] zeros;
 
-  // Seed the tree with single bits
-  for (genvar i = 0; i < PADDED; i++) begin : leaf
-    assign found[0][i] = padded[i];
-    assign zeros[0][i] = '0;
-  end
+    if (level == 0) begin : leaf
+      // Pad below the LSB so that the count is taken from the MSB
+      assign found = {value, {(PADDED - WIDTH){1'b0}}};
+      assign zeros = '0;
+    end else begin : merge
+      for (genvar block = 0; block < NODES; block++) begin : node
+        logic upper_found;
+        logic lower_found;
 
-  // Merge neighbouring blocks, the upper one first
-  for (genvar level = 0; level < LEVELS; level++) begin : merge
-    for (genvar block = 0; block < (PADDED >> (level + 1)); block++) begin : node
-      assign found[level+1][block] = found[level][2*block+1] | found[level][2*block];
-      assign zeros[level+1][block] = found[level][2*block+1] ? zeros[level][2*block+1] : (zeros[level][2*block] | LEVELS'(1 << level));
+        assign upper_found = tier[level-1].found[2*block+1];
+        assign lower_found = tier[level-1].found[2*block];
+        assign found[block] = upper_found | lower_found;
+        assign zeros[block] = upper_found ? tier[level-1].zeros[2*block+1] : (tier[level-1].zeros[2*block] | LEVELS'(1 << (level - 1)));
+      end
     end
   end
 
-  assign count = zeros[LEVELS][0];
-  assign all_zero = ~found[LEVELS][0];
+  assign count = tier[LEVELS].zeros[0];
+  assign all_zero = ~tier[LEVELS].found[0];
 
 endmodule

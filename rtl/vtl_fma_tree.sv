@@ -29,11 +29,10 @@ module vtl_fma_tree (
 
   localparam int DEPTH = tree_depth();
 
-  logic [47:0] rows [DEPTH+1][ROWS];
-
   // Recode the multiplier in radix-4 Booth digits
-  logic [26:0] multiplier_ext;
-  logic [12:0] negative;
+  logic [26:0]           multiplier_ext;
+  logic [ROWS-1:0]       negative;
+  logic [ROWS-1:0][47:0] partial;
 
   assign multiplier_ext = {2'b00, multiplier, 1'b0};
 
@@ -54,37 +53,45 @@ module vtl_fma_tree (
     assign selected = magnitude ^ {25{negative[digit]}};
 
     if (digit == 0) begin : first
-      assign rows[0][digit] = 48'({~negative[digit], negative[digit], negative[digit], selected});
+      assign partial[digit] = 48'({~negative[digit], negative[digit], negative[digit], selected});
     end else if (digit < ROWS - 1) begin : middle
-      assign rows[0][digit] = (48'({1'b1, ~negative[digit], selected}) << (2 * digit)) | (48'(negative[digit-1]) << (2 * digit - 2));
+      assign partial[digit] = (48'({1'b1, ~negative[digit], selected}) << (2 * digit)) | (48'(negative[digit-1]) << (2 * digit - 2));
     end else begin : last
-      assign rows[0][digit] = (48'(selected) << (2 * digit)) | (48'(negative[digit-1]) << (2 * digit - 2));
+      assign partial[digit] = (48'(selected) << (2 * digit)) | (48'(negative[digit-1]) << (2 * digit - 2));
     end
   end
 
   // Compress three rows into two at every level
-  for (genvar level = 0; level < DEPTH; level++) begin : compress
+  for (genvar level = 0; level <= DEPTH; level++) begin : stage
     localparam int IN_ROWS = rows_after(level);
-    localparam int GROUPS = IN_ROWS / 3;
-    localparam int REST = IN_ROWS % 3;
 
-    for (genvar group = 0; group < GROUPS; group++) begin : adder
-      logic [47:0] x;
-      logic [47:0] y;
-      logic [47:0] z;
-      assign x = rows[level][3*group];
-      assign y = rows[level][3*group+1];
-      assign z = rows[level][3*group+2];
-      assign rows[level+1][2*group] = x ^ y ^ z;
-      assign rows[level+1][2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
-    end
+    logic [IN_ROWS-1:0][47:0] rows;
 
-    for (genvar row = 0; row < REST; row++) begin : pass
-      assign rows[level+1][2*GROUPS+row] = rows[level][3*GROUPS+row];
+    if (level == 0) begin : products
+      assign rows = partial;
+    end else begin : compress
+      localparam int GROUPS = rows_after(level - 1) / 3;
+      localparam int REST = rows_after(level - 1) % 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : adder
+        logic [47:0] x;
+        logic [47:0] y;
+        logic [47:0] z;
+
+        assign x = stage[level-1].rows[3*group];
+        assign y = stage[level-1].rows[3*group+1];
+        assign z = stage[level-1].rows[3*group+2];
+        assign rows[2*group] = x ^ y ^ z;
+        assign rows[2*group+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+
+      for (genvar row = 0; row < REST; row++) begin : pass
+        assign rows[2*GROUPS+row] = stage[level-1].rows[3*GROUPS+row];
+      end
     end
   end
 
-  assign sum = rows[DEPTH][0];
-  assign carry = rows[DEPTH][1];
+  assign sum = stage[DEPTH].rows[0];
+  assign carry = stage[DEPTH].rows[1];
 
 endmodule
