@@ -229,9 +229,10 @@ tested yet.
 * FMA stage 3 misses the core period by 1.38 ns in the trial synthesis with
   ideal clocks. A sixth FMA stage would keep the covariance loop within its
   limit at 7 cycles.
-* Counted from the instruction timings, the filter cycle is about twice the
-  first estimate (about 35,400 core cycles at 12 lanes). It stays within the
-  70,000-cycle limit.
+* The simulation of the sequencer and covariance path gives 30,827 core
+  cycles at 12 lanes, about 1.7 times the first estimate, because the engine
+  does not overlap its instructions. It stays within the 70,000-cycle limit,
+  but the chip-level workload run has not measured it yet.
 * The four strip BIST engines do not fit the band at 400 um, and their nets do
   not fit the channels through the strip block if they are placed outside it.
   A band of 500 um is the fallback.

@@ -98,7 +98,7 @@ LANE_EN and LANE_BAND bits 8 to 11 have no effect.
    layouts".
 8. Update the line-of-sight vectors and range rates (words 1 to 4 of each lane
    record) while STATUS[2] is 0, between filter cycles, so that a cycle never
-   mixes old and new values of one lane. At 8 lanes a cycle takes about 0.2 ms
+   mixes old and new values of one lane. At 8 lanes a cycle takes about 0.15 ms
    of every millisecond (an estimate from the plan, section "Cycle budget").
    FILT_CYCLES (0x006) gives the measured length of the last cycle.
 9. To restart the lanes, write CTRL with LANE_RST set and then cleared, and wait

@@ -187,8 +187,8 @@ next update starts its reads only after the last write of the previous one,
 because it reads what that one wrote. The two spare cycles are kept for the
 layout. The trial chip synthesis has its worst path in FMA stage 3 at -1.38 ns
 with ideal clocks. If that stage cannot be closed as it stands, a sixth FMA
-stage makes the loop 7 cycles, still within the limit, and adds about 3% to
-the cycle budget below.
+stage makes the loop 7 cycles, still within the limit, and adds a few percent
+to the cycle budget below.
 
 Measurements
 ~~~~~~~~~~~~
@@ -225,12 +225,13 @@ Cycle budget
 The specification's limit is 70,000 core cycles (half an epoch) from the epoch
 tick to the last rate write, at every lane count from 8 to 12. The workload run
 of the testbench prints ``FIGURE filter_cycles N``, and the FILT_CYCLES register
-holds the count of the last cycle from the half ready on. Neither exists yet, so the table below is an
-estimate. It counts the instructions of the program in *Filter sequencer*,
-section "Filter cycle", at the cycle counts of its instruction table, with every
-lane taking both updates. Because the engine completes each instruction before
-fetching the next, the total is about twice the first estimate of 18,000
-cycles at 12 lanes, which assumed overlapped operations.
+holds the count of the last cycle from the half ready on. Neither has run on the
+chip yet. The figures at 12 lanes below come from the simulation of the
+sequencer and the covariance path in *Filter sequencer*, section "Cycle
+estimate", which gives 30,827 cycles from the half ready with every lane taking
+both updates. The per-lane and fixed parts are split from it to give 8 and 10
+lanes, and the wait for the half ready is added because the limit counts from
+the tick.
 
 .. list-table::
    :header-rows: 1
@@ -248,47 +249,55 @@ cycles at 12 lanes, which assumed overlapped operations.
      - 335
      - 415
      - 495
-   * - Copy of x to x_start, measurement header, PPS phase, publication
+   * - Start, copy of the state, selection of the halves
      -
-     - 620
-     - 620
-     - 620
-     - 620
+     - 276
+     - 276
+     - 276
+     - 276
    * - Discriminators and residuals
-     - 650
+     - 562
      -
-     - 5,200
-     - 6,500
-     - 7,800
-   * - Code and frequency updates (about 920 and 840, of which 267 are the P
-       update)
-     - 1,760
+     - 4,493
+     - 5,616
+     - 6,739
+   * - Code and frequency updates (about 780 cycles each)
+     - 1,560
      -
-     - 14,080
-     - 17,600
-     - 21,120
-   * - Propagation (P*F', then F*P*F' + Q)
+     - 12,477
+     - 15,596
+     - 18,715
+   * - Report of the state and the lane flags
      -
-     - 1,570
-     - 1,570
-     - 1,570
-     - 1,570
-   * - NCO rates and their transfers
-     - 320
+     - 313
+     - 313
+     - 313
+     - 313
+   * - Propagation of the state and the covariance
      -
-     - 2,560
-     - 3,200
-     - 3,840
-   * - Total, against 70,000
+     - 1,399
+     - 1,399
+     - 1,399
+     - 1,399
+   * - PPS phase and rates
+     - 282
+     -
+     - 2,254
+     - 2,818
+     - 3,381
+   * - Total from the tick, against 70,000
      -
      -
-     - 24,400
-     - 29,900
-     - 35,400
+     - 21,500
+     - 26,400
+     - 31,300
 
-A rate transfer takes about 15 core cycles end to end, far less than the 320
-cycles between transfers, so the sequencer never waits on one. The margin is at
-least a factor of two at every lane count.
+The engine completes each instruction before fetching the next, so the total
+is about 1.7 times the first estimate of 18,000 cycles at 12 lanes, which
+assumed overlapped operations. The margin is still more than a factor of two
+at every lane count. The first cycle after a reset or an initialization request
+takes about 700 cycles more. A sixth FMA stage would add one cycle to every
+scalar multiply-add and to every vector operation, a few percent of the total.
 
 Crossings
 ---------
