@@ -48,7 +48,7 @@ module vtl_fma (
     .carry        (tree_carry)
   );
 
-  // Stage 1 registers
+  // Register stage 1
   logic        s1_valid;
   logic [47:0] s1_sum;
   logic [47:0] s1_carry;
@@ -89,7 +89,7 @@ module vtl_fma (
   assign product_top_exp = s1_zero ? 10'sd0 : $signed({1'b0, s1_exp_sum}) - 10'sd100;
   assign product_limit_exp = product_top_exp - 10'(MAX_SHIFT);
 
-  // Stage 2 registers
+  // Register stage 2
   logic               s2_valid;
   logic        [47:0] s2_product;
   logic signed [9:0]  s2_top_exp;
@@ -191,7 +191,7 @@ module vtl_fma (
     end
   end
 
-  // Stage 3 registers
+  // Register stage 3
   logic               s3_valid;
   logic [WINDOW-1:0]  s3_magnitude;
   logic               s3_sign;
@@ -246,7 +246,7 @@ module vtl_fma (
   assign normalized_sticky = |(s3_magnitude & sticky_mask);
   assign normalized_exp = s3_top_exp - $signed({3'b0, leading_zeros});
 
-  // Stage 4 registers
+  // Register stage 4
   logic               s4_valid;
   logic [23:0]        s4_significand;
   logic               s4_guard;
@@ -322,7 +322,7 @@ module vtl_fma (
     end
   end
 
-  // Stage 5 registers
+  // Register the result
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

@@ -31,7 +31,8 @@ module vtl_fp_cvt (
 
   assign int_normalized = int_magnitude << int_zeros;
 
-  // Scale the float, the shift applying to fp2int only
+  // Align the float significand
+  // The shift input offsets the exponent of fp2int only, and int2fp ignores it.
   logic [7:0]        float_exp;
   logic [23:0]       float_significand;
   logic              float_zero;
@@ -55,6 +56,7 @@ module vtl_fp_cvt (
   assign right_amount = float_scale < -10'sd26 ? 5'd26 : 5'(-float_scale);
   assign right_shifted = {float_significand, 26'd0} >> right_amount;
 
+  // Convert a NaN to 0 like a zero operand
   always_comb begin
     if (float_zero || float_nan) begin
       float_magnitude = '0;
@@ -71,7 +73,7 @@ module vtl_fp_cvt (
     end
   end
 
-  // Stage 1 registers
+  // Register stage 1
   logic        s1_valid;
   logic        s1_to_int;
   logic [31:0] s1_value;
@@ -133,7 +135,7 @@ module vtl_fp_cvt (
     end
   end
 
-  // Stage 2 registers
+  // Register the result
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

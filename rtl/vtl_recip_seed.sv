@@ -172,6 +172,7 @@ module vtl_recip_seed (
     end
   end
 
+  // Register the seed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
