@@ -143,6 +143,34 @@ for check in fp lane; do
   fi
 done
 
+# Filter microprogram on the instruction-set model against the reference
+echo "running filter_iss"
+if python3 model/compare_filter.py > "$work/filter_iss.log" 2>&1; then
+  report PASS filter_iss ""
+else
+  grep -E "^difference" "$work/filter_iss.log" | head -8 | sed 's/^/  /'
+  report FAIL filter_iss "log $work/filter_iss.log"
+fi
+
+# Turn the first FMS of the program into an FMA, which the comparison must catch
+python3 - tests/cases/filter_rom.hex "$work/filter_rom_bad.hex" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+for index, line in enumerate(lines):
+    if line.strip() and not line.startswith("//") and int(line, 16) >> 26 == 0x02:
+        lines[index] = f"{int(line, 16) & ~(0x3F << 26) | (0x01 << 26):08x}"
+        break
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+EOF
+echo "running filter_iss_bad_rom with one FMS turned into an FMA"
+if python3 model/compare_filter.py --rom "$work/filter_rom_bad.hex" > "$work/filter_iss_bad_rom.log" 2>&1; then
+  report FAIL filter_iss_bad_rom "the changed program was not caught, log $work/filter_iss_bad_rom.log"
+elif grep -q "^difference" "$work/filter_iss_bad_rom.log"; then
+  report PASS filter_iss_bad_rom ""
+else
+  report FAIL filter_iss_bad_rom "no comparison ran, log $work/filter_iss_bad_rom.log"
+fi
+
 # FMA, with vector 5 corrupted once
 fma_sources="rtl/vtl_fma_tree.sv rtl/vtl_fma_lzc.sv rtl/vtl_fma.sv tests/unit/fma_tb.sv"
 simulate fma fma_tb "$fma_sources"
