@@ -621,6 +621,8 @@ module vtl_cov_path (
 
     if (stage_scalar_c[AT_1]) begin
       operand_c <= cov_c;
+    end else if (stage_c_main[AT_1]) begin
+      operand_c <= '0;
     end else begin
       case (stage_cq_src[AT_1])
         CQ_PHT: operand_c <= pht_c;
@@ -631,10 +633,26 @@ module vtl_cov_path (
     end
   end
 
-  // Keep the addend mux at two levels, because stage 3 of the multiply-add is the
-  // longest path of the covariance loop; main reads come only from the two banks
-  assign addend = !stage_c_main[AT_2] ? operand_c
-                : stage_main_req[AT_2][COV1] ? capture[COV1] : capture[COV0];
+  // Select the addend with an AND-OR from one select flop per byte, because stage 3
+  // of the multiply-add is the longest path of the covariance loop. Main reads come
+  // only from the two banks, and operand_c is zero whenever a bank supplies it.
+  logic [3:0] addend_cov0;
+  logic [3:0] addend_cov1;
+
+  always_ff @(posedge clk_core) begin
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      addend_cov0[byte_index] <= stage_c_main[AT_1] & stage_main_req[AT_1][COV0];
+      addend_cov1[byte_index] <= stage_c_main[AT_1] & stage_main_req[AT_1][COV1];
+    end
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      addend[bit_index] = operand_c[bit_index]
+                        | addend_cov0[bit_index / 8] & capture[COV0][bit_index]
+                        | addend_cov1[bit_index / 8] & capture[COV1][bit_index];
+    end
+  end
 
   // Multiply-add
   logic        fma_valid;
