@@ -37,13 +37,15 @@ measurements in ``u_mem_meas``, and sends every lane its code and carrier NCO
 rates for the next epoch. The lanes apply new rates at their next code epoch.
 The filter also sends the epoch timer the phase of ``pps`` from its clock-bias
 estimate, and the timer raises ``epoch_irq`` at the start of every filter
-epoch when CTRL enables it. The host writes line-of-sight vectors and satellite range rates into
-``u_mem_chan`` and reads the published measurements.
+epoch when CTRL enables it. The host writes line-of-sight vectors and
+satellite range rates into ``u_mem_chan`` and reads the published
+measurements.
 
 ``N_LANES`` is 8 in the built chip. The requirements planned 10 lanes and
-accept 8 to 12 after trial synthesis. The trial chip synthesis (before scan insertion, with
-ideal clocks) gave 57,375 cells at 8 lanes, 63,340 at 10 and 69,274 at 12, so 8
-lanes is the count nearest the 33,000-cell estimate. Every figure below that
+accept 8 to 12 after trial synthesis. The trial chip synthesis (run record
+*Trial synthesis and lane count*, before scan insertion, with ideal clocks)
+gave 57,375 cells at 8 lanes, 63,340 at 10 and 69,274 at 12, so 8 lanes is the
+count nearest the 33,000-cell estimate. Every figure below that
 depends on the lane count is given for 8, 10 and 12.
 
 Modes
@@ -343,8 +345,11 @@ Trial synthesis, 10 lanes, with scan flops           1,211,000 um2    1,718 um  
 Trial synthesis, 12 lanes, with scan flops           1,335,000 um2    1,782 um   2,292 um
 ==================================================== ================ ========== =========
 
-The trial synthesis at 8 lanes gave 939,800 um2 of standard cells and 10,276
-registers. Swapping each register for a scan flop (``sg13g2_sdfrbpq_1`` at
+The trial synthesis at 8 lanes gave 2,131,308 um2 in all and 10,276 registers.
+Less the macros and the 52 pad cells of that netlist (748,800 um2), that is
+939,800 um2 of standard cells. The four ``scan_in`` pads are missing from it
+because they drive nothing before the chains are stitched, and they must be
+kept in the netlist. Swapping each register for a scan flop (``sg13g2_sdfrbpq_1`` at
 63.50 um2 in place of ``sg13g2_dfrbpq_1`` at 48.99 um2) adds 149,000 um2. The
 core side is the square root of (cells + macros) / 0.56. The die adds 255 um a
 side: 180 um of pads and 75 um for the core power ring and the pad connections.
