@@ -52,12 +52,12 @@ module vtl_padring (
   (* keep *) sg13g2_IOPadIOVss u_pad_n03_iovss ();
   (* keep *) sg13g2_IOPadVss u_pad_n04_vss ();
 
-  sg13g2_IOPadIn u_pad_n05_clk_core (
+  (* keep *) sg13g2_IOPadIn u_pad_n05_clk_core (
     .pad (clk_core),
     .p2c (clk_core_core)
   );
 
-  sg13g2_IOPadIn u_pad_n06_rst_n (
+  (* keep *) sg13g2_IOPadIn u_pad_n06_rst_n (
     .pad (rst_n),
     .p2c (rst_n_core)
   );
@@ -74,51 +74,51 @@ module vtl_padring (
   // West, south to north
   (* keep *) sg13g2_IOPadVss u_pad_w01_vss ();
 
-  sg13g2_IOPadIn u_pad_w02_fe_l2_q1 (
+  (* keep *) sg13g2_IOPadIn u_pad_w02_fe_l2_q1 (
     .pad (fe_l2_q[1]),
     .p2c (fe_l2_q_core[1])
   );
 
-  sg13g2_IOPadIn u_pad_w03_fe_l2_q0 (
+  (* keep *) sg13g2_IOPadIn u_pad_w03_fe_l2_q0 (
     .pad (fe_l2_q[0]),
     .p2c (fe_l2_q_core[0])
   );
 
-  sg13g2_IOPadIn u_pad_w04_fe_l2_i1 (
+  (* keep *) sg13g2_IOPadIn u_pad_w04_fe_l2_i1 (
     .pad (fe_l2_i[1]),
     .p2c (fe_l2_i_core[1])
   );
 
-  sg13g2_IOPadIn u_pad_w05_fe_l2_i0 (
+  (* keep *) sg13g2_IOPadIn u_pad_w05_fe_l2_i0 (
     .pad (fe_l2_i[0]),
     .p2c (fe_l2_i_core[0])
   );
 
   (* keep *) sg13g2_IOPadVdd u_pad_w06_vdd ();
 
-  sg13g2_IOPadIn u_pad_w07_fe_clk (
+  (* keep *) sg13g2_IOPadIn u_pad_w07_fe_clk (
     .pad (fe_clk),
     .p2c (fe_clk_core)
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_w08_iovdd ();
 
-  sg13g2_IOPadIn u_pad_w09_fe_l1_i0 (
+  (* keep *) sg13g2_IOPadIn u_pad_w09_fe_l1_i0 (
     .pad (fe_l1_i[0]),
     .p2c (fe_l1_i_core[0])
   );
 
-  sg13g2_IOPadIn u_pad_w10_fe_l1_i1 (
+  (* keep *) sg13g2_IOPadIn u_pad_w10_fe_l1_i1 (
     .pad (fe_l1_i[1]),
     .p2c (fe_l1_i_core[1])
   );
 
-  sg13g2_IOPadIn u_pad_w11_fe_l1_q0 (
+  (* keep *) sg13g2_IOPadIn u_pad_w11_fe_l1_q0 (
     .pad (fe_l1_q[0]),
     .p2c (fe_l1_q_core[0])
   );
 
-  sg13g2_IOPadIn u_pad_w12_fe_l1_q1 (
+  (* keep *) sg13g2_IOPadIn u_pad_w12_fe_l1_q1 (
     .pad (fe_l1_q[1]),
     .p2c (fe_l1_q_core[1])
   );
@@ -129,48 +129,48 @@ module vtl_padring (
   // East, south to north
   (* keep *) sg13g2_IOPadVdd u_pad_e01_vdd ();
 
-  sg13g2_IOPadOut16mA u_pad_e02_mbist_done (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_e02_mbist_done (
     .pad (mbist_done),
     .c2p (mbist_done_core)
   );
 
-  sg13g2_IOPadOut16mA u_pad_e03_mbist_fail (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_e03_mbist_fail (
     .pad (mbist_fail),
     .c2p (mbist_fail_core)
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_e04_iovss ();
 
-  sg13g2_IOPadIn u_pad_e05_spi_sclk (
+  (* keep *) sg13g2_IOPadIn u_pad_e05_spi_sclk (
     .pad (spi_sclk),
     .p2c (spi_sclk_core)
   );
 
   (* keep *) sg13g2_IOPadIOVdd u_pad_e06_iovdd ();
 
-  sg13g2_IOPadIn u_pad_e07_spi_cs_n (
+  (* keep *) sg13g2_IOPadIn u_pad_e07_spi_cs_n (
     .pad (spi_cs_n),
     .p2c (spi_cs_n_core)
   );
 
-  sg13g2_IOPadIn u_pad_e08_spi_mosi (
+  (* keep *) sg13g2_IOPadIn u_pad_e08_spi_mosi (
     .pad (spi_mosi),
     .p2c (spi_mosi_core)
   );
 
-  sg13g2_IOPadOut16mA u_pad_e09_spi_miso (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_e09_spi_miso (
     .pad (spi_miso),
     .c2p (spi_miso_core)
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_e10_iovss ();
 
-  sg13g2_IOPadOut16mA u_pad_e11_pps (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_e11_pps (
     .pad (pps),
     .c2p (pps_core)
   );
 
-  sg13g2_IOPadOut16mA u_pad_e12_epoch_irq (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_e12_epoch_irq (
     .pad (epoch_irq),
     .c2p (epoch_irq_core)
   );
@@ -181,61 +181,61 @@ module vtl_padring (
   // South, west to east
   (* keep *) sg13g2_IOPadVss u_pad_s01_vss ();
 
-  sg13g2_IOPadIn u_pad_s02_scan_in0 (
+  (* keep *) sg13g2_IOPadIn u_pad_s02_scan_in0 (
     .pad (scan_in[0]),
     .p2c (scan_in_core[0])
   );
 
-  sg13g2_IOPadIn u_pad_s03_scan_in1 (
+  (* keep *) sg13g2_IOPadIn u_pad_s03_scan_in1 (
     .pad (scan_in[1]),
     .p2c (scan_in_core[1])
   );
 
-  sg13g2_IOPadIn u_pad_s04_scan_in2 (
+  (* keep *) sg13g2_IOPadIn u_pad_s04_scan_in2 (
     .pad (scan_in[2]),
     .p2c (scan_in_core[2])
   );
 
-  sg13g2_IOPadIn u_pad_s05_scan_in3 (
+  (* keep *) sg13g2_IOPadIn u_pad_s05_scan_in3 (
     .pad (scan_in[3]),
     .p2c (scan_in_core[3])
   );
 
-  sg13g2_IOPadIn u_pad_s06_test_mode (
+  (* keep *) sg13g2_IOPadIn u_pad_s06_test_mode (
     .pad (test_mode),
     .p2c (test_mode_core)
   );
 
   (* keep *) sg13g2_IOPadIOVss u_pad_s07_iovss ();
 
-  sg13g2_IOPadIn u_pad_s08_scan_en (
+  (* keep *) sg13g2_IOPadIn u_pad_s08_scan_en (
     .pad (scan_en),
     .p2c (scan_en_core)
   );
 
-  sg13g2_IOPadIn u_pad_s09_mbist_en (
+  (* keep *) sg13g2_IOPadIn u_pad_s09_mbist_en (
     .pad (mbist_en),
     .p2c (mbist_en_core)
   );
 
   (* keep *) sg13g2_IOPadVdd u_pad_s10_vdd ();
 
-  sg13g2_IOPadOut16mA u_pad_s11_scan_out0 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_s11_scan_out0 (
     .pad (scan_out[0]),
     .c2p (scan_out_core[0])
   );
 
-  sg13g2_IOPadOut16mA u_pad_s12_scan_out1 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_s12_scan_out1 (
     .pad (scan_out[1]),
     .c2p (scan_out_core[1])
   );
 
-  sg13g2_IOPadOut16mA u_pad_s13_scan_out2 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_s13_scan_out2 (
     .pad (scan_out[2]),
     .c2p (scan_out_core[2])
   );
 
-  sg13g2_IOPadOut16mA u_pad_s14_scan_out3 (
+  (* keep *) sg13g2_IOPadOut16mA u_pad_s14_scan_out3 (
     .pad (scan_out[3]),
     .c2p (scan_out_core[3])
   );
