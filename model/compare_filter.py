@@ -19,12 +19,15 @@ UNIT_ROUNDOFF = 2.0**-24
 LIGHT = 299792458.0
 CODE_NOMINAL = 125413045.0
 
-# Tolerance factors, in unit roundoffs of the magnitude that each quantity is
-# formed from: 32 per dependent rounding covers the FMA chains of one update
-# with a factor of two to spare, and the covariance and state take one chain
-# for each scalar update and two for the propagation.
-CHAIN = 32
-CHAIN_RATE = 16
+# Tolerance factors k of k * u * M, where M is the sum of the magnitudes that a
+# quantity is formed from: twice the number of dependent roundings, 2 for the
+# prompt power, 8 for a discriminator (powers, sum, reciprocal, product) and 16
+# for a residual. The state, the covariance and everything computed from them
+# take 32 for each scalar update and two more for the propagation.
+FACTOR_POWER = 4
+FACTOR_DISCRIMINATOR = 16
+FACTOR_RESIDUAL = 32
+FACTOR_UPDATE = 32
 
 
 def word(value):
@@ -189,7 +192,7 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
     meas = sequencer.meas
     half = reference["half_written"]
     base = 128 * half
-    chain_state = CHAIN * (reference["updates"] + 2)
+    factor = FACTOR_UPDATE * (reference["updates"] + 2)
 
     # discrete outcomes
     comparison.exact(where, "update mask", meas[base + 1],
@@ -215,28 +218,27 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
         for entry in (0, 1):
             if lane_after.entries[entry][0] == reference["seq"]:
                 comparison.close(where, f"range end[{n}]", value(chan[cb + 16 + 3 * entry]),
-                                 lane_after.entries[entry][1], lane_ref["range_end_scale"], CHAIN_RATE * 8)
+                                 lane_after.entries[entry][1], lane_ref["range_end_magnitude"], factor)
                 comparison.close(where, f"range rate[{n}]", value(chan[cb + 17 + 3 * entry]),
-                                 lane_after.entries[entry][2], abs(lane_after.entries[entry][2]) + 1e3,
-                                 CHAIN_RATE * 8)
+                                 lane_after.entries[entry][2], lane_ref["rate_magnitude"], factor)
         mb = base + 32 + 8 * n
         if lane_ref.get("matched"):
             comparison.close(where, f"code residual[{n}]", value(meas[mb]), lane_ref["rc"],
-                             lane_ref["rc_scale"], CHAIN_RATE * 8)
+                             lane_ref["rc_magnitude"], FACTOR_RESIDUAL)
             comparison.close(where, f"frequency residual[{n}]", value(meas[mb + 1]), lane_ref["rf"],
-                             lane_ref["rf_scale"], CHAIN_RATE * 8)
+                             lane_ref["rf_magnitude"], FACTOR_RESIDUAL)
             comparison.close(where, f"code discriminator[{n}]", value(meas[mb + 2]), lane_ref["dc"],
-                             abs(lane_ref["dc"]) + 1e-30, CHAIN_RATE * 4)
+                             lane_ref["dc_magnitude"], FACTOR_DISCRIMINATOR)
             comparison.close(where, f"frequency discriminator[{n}]", value(meas[mb + 3]), lane_ref["df"],
-                             abs(lane_ref["df"]) + 1e-30, CHAIN_RATE * 4)
+                             lane_ref["df_magnitude"], FACTOR_DISCRIMINATOR)
             comparison.close(where, f"prompt power[{n}]", value(meas[mb + 4]), lane_ref["prompt_power"],
-                             lane_ref["prompt_power"], 4)
+                             lane_ref["prompt_power"], FACTOR_POWER)
             comparison.exact(where, f"dump tag[{n}]", meas[mb + 7], lane_ref["tag"])
         if "code" in lane_ref:
             comparison.integer(where, f"code rate word[{n}]", fp.to_signed32(meas[mb + 5]), lane_ref["code"],
-                               lane_ref["code_scale"], CHAIN_RATE)
+                               lane_ref["code_magnitude"], factor)
             comparison.integer(where, f"carrier rate word[{n}]", fp.to_signed32(meas[mb + 6]),
-                               lane_ref["carrier"], lane_ref["carrier_scale"], CHAIN_RATE)
+                               lane_ref["carrier"], lane_ref["carrier_magnitude"], factor)
 
     # rate and PPS words sent
     sent = {(index, seq): (first, second) for index, seq, first, second in transfers}
@@ -247,26 +249,26 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
         if index == 14:
             comparison.exact(where, "PPS epoch", got_first >> 16, first >> 16)
             comparison.integer(where, "PPS sample", got_first & 0xFFFF, first & 0xFFFF,
-                               reference["pps_sample_scale"], CHAIN_RATE)
+                               reference["pps_magnitude"], factor)
             comparison.exact(where, "PPS word1", got_second, 0)
         else:
             lane_ref = reference["lanes"][index]
             comparison.integer(where, f"sent code rate[{index}]", fp.to_signed32(got_first),
-                               fp.to_signed32(first), lane_ref["code_scale"], CHAIN_RATE)
+                               fp.to_signed32(first), lane_ref["code_magnitude"], factor)
             comparison.integer(where, f"sent carrier rate[{index}]", fp.to_signed32(got_second),
-                               fp.to_signed32(second), lane_ref["carrier_scale"], CHAIN_RATE)
+                               fp.to_signed32(second), lane_ref["carrier_magnitude"], factor)
 
     # state after the updates, state after propagation, covariance
     for i in range(STATES):
         comparison.close(where, f"updated state[{i}]", value(meas[base + 2 + i]), reference["x_updated"][i],
-                         reference["x_updated_scale"][i], chain_state)
-        comparison.close(where, f"state[{i}]", value(filt[i]), reference["x"][i], reference["x_scale"][i],
-                         chain_state)
+                         reference["x_updated_magnitude"][i], factor)
+        comparison.close(where, f"state[{i}]", value(filt[i]), reference["x"][i], reference["x_magnitude"][i],
+                         factor)
     covariance = sequencer.covariance()
     for i in range(STATES):
         for j in range(i, STATES):
             comparison.close(where, f"covariance[{i},{j}]", value(covariance[i][j]),
-                             reference["covariance"][i, j], reference["covariance_scale"][i, j], chain_state)
+                             reference["covariance"][i, j], reference["covariance_magnitude"][i, j], factor)
 
 
 def build_cases():

@@ -75,7 +75,11 @@ def to_int32(value):
 
 
 def filter_cycle(inputs):
-    """Run steps 2 to 10 of the filter cycle. Returns a dict of outputs and scales."""
+    """Run steps 2 to 10 of the filter cycle.
+
+    Returns the outputs and, for each, the sum of the magnitudes that it is
+    formed from, which scales its tolerance in a comparison.
+    """
     x = inputs.x.astype(np.float64).copy()
     covariance = inputs.covariance.astype(np.float64).copy()
     lanes = [LaneSetup(**vars(lane)) for lane in inputs.lanes]
@@ -113,7 +117,7 @@ def filter_cycle(inputs):
     # discriminators and residuals
     flags = [0] * LANES
     residual = [[0.0, 0.0] for lane in range(LANES)]
-    residual_scale = [[0.0, 0.0] for lane in range(LANES)]
+    residual_magnitude = [[0.0, 0.0] for lane in range(LANES)]
     for n in range(LANES):
         report = out["lanes"][n]
         if not (enabled >> n) & 1:
@@ -130,9 +134,12 @@ def filter_cycle(inputs):
         power_late = il * il + ql * ql
         total = power_early + power_late
         code_disc = None
+        code_magnitude = 0.0
         if not reciprocal_flagged(total):
             code_disc = (power_early - power_late) / total
+            code_magnitude = 1.0
         freq_disc = None
+        freq_magnitude = 0.0
         if (lane.prev_count >> 8) & 1 and (lane.prev_count + 1) % 256 == count:
             # keep the operation order, since the sign of a zero dot product picks the sign
             cross = (lane.prev_i * qp + 0.0) - lane.prev_q * ip
@@ -141,6 +148,7 @@ def filter_cycle(inputs):
             signed_cross = -abs(cross) if negative else abs(cross)
             if not reciprocal_flagged(prompt_power):
                 freq_disc = signed_cross / prompt_power
+                freq_magnitude = (abs(lane.prev_i * qp) + abs(lane.prev_q * ip)) / prompt_power + abs(freq_disc)
 
         entry = lane.entries[rate_seq % 2]
         if entry[0] == rate_seq and code_disc is not None:
@@ -149,20 +157,21 @@ def filter_cycle(inputs):
                 terms = [inputs.code_gain * code_disc, entry[1], e[0] * x[0], e[1] * x[1], e[2] * x[2],
                          -x[6], -x[8 + lane.slot_word]]
                 residual[n][0] = sum(terms)
-                residual_scale[n][0] = sum(abs(term) for term in terms)
+                residual_magnitude[n][0] = sum(abs(term) for term in terms) + abs(inputs.code_gain) * code_magnitude
                 flags[n] |= 1
             if freq_disc is not None:
                 terms = [lane.freq_gain * freq_disc, entry[2], -lane.range_rate, e[0] * x[3], e[1] * x[4],
                          e[2] * x[5], -x[7]]
                 residual[n][1] = sum(terms)
-                residual_scale[n][1] = sum(abs(term) for term in terms)
+                residual_magnitude[n][1] = sum(abs(term) for term in terms) + abs(lane.freq_gain) * freq_magnitude
                 flags[n] |= 2
 
         lane.prev_i = ip
         lane.prev_q = qp
         lane.prev_count = count + 256
         report.update(matched=True, rc=residual[n][0], rf=residual[n][1],
-                      rc_scale=residual_scale[n][0], rf_scale=residual_scale[n][1],
+                      rc_magnitude=residual_magnitude[n][0], rf_magnitude=residual_magnitude[n][1],
+                      dc_magnitude=code_magnitude, df_magnitude=freq_magnitude,
                       dc=code_disc if code_disc is not None else 0.0,
                       df=freq_disc if freq_disc is not None else 0.0,
                       prompt_power=prompt_power, tag=tag, flags=flags[n])
@@ -206,7 +215,7 @@ def filter_cycle(inputs):
             else:
                 applied_freq |= 1 << n
     out["x_updated"] = x.copy()
-    out["x_updated_scale"] = np.abs(x_start) + gain_steps
+    out["x_updated_magnitude"] = np.abs(x_start) + gain_steps
     out["applied_code"] = applied_code
     out["applied_freq"] = applied_freq
     out["lane_skip"] = ((1 << inputs.n_lanes) - 1) & ~applied_code
@@ -219,10 +228,11 @@ def filter_cycle(inputs):
     x = transition @ x
     covariance = transition @ covariance @ transition.T + np.diag(inputs.process_noise.astype(np.float64))
     out["x"] = x
-    out["x_scale"] = np.abs(transition) @ out["x_updated_scale"]
+    out["x_magnitude"] = np.abs(transition) @ out["x_updated_magnitude"]
+    magnitude = out["x_magnitude"]
     out["covariance"] = covariance
     diagonal = np.sqrt(np.abs(np.diag(covariance_start))) + np.sqrt(np.abs(np.diag(covariance)))
-    out["covariance_scale"] = np.outer(diagonal, diagonal)
+    out["covariance_magnitude"] = np.outer(diagonal, diagonal)
 
     # PPS phase
     seq = (seq + 1) % 256
@@ -241,7 +251,7 @@ def filter_cycle(inputs):
     elif epoch >= 1000:
         epoch -= 1000
     out["pps"] = (epoch << 16) | sample
-    out["pps_sample_scale"] = abs(inputs.pps_scale * x[6]) + abs(inputs.pps_base)
+    out["pps_magnitude"] = abs(inputs.pps_scale) * magnitude[6] + abs(inputs.pps_base)
     out["transfers"].append((14, seq, out["pps"], 0))
 
     # rates
@@ -253,6 +263,12 @@ def filter_cycle(inputs):
         range_now = predicted_range(lane, x)
         previous = lane.entries[(seq - 1) % 2]
         reference = previous[1] if previous[0] == (seq - 1) % 256 else range_now
+        e = lane.e
+        q = 8 + lane.slot_word
+        rate_magnitude = abs(lane.range_rate) + sum(abs(e[k]) * magnitude[3 + k] for k in range(3)) + magnitude[7]
+        range_magnitude = magnitude[6] + sum(abs(e[k]) * magnitude[k] for k in range(3)) + magnitude[q]
+        reference_magnitude = abs(reference) if previous[0] == (seq - 1) % 256 else range_magnitude
+        steer_magnitude = abs(inputs.steering_gain) * (range_magnitude + reference_magnitude) + rate_magnitude
         steer = inputs.steering_gain * (range_now - reference) + rate
         range_end = reference + inputs.dt * steer
         code_value = lane.code_scale * steer + lane.code_nominal
@@ -261,10 +277,10 @@ def filter_cycle(inputs):
         carrier = to_int32(carrier_value)
         lane.entries[seq % 2] = [seq, range_end, rate]
         out["lanes"][n].update(code=code, carrier=carrier,
-                               code_scale=abs(lane.code_scale * steer) + abs(lane.code_nominal),
-                               carrier_scale=abs(lane.carrier_scale * rate) + abs(lane.carrier_nominal),
-                               range_end=range_end, rate=rate,
-                               range_end_scale=abs(reference) + abs(inputs.dt * steer) + abs(range_now))
+                               code_magnitude=abs(lane.code_scale) * steer_magnitude + abs(lane.code_nominal),
+                               carrier_magnitude=abs(lane.carrier_scale) * rate_magnitude + abs(lane.carrier_nominal),
+                               range_end=range_end, rate=rate, rate_magnitude=rate_magnitude,
+                               range_end_magnitude=reference_magnitude + abs(inputs.dt) * steer_magnitude)
         out["transfers"].append((n, seq, code & 0xFFFFFFFF, carrier & 0xFFFFFFFF))
 
     out["seq"] = seq

@@ -143,6 +143,24 @@ for check in fp lane; do
   fi
 done
 
+# Committed vectors against their generators, and lane rule changes against the scenarios
+echo "running arith_vectors_current"
+if python3 model/gen_arith_vectors.py --out "$work/arith" > "$work/arith_vectors_current.log" 2>&1 &&
+   cmp -s "$work/arith/fma_vectors.hex" tests/cases/fma_vectors.hex &&
+   cmp -s "$work/arith/recip_vectors.hex" tests/cases/recip_vectors.hex &&
+   cmp -s "$work/arith/cvt_vectors.hex" tests/cases/cvt_vectors.hex; then
+  report PASS arith_vectors_current ""
+else
+  report FAIL arith_vectors_current "committed vectors differ from model/gen_arith_vectors.py"
+fi
+echo "running lane_rule_probes"
+if python3 model/probe_lane_rules.py > "$work/lane_rule_probes.log" 2>&1; then
+  report PASS lane_rule_probes ""
+else
+  grep "^FAIL" "$work/lane_rule_probes.log" | sed 's/^/  /'
+  report FAIL lane_rule_probes "log $work/lane_rule_probes.log"
+fi
+
 # Filter microprogram on the instruction-set model against the reference
 echo "running filter_iss"
 if python3 model/compare_filter.py > "$work/filter_iss.log" 2>&1; then
