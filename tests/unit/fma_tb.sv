@@ -42,7 +42,7 @@ module fma_tb;
   string       vector_file;
   int          report_limit;
 
-  // Issue bookkeeping, indexed by issue cycle
+  // Issue bookkeeping
   int          issued_vector [$];
   int          issued_cycle [$];
   int          addend_vector [ADDEND_DELAY+1];

@@ -164,6 +164,7 @@ module lane_tb;
     end
   endtask
 
+  // Step to the next clock
   always @(posedge clk_smp) begin
     if (rst_n) begin
       present(clock + 1);
