@@ -1,0 +1,49 @@
+# Lherzolite-VTL scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+# The tester's shift clock enters on the core clock pad and reaches every domain
+# through the test clock muxes.
+create_clock -name clk_scan -period 50.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode pins
+# Hold test mode and scan enable high, so that every chain shifts on clk_scan.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# Hold the BIST start low after its synchronizer, so that the pad's path into the first stage stays timed.
+set_case_analysis 0 [get_pins -of_objects [get_cells *u_sync_mbist_en.stage2*] -filter "direction == output"]
+
+# Board
+set_load 10.0 [all_outputs]
+set_input_transition 0.5 [all_inputs]
+
+# Scan pads against the tester, a fifth of the shift period outside the chip
+set tester [at_mean_arrival clk_scan]
+set_input_delay {*}$tester -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$tester -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$tester -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]
+
+# Functional pads
+# While the chains shift, the functional inputs reach only data pins that the scan
+# multiplexers shut out, and the tester ignores the functional outputs, so these paths
+# are bounded to one core period and not checked for hold.
+set_max_delay 7.1428 -ignore_clock_latency -from [get_ports {fe_l* spi_mosi spi_cs_n}]
+set_false_path -hold -from [get_ports {fe_l* spi_mosi spi_cs_n}]
+set_max_delay 7.1428 -ignore_clock_latency -to [get_ports {spi_miso pps epoch_irq mbist_done mbist_fail}]
+set_false_path -hold -to [get_ports {spi_miso pps epoch_irq mbist_done mbist_fail}]
+
+# Asynchronous inputs
+# In test mode rst_n reaches every register's reset past the bypassed synchronizers, and the
+# tester holds it still while shifting. mbist_en still enters through its synchronizer.
+set_max_delay 7.1428 -ignore_clock_latency -from [get_ports {rst_n mbist_en}]
+set_false_path -hold -from [get_ports {rst_n mbist_en}]
