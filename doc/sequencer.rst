@@ -453,26 +453,37 @@ Word (in half)  Unit      Content
 2-23                      state ``x`` after the updates, before propagation
 32 + 8n         m         lane ``n`` code residual ``rc``
 33 + 8n         m/s       frequency residual ``rf``
-34 + 8n                   code discriminator ``Dc``
-35 + 8n                   frequency discriminator ``Df``
-36 + 8n                   prompt power
+34 + 8n                   prompt power ``pp``
+35 + 8n         integer   band, enabled and sample in epoch (dump word 7)
+36 + 8n         integer   code NCO phase at the code epoch (dump word 8)
 37 + 8n         integer   code rate word sent
 38 + 8n         integer   carrier rate word sent
-39 + 8n         integer   dump tag
+39 + 8n         integer   dump tag (dump word 6)
 =============== ========= ====================================================
 
 Words 32 + 8n to 36 + 8n and 39 + 8n are written for every enabled lane with a
-matching dump. ``rc``, ``rf``, ``Dc`` and ``Df`` are 0.0 where they were not
-formed. Words 37 + 8n and 38 + 8n are written for every enabled lane. The
-other words of a lane keep older values.
+matching dump. The three dump words are copied as they were read. ``rc`` and
+``rf`` are 0.0 where they were not formed. Words 37 + 8n and 38 + 8n are
+written for every enabled lane. The other words of a lane keep older values.
+The sample in epoch and the code phase give the host the time of the lane's
+code epoch within the filter epoch, which it needs for a pseudorange and for the
+PPS constants in ``u_mem_filt``.
 
 Dump words
 ~~~~~~~~~~
 
 Lane ``n`` of half ``h`` starts at dump address ``128h + 10n``. The sequencer
-reads words 0 to 6: ``IE``, ``QE``, ``IP``, ``QP``, ``IL``, ``QL`` (sign-extended
-integers) and the tag ``{filter_epoch[15:0], code_epoch_count[7:0],
-rate_seq[7:0]}``. Words 7 to 9 are not read.
+reads words 0 to 8: ``IE``, ``QE``, ``IP``, ``QP``, ``IL``, ``QL`` (sign-extended
+integers), the tag ``{filter_epoch[15:0], code_epoch_count[7:0],
+rate_seq[7:0]}``, word 7 ``{band, enabled, 14'b0, sample_in_epoch[15:0]}`` and
+word 8, the code NCO phase at the code epoch sample. Words 7 and 8 are only
+copied to the measurements.
+
+Word 9, the carrier NCO phase, is not read and not reported. A lane record of
+the measurement half has eight words, which fill the half at 12 lanes (32 + 8 x
+12 = 128), so a ninth word would not fit. The filter tracks the carrier
+frequency from successive prompts and never the carrier phase, and neither the
+pseudorange nor the PPS placement needs it.
 
 
 Filter cycle
@@ -493,10 +504,9 @@ The program runs the steps below once per event. ``x`` is ``u_mem_filt`` words
 3. Copy ``x`` to ``xs``. The measurement half is ``m = 1 - word 209``.
 
 4. Discriminators, for lane ``n`` = 0 to 11 in order. The lane's flags,
-   ``rc``, ``rf``, ``Dc`` and ``Df`` start at 0. A lane that is not enabled is
-   left here. A lane whose tag epoch (bits 31:16) differs from ``E`` is left
-   here too, and it has no matching dump. Otherwise, with ``ip = int2fp(IP)``
-   and so on:
+   ``rc`` and ``rf`` start at 0. A lane that is not enabled is left here. A
+   lane whose tag epoch (bits 31:16) differs from ``E`` is left here too, and
+   it has no matching dump. Otherwise, with ``ip = int2fp(IP)`` and so on:
 
    * ``pp = fma(qp, qp, fma(ip, ip, +0))``
    * ``pE = fma(qe, qe, fma(ie, ie, +0))``, ``pL = fma(ql, ql, fma(il, il,
@@ -679,18 +689,18 @@ is taken.
 Step                                                Core cycles
 =================================================== ==============
 Start, copy of the state, selection of the halves   276
-Discriminators and residuals, 12 lanes              6,739
+Discriminators and residuals, 12 lanes              6,787
 24 updates                                          18,715
 Report of the state and the lane flags              313
 Propagation of the state and the covariance         1,399
 PPS phase and rates, 12 lanes                       3,381
-``filter_cycles``, against 70,000                   30,827
+``filter_cycles``, against 70,000                   30,875
 =================================================== ==============
 
 One update takes about 780 cycles, of which 516 are vector operations (five
 ``VPHT``, ``VGAIN``, ``VXUPD`` and ``VPUPD`` for a code update) and the rest
-scalar work. A lane costs about 2,070 cycles in all, so the cycle stays under
-70,000 at every lane count from 8 to 12. Every cycle that a rate transfer takes
-beyond the 18 of the model adds 13 cycles (12 lanes and the PPS phase). The
-first cycle after a reset or an initialization request adds about 700 cycles
-for the initialization.
+scalar work. The same run at ``N_LANES`` = 8 gives 21,551 cycles, so a lane
+costs about 2,330 cycles in all and the cycle stays under 70,000 at every lane
+count from 8 to 12. Every cycle that a rate transfer takes beyond the 18 of the
+model adds 13 cycles (12 lanes and the PPS phase). The first cycle after a reset
+or an initialization request adds about 700 cycles for the initialization.

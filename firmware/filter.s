@@ -45,6 +45,8 @@
 ; dump record
 .equ DUMP_WORDS 10
 .equ TAG        6
+.equ TIMING     7
+.equ PHASE      8
 
 ; u_mem_meas half
 .equ M_EPOCH    0
@@ -159,8 +161,6 @@ disc_lane:
         itof    r7, r1
         fma     r8, r6, r6, r0
         fma     r8, r7, r7, r8
-        iori    r9, r0, 0
-        iori    r10, r0, 0
         iori    r11, r0, 0
         iori    RCV, r0, 0
         iori    RFV, r0, 0
@@ -273,9 +273,11 @@ resid_done:
         st      r1, chan, CB, PREVN
         st      RCV, meas, LM, 0
         st      RFV, meas, LM, 1
-        st      r9, meas, LM, 2
-        st      r10, meas, LM, 3
-        st      r8, meas, LM, 4
+        st      r8, meas, LM, 2
+        ld      r1, dump, LB, TIMING
+        st      r1, meas, LM, 3
+        ld      r1, dump, LB, PHASE
+        st      r1, meas, LM, 4
         st      r5, meas, LM, 7
 disc_next:
         iaddi   LANE, LANE, 1
