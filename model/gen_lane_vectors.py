@@ -12,6 +12,7 @@ from vtl_signal import Satellite
 GENERATOR = "model/gen_lane_vectors.py"
 CONTROL = 1
 RATE = 2
+LANE_RESET = 3
 
 
 class Scenario:
@@ -23,9 +24,13 @@ class Scenario:
         self.timer_epoch = timer_epoch
         self.seed = seed
         self.events = {}
+        self.resets = []
 
     def control(self, clock, enable, band):
         self.events.setdefault(clock, {})["control"] = (enable, band)
+
+    def lane_reset(self, clock, length):
+        self.resets.append((clock, length))
 
     def rate(self, clock, code, carrier, seq):
         self.events.setdefault(clock, {})["rate"] = (lane_model.clamp_code_rate(code), carrier & 0xFFFFFFFF, seq)
@@ -42,8 +47,9 @@ def run(scenario, samples):
         if tick:
             ticks.append(clock)
         events = scenario.events.get(clock, {})
+        in_reset = any(start <= clock < start + length for start, length in scenario.resets)
         record = lane.clock(int(samples[clock]), tick, epoch, sample_count,
-                            events.get("control"), events.get("rate"))
+                            events.get("control"), events.get("rate"), in_reset)
         if record is not None:
             records.append((clock, record))
         timer.advance()
@@ -83,12 +89,15 @@ def write_scenario(scenario, out):
                 events.append((clock, CONTROL, values[0], values[1], 0))
             else:
                 events.append((clock, RATE) + tuple(values))
+    for clock, length in scenario.resets:
+        events.append((clock, LANE_RESET, length, 0, 0))
+    events.sort(key=lambda event: (event[0], event[1]))
     words = [len(events), scenario.timer_start, scenario.timer_epoch, scenario.clocks]
     for event in events:
         words += list(event)
     write_packed(os.path.join(out, f"lane_{scenario.name}_events.hex"), scenario.seed,
-                 "event count, timer start sample and epoch, clocks, then per event: clock, kind (1 control, 2 rate), "
-                 "enable or code rate, band or carrier rate, rate sequence",
+                 "event count, timer start sample and epoch, clocks, then per event: clock, kind (1 control, 2 rate, "
+                 "3 lane reset), enable or code rate or reset length, band or carrier rate, rate sequence",
                  words, 5)
 
     words = [len(records)]
@@ -201,12 +210,43 @@ def tick_scenario():
     return scenario
 
 
+def reset_scenario():
+    """Two lane resets in mid-epoch while enabled, each followed by a tick with no code epoch."""
+    satellites = [
+        Satellite(slot=4, doppler_l1=-2700.0, cn0_db=50.0, phase_l1=0.2),
+        Satellite(slot=-1, doppler_l1=1900.0, cn0_db=47.0, code_offset=300.2),
+    ]
+    target = satellites[0]
+    target.code_offset = aligned_offset(target, 2, 0.1)
+    scenario = Scenario("reset", satellites, 5 * SAMPLES_PER_EPOCH + 3000, 12000, 0x4000, 14)
+    code = signal.code_rate_word(target)
+    carrier = signal.carrier_rate_word(target, 0)
+    scenario.rate(0, code, carrier, 21)
+    scenario.control(1, 1, 0)
+
+    # the first reset clears a pending rate and drops one sent during it, so the tick applies reset values
+    epochs = code_epochs(scenario)
+    first = epochs[1] + 17000
+    scenario.lane_reset(first, 20)
+    scenario.rate(first - 3, code + 999, carrier + 999, 22)
+    scenario.rate(first + 10, code + 555, carrier + 555, 23)
+    ticks = [clock for clock in range(first, scenario.clocks)
+             if (scenario.timer_start + clock) % SAMPLES_PER_EPOCH == 0]
+    scenario.rate(ticks[0] + 100, code, carrier, 24)
+
+    # the second reset is followed by a rate that the next tick applies
+    second = ticks[1] + 12000
+    scenario.lane_reset(second, 5)
+    scenario.rate(second + 50, code - 300, carrier - 300, 25)
+    return scenario
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for scenario in (tracking_scenario(), events_scenario(), tick_scenario()):
+    for scenario in (tracking_scenario(), events_scenario(), tick_scenario(), reset_scenario()):
         write_scenario(scenario, args.out)
 
 

@@ -10,7 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 MODEL = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.normpath(os.path.join(MODEL, "..", "tests", "cases"))
-SCENARIOS = ("track", "events", "tick")
+SCENARIOS = ("track", "events", "tick", "reset")
 
 # Each change swaps one text of vtl_lane.py for another
 CHANGES = {
@@ -36,16 +36,24 @@ CHANGES = {
         "                self.half_chip = 0\n"),
     "no apply at the tick": ("(tick and not self.epoch_seen)", "False"),
     "rate taken in the clock of its delivery": (
-        "        record = None\n"
-        "        if self.enable:\n"
+        "        elif self.enable:\n"
         "            record = self.process(sample_bits, tick, filter_epoch, sample_in_epoch)\n",
-        "        record = None\n"
-        "        if rate is not None:\n"
-        "            self.code_rate_pending = self.stored_code_rate(rate[0])\n"
-        "            self.carr_rate_pending = rate[1] & MASK32\n"
-        "            self.seq_pending = rate[2] & 0xFF\n"
-        "        if self.enable:\n"
+        "        elif self.enable:\n"
+        "            if rate is not None:\n"
+        "                self.code_rate_pending = self.stored_code_rate(rate[0])\n"
+        "                self.carr_rate_pending = rate[1] & MASK32\n"
+        "                self.seq_pending = rate[2] & 0xFF\n"
         "            record = self.process(sample_bits, tick, filter_epoch, sample_in_epoch)\n"),
+    "pending rates kept through a lane reset": (
+        "            self.reset_datapath()\n",
+        "            pending = (self.code_rate_pending, self.carr_rate_pending, self.seq_pending)\n"
+        "            self.reset_datapath()\n"
+        "            self.code_rate_pending, self.carr_rate_pending, self.seq_pending = pending\n"),
+    "code-epoch count kept through a lane reset": (
+        "            self.reset_datapath()\n",
+        "            count = self.code_epoch_count\n"
+        "            self.reset_datapath()\n"
+        "            self.code_epoch_count = count\n"),
     "early and late swapped": (
         "early = HALF_CHIP_VALUE[(self.half_chip + 1) % HALF_CHIPS]",
         "early = HALF_CHIP_VALUE[(self.half_chip + HALF_CHIPS - 1) % HALF_CHIPS]"),

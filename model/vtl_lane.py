@@ -98,17 +98,22 @@ class Lane:
         return (1 << 26) | (rate & 0x3FFFFFF)
 
     def clock(self, sample_bits, tick=False, filter_epoch=0, sample_in_epoch=0,
-              control=None, rate=None):
+              control=None, rate=None, lane_reset=False):
         """Run one sample clock.
 
         sample_bits packs l1_i, l1_q, l2_i, l2_q two bits each from bit 0 up.
         control is (enable, band) when a lane-control transfer is delivered in
         this clock, rate is (code, carrier, seq) for a lane-rate transfer.
+        lane_reset holds the datapath and the pending rates in reset through
+        the clock, while enable and band_pending keep their own reset.
         Returns the dump record (ten words) when this clock is a code epoch of
         an enabled lane, else None.
         """
         record = None
-        if self.enable:
+        if lane_reset:
+            self.reset_datapath()
+            rate = None
+        elif self.enable:
             record = self.process(sample_bits, tick, filter_epoch, sample_in_epoch)
 
         # transfers delivered in this clock land at its end

@@ -11,6 +11,7 @@ module lane_tb;
 
   logic        clk_smp = 1'b0;
   logic        rst_n;
+  logic        lane_reset_n = 1'b1;
   logic [1:0]  sample_l1_i = '0;
   logic [1:0]  sample_l1_q = '0;
   logic [1:0]  sample_l2_i = '0;
@@ -34,7 +35,7 @@ module lane_tb;
   vtl_lane u_dut (
     .clk_smp        (clk_smp),
     .rst_smp_n      (rst_n),
-    .rst_lane_n     (rst_n),
+    .rst_lane_n     (rst_n & lane_reset_n),
     .test_enable    (1'b0),
     .sample_l1_i    (sample_l1_i),
     .sample_l1_q    (sample_l1_q),
@@ -74,6 +75,8 @@ module lane_tb;
   int errors = 0;
   int timer_start;
   int timer_epoch;
+  int reset_from = -1;
+  int reset_to = -1;
 
   // Dump reader state
   logic        request_before = 1'b0;
@@ -154,6 +157,9 @@ module lane_tb;
         ctrl_write <= 1'b1;
         ctrl_enable <= event_field(next_event, 2) != 0;
         ctrl_band <= event_field(next_event, 3) != 0;
+      end else if (event_field(next_event, 1) == 3) begin
+        reset_from = index;
+        reset_to = index + int'(event_field(next_event, 2));
       end else begin
         rate_write <= 1'b1;
         rate_code <= event_field(next_event, 2);
@@ -163,6 +169,16 @@ module lane_tb;
       next_event++;
     end
   endtask
+
+  // Hold the lane reset over the edges that end clocks reset_from to reset_to - 1
+  always @(negedge clk_smp) begin
+    if (clock == reset_from) begin
+      lane_reset_n = 1'b0;
+    end
+    if (clock == reset_to) begin
+      lane_reset_n = 1'b1;
+    end
+  end
 
   // Step to the next clock
   always @(posedge clk_smp) begin

@@ -208,7 +208,7 @@ expect_rejection fp_cvt_bad_result fp_cvt_tb "$cvt_sources" "^mismatch vector 5:
 
 # Correlator lane, one run per scenario, with word 3 of record 1 corrupted once
 lane_sources="rtl/vtl_pkg.sv rtl/vtl_clkgate.sv rtl/vtl_code_gen.sv rtl/vtl_lane_mixer.sv rtl/vtl_lane.sv tests/unit/lane_tb.sv"
-for scenario in track events tick; do
+for scenario in track events tick reset; do
   simulate "lane_$scenario" lane_tb "$lane_sources" +scenario=$scenario
 done
 mkdir -p "$work/lane_bad"
