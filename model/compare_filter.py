@@ -21,11 +21,10 @@ CODE_NOMINAL = 125413045.0
 
 # Tolerance factors k of k * u * M, where M is the sum of the magnitudes that a
 # quantity is formed from: twice the number of dependent roundings, 2 for the
-# prompt power, 8 for a discriminator (powers, sum, reciprocal, product) and 16
-# for a residual. The state, the covariance and everything computed from them
-# take 32 for each scalar update and two more for the propagation.
+# prompt power and 14 for a residual (8 in its discriminator and 6 terms,
+# rounded up to 16). The state, the covariance and everything computed from
+# them take 32 for each scalar update and two more for the propagation.
 FACTOR_POWER = 4
-FACTOR_DISCRIMINATOR = 16
 FACTOR_RESIDUAL = 32
 FACTOR_UPDATE = 32
 
@@ -118,7 +117,9 @@ def write_dumps(sequencer, case, cycle, epoch, sent):
         for index, number in enumerate(values):
             sequencer.dump[base + index] = int(round(number)) & 0xFFFFFFFF
         sequencer.dump[base + 6] = tag
-        sequencer.dump[base + 7] = 0x40000000
+        sequencer.dump[base + 7] = (rng.getrandbits(1) << 31) | (1 << 30) | rng.randrange(35000)
+        sequencer.dump[base + 8] = rng.randrange(1 << 27)
+        sequencer.dump[base + 9] = rng.getrandbits(32)
     return half
 
 
@@ -141,7 +142,8 @@ def snapshot(sequencer, half, epoch):
     dumps = []
     for lane in range(12):
         base = 128 * half + 10 * lane
-        dumps.append([fp.to_signed32(sequencer.dump[base + k]) for k in range(6)] + [sequencer.dump[base + 6]])
+        dumps.append([fp.to_signed32(sequencer.dump[base + k]) for k in range(6)]
+                     + [sequencer.dump[base + k] for k in (6, 7, 8)])
     covariance = np.array([[value(bits) for bits in row] for row in sequencer.covariance()])
     return kalman.FilterInputs(
         x=np.array([value(filt[i]) for i in range(STATES)]), covariance=covariance,
@@ -227,12 +229,10 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
                              lane_ref["rc_magnitude"], FACTOR_RESIDUAL)
             comparison.close(where, f"frequency residual[{n}]", value(meas[mb + 1]), lane_ref["rf"],
                              lane_ref["rf_magnitude"], FACTOR_RESIDUAL)
-            comparison.close(where, f"code discriminator[{n}]", value(meas[mb + 2]), lane_ref["dc"],
-                             lane_ref["dc_magnitude"], FACTOR_DISCRIMINATOR)
-            comparison.close(where, f"frequency discriminator[{n}]", value(meas[mb + 3]), lane_ref["df"],
-                             lane_ref["df_magnitude"], FACTOR_DISCRIMINATOR)
-            comparison.close(where, f"prompt power[{n}]", value(meas[mb + 4]), lane_ref["prompt_power"],
+            comparison.close(where, f"prompt power[{n}]", value(meas[mb + 2]), lane_ref["prompt_power"],
                              lane_ref["prompt_power"], FACTOR_POWER)
+            comparison.exact(where, f"dump status[{n}]", meas[mb + 3], lane_ref["status"])
+            comparison.exact(where, f"dump code phase[{n}]", meas[mb + 4], lane_ref["code_phase"])
             comparison.exact(where, f"dump tag[{n}]", meas[mb + 7], lane_ref["tag"])
         if "code" in lane_ref:
             comparison.integer(where, f"code rate word[{n}]", fp.to_signed32(meas[mb + 5]), lane_ref["code"],

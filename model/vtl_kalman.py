@@ -55,7 +55,7 @@ class FilterInputs:
     n_lanes: int
     half: int
     epoch: int
-    dumps: list                 # per lane: [IE, QE, IP, QP, IL, QL, tag] as integers
+    dumps: list                 # per lane: IE, QE, IP, QP, IL, QL, tag, status, code phase
 
 
 def reciprocal_flagged(value):
@@ -122,7 +122,7 @@ def filter_cycle(inputs):
         report = out["lanes"][n]
         if not (enabled >> n) & 1:
             continue
-        ie, qe, ip, qp, il, ql, tag = inputs.dumps[n]
+        ie, qe, ip, qp, il, ql, tag, status, code_phase = inputs.dumps[n]
         if (tag >> 16) & 0xFFFF != inputs.epoch:
             continue
         lane = lanes[n]
@@ -174,7 +174,8 @@ def filter_cycle(inputs):
                       dc_magnitude=code_magnitude, df_magnitude=freq_magnitude,
                       dc=code_disc if code_disc is not None else 0.0,
                       df=freq_disc if freq_disc is not None else 0.0,
-                      prompt_power=prompt_power, tag=tag, flags=flags[n])
+                      prompt_power=prompt_power, tag=tag, status=status, code_phase=code_phase,
+                      flags=flags[n])
 
     # scalar updates
     applied_code = 0
