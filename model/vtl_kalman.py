@@ -171,7 +171,6 @@ def filter_cycle(inputs):
         lane.prev_count = count + 256
         report.update(matched=True, rc=residual[n][0], rf=residual[n][1],
                       rc_magnitude=residual_magnitude[n][0], rf_magnitude=residual_magnitude[n][1],
-                      dc_magnitude=code_magnitude, df_magnitude=freq_magnitude,
                       dc=code_disc if code_disc is not None else 0.0,
                       df=freq_disc if freq_disc is not None else 0.0,
                       prompt_power=prompt_power, tag=tag, status=status, code_phase=code_phase,
