@@ -84,6 +84,10 @@ def host_setup(sequencer, case):
         chan[base + 8] = word(-carrier / LIGHT / 35e6 * 2**32)
         chan[base + 9] = word(LIGHT / carrier / (2.0 * math.pi * 0.001))
         chan[base + 10] = word(1.0)
+
+        # leave stale lane state for the initialization to clear
+        for offset in range(11, 21):
+            chan[base + offset] = rng.getrandbits(32)
     sequencer.lane_enable = case.enable
 
 
@@ -197,6 +201,7 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
     factor = FACTOR_UPDATE * (reference["updates"] + 2)
 
     # discrete outcomes
+    comparison.exact(where, "measurement epoch", meas[base], reference["epoch"])
     comparison.exact(where, "update mask", meas[base + 1],
                      (reference["applied_freq"] << 16) | reference["applied_code"])
     comparison.exact(where, "lane_skip", sequencer.lane_skip, reference["lane_skip"])
@@ -213,6 +218,7 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
         cb = 21 * n
         comparison.exact(where, f"flags[{n}]", filt[160 + n], lane_ref.get("flags", 0))
         comparison.exact(where, f"previous count[{n}]", chan[cb + 13], lane_after.prev_count)
+        comparison.exact(where, f"reserved word[{n}]", chan[cb + 14], lane_after.spare)
         comparison.exact(where, f"previous prompt[{n}]", (value(chan[cb + 11]), value(chan[cb + 12])),
                          (lane_after.prev_i, lane_after.prev_q))
         comparison.exact(where, f"entry numbers[{n}]", (chan[cb + 15], chan[cb + 18]),

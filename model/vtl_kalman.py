@@ -283,6 +283,7 @@ def filter_cycle(inputs):
                                range_end_magnitude=reference_magnitude + abs(inputs.dt) * steer_magnitude)
         out["transfers"].append((n, seq, code & 0xFFFFFFFF, carrier & 0xFFFFFFFF))
 
+    out["epoch"] = inputs.epoch
     out["seq"] = seq
     out["half_written"] = half_written
     out["published"] = half_written
