@@ -63,6 +63,9 @@ set rail_width 0.44
 set strap_width 5.0
 set strap_pitch 75.6
 set strap_offset 20.0
+set pad_strap_width 15.0
+set pad_straps 2
+set pad_strap_cut_spacing 1.06
 set macro_strap_width 2.0
 set macro_strap_pitch 16.0
 set macro_strap_offset 4.0
