@@ -43,18 +43,40 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 > $results/4_place_hold.rpt
 report_design_area
 
-# Report the cells' density in the rows left free by macros, halos and blockages
+# Report the cells' density in the free rows, over the core and in the covariance band
 set block [ord::get_db_block]
-set cell_area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE" || [string match "CORE_*" [$master getType]]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+proc density {x1 y1 x2 y2} {
+    global block
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            set cells [expr {$cells + [$box dx] * double([$box dy])}]
+        }
     }
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set dx [expr {min([$box xMax], $x2) - max([$box xMin], $x1)}]
+        set dy [expr {min([$box yMax], $y2) - max([$box yMin], $y1)}]
+        if {$dx > 0 && $dy > 0} {
+            set rows [expr {$rows + $dx * double($dy)}]
+        }
+    }
+    return [expr {100.0 * $cells / $rows}]
 }
-set row_area 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+proc macro_box {name} {
+    global block
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$name.*" [$inst getName]]} {
+            return [$inst getBBox]
+        }
+    }
+    error "place: no macro under $name"
 }
-puts [format "place: cell density %.1f%% of the free rows" [expr {100.0 * $cell_area / $row_area}]]
+set core [$block getCoreArea]
+puts [format "place: cell density %.1f%% of the free rows" [density [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+set cov [macro_box u_mem_cov1]
+set fp [macro_box u_mem_fp0]
+puts [format "place: cell density %.1f%% in the band between the strip pairs" [density [$fp xMin] [$fp yMax] [$cov xMax] [$cov yMin]]]
