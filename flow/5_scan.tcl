@@ -99,16 +99,28 @@ dict for {root count} $tree_of {
     puts "scan: tree $root holds $count units"
 }
 
-# Order the trees from west to east by their mean x
+# Order the trees from west to east by their mean x, with the core tree in the middle
+# Lockup latches then join only the core tree to another, and every such step is a
+# crossing that the functional constraints already bound.
 set tree_x {}
 foreach unit $units {
     dict lappend tree_x [lindex $unit 0] [lindex $unit 1]
 }
+set core_tree [[pad_core_net $clock_pad] getInst]
+set core_tree [$core_tree getName]
+if {![dict exists $tree_x $core_tree]} {
+    error "scan: no flop on the tree of $clock_pad"
+}
 set ranked {}
 dict for {root xs} $tree_x {
-    lappend ranked [list $root [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+    if {$root ne $core_tree} {
+        lappend ranked [list $root [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+    }
 }
-set tree_order [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
+set others [lmap item [lsort -real -index 1 $ranked] {lindex $item 0}]
+set half [expr {([llength $others] + 1) / 2}]
+set tree_order [concat [lrange $others 0 $half-1] [list $core_tree] [lrange $others $half end]]
+puts "scan: trees in chain order: $tree_order"
 
 # Walk each tree in columns, up one and down the next, so that neighbours in a chain
 # are neighbours on the die

@@ -1,0 +1,154 @@
+# Lherzolite-VTL clock trees
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read both corners, so that hold is repaired at the fast one
+set fast_libs [string map {
+    stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C
+    bist_slow_1p08V_125C bist_fast_1p32V_m55C
+    io_slow_1p08V_3p0V_125C io_fast_1p32V_3p6V_m40C
+} $slow_libs]
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $results/5_scan.odb
+read_sdc -mode func $sdc_func
+define_scene func_slow -mode func -liberty $slow_libs
+define_scene func_fast -mode func -liberty $fast_libs
+source $rc_script
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the core side of the clock pad
+set core_root ""
+foreach iterm [[[$block findBTerm $clock_pad] getNet] getITerms] {
+    set core_pin [[$iterm getInst] findITerm p2c]
+    if {$core_pin ne "NULL"} {
+        set core_root [$core_pin getNet]
+    }
+}
+if {$core_root eq ""} {
+    error "cts: no core net behind the $clock_pad pad"
+}
+
+# Take the test inputs of the clock muxes off clk_core
+# In test mode clk_core reaches clk_smp and clk_spi through these muxes. Left on, they pull
+# both trees into the core tree, whose insertion delay then follows the gated lane branches.
+set test_inputs {}
+foreach iterm [$core_root getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A1" && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+        lappend test_inputs $iterm
+    }
+}
+foreach iterm $test_inputs {
+    $iterm disconnect
+}
+puts "cts: [llength $test_inputs] clock mux test inputs set aside"
+
+# Build the trees
+# The library's fanout limit of 8 holds on clocks too, so leaf clusters take 8 sinks at most.
+# Only the two strongest buffers and a slew aim of 0.2 ns keep clk_core to seven levels. With
+# the default aim of about 0.09 ns the tree took nine levels and missed the 1.5 ns insertion limit.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters \
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8}
+
+# Hang each mux test input on the nearest core tree net with room and no inversion
+set tree_nets {}
+set pending [list $core_root 0]
+while {[llength $pending]} {
+    set pending [lassign $pending net parity]
+    set driver [$net getFirstOutput]
+    if {!$parity && [llength [$net getITerms]] < 9 && $driver ne "NULL"} {
+        lappend tree_nets $net
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf* [$master getName]]} {
+            lappend pending [[[$iterm getInst] findITerm X] getNet] $parity
+        } elseif {[string match sg13g2_inv* [$master getName]]} {
+            lappend pending [[[$iterm getInst] findITerm Y] getNet] [expr {!$parity}]
+        }
+    }
+}
+foreach iterm $test_inputs {
+    set mux [$iterm getInst]
+    lassign [$mux getLocation] mux_x mux_y
+    set best ""
+    set best_distance 1e30
+    foreach net $tree_nets {
+        if {[llength [$net getITerms]] >= 9} {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no core tree net for [$mux getName]/A1"
+    }
+    $iterm connect $best
+    puts "cts: [$mux getName]/A1 on [$best getName], [expr {$best_distance / $dbu}] um away"
+}
+
+# List the SRAM clock pins with the register tree nets that they share
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            set registers 0
+            foreach load [[$iterm getNet] getITerms] {
+                incr registers [[[$load getInst] getMaster] isSequential]
+            }
+            puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName] with [expr {$registers - 1}] registers"
+        }
+    }
+}
+
+# Time the trees in every mode: read the constraints again with the tree built, so that
+# port delays count from the registers' mean clock arrival
+set ::clock_tree_built 1
+set constraints [file dirname $sdc_func]
+read_sdc -mode func $sdc_func
+read_sdc -mode mbist $constraints/vtl_chip_mbist.sdc
+read_sdc -mode shift $constraints/vtl_chip_shift.sdc
+define_scene mbist_slow -mode mbist -liberty $slow_libs
+define_scene mbist_fast -mode mbist -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+foreach mode {func mbist shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+report_clock_latency -scenes func_slow -digits 3
+
+# Repair timing behind the tree
+# Hold is padded by 0.1 ns because the SRAM inputs need it and extraction takes some away.
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# Report what the tree and repair reached
+estimate_parasitics -placement
+report_clock_latency -scenes func_slow -digits 3
+report_clock_skew -scenes func_slow -digits 3
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $results/6_cts.odb
+write_def $results/6_cts.def
