@@ -58,7 +58,7 @@ floorplan: synth
 	@$(call settings_part,Floorplan,floorplan)
 	@$(call settings_part,Macros,macros)
 	@$(call settings_part,Power grid,pdn)
-	$(call stage,floorplan,$(STAMPS)/synth.sha $(LAYOUT_DIR)/core_side.txt flow/1_floorplan.tcl $(LAYOUT_DIR)/settings_floorplan.tcl,\
+	$(call stage,floorplan,$(STAMPS)/synth.sha $(LAYOUT_DIR)/core_side.txt flow/1_floorplan.tcl flow/scan_swap.tcl $(LAYOUT_DIR)/settings_floorplan.tcl,\
 	    $(LAYOUT_DIR)/1_floorplan.odb,$(LAYOUT_ENV) $(PNR) flow/1_floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1)
 	$(call stage,macros,$(STAMPS)/floorplan.sha flow/2_macros.tcl $(LAYOUT_DIR)/settings_macros.tcl,\
 	    $(LAYOUT_DIR)/2_macros.odb,$(LAYOUT_ENV) $(PNR) flow/2_macros.tcl > $(LAYOUT_DIR)/2_macros.log 2>&1)

@@ -116,5 +116,8 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 [get_cells -filter "ref_name =~ sg13g2_IOPad*"] -offset [list 5.0 [expr {-$bondpad_size}]]
 remove_io_rows
 
+# Swap every flop for its scan twin now, because a swap once the grid is built crashes
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

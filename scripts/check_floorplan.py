@@ -444,7 +444,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("settings", help="flow settings (Tcl)")
     parser.add_argument("--utilization", type=float, help="share of the core that cells and macros were sized to fill")
-    parser.add_argument("--margin", type=float, default=0.08, help="growth over that share allowed to repair")
+    parser.add_argument("--margin", type=float, default=0.10, help="growth over that share allowed to scan flops and repair")
     parser.add_argument("--self-test", action="store_true", help="also check that each rule fails on a damaged copy")
     args = parser.parse_args()
 
