@@ -242,6 +242,43 @@ it. While ``quiesce`` or ``mbist_active`` is 1 every memory enable is forced to
 ``quiesce`` comes before a filter reset, so no complete filter cycle overlaps
 either of them.
 
+Datapath clock
+~~~~~~~~~~~~~~
+
+A clock gate (``vtl_clkgate``) in the sequencer stops the filter datapath
+between filter cycles. Its output ``clk_filt`` clocks every register of the
+covariance path (the multiply-add, the ``PHt`` register file and the registers
+at the strip macros) and, in the sequencer, ``r1`` to ``r31``, the operand
+registers, the capture register of ``b_dout``, the reciprocal seed, the
+converters, the cycle counter and the rate-transfer words. The gate is enabled
+in every cycle in which ``busy`` is 1, an event is taken, or the engine is in
+any state other than the wait of ``WAITH``. It is therefore closed only while
+the program waits in ``WAITH`` for an event with ``busy`` at 0, and the
+``clk_filt`` edge at the end of the cycle in which an event is taken already
+reaches the datapath. The test enable input (``test_mode`` or ``scan_en``)
+opens it for scan.
+
+The registers below stay on ``clk_core``, because they must act while the
+datapath waits or because another unit reads them at any time:
+
+* the program counter, the instruction register, the engine state, ``F`` and
+  ``first``,
+* the half-ready synchronizer and its edge detector, ``busy``, ``half`` and
+  ``epoch``,
+* the request registers to the host bridge and to the dump buffer's port B,
+* ``cov_start``, ``cov_op``, ``cov_fn``, ``cov_index`` and ``xfer_valid``,
+* the status outputs that the host bridge reads (``filter_cycles``,
+  ``lane_skip``, ``last_epoch`` and the ``meas_pub`` outputs).
+
+An instruction ends only when its result is written, and a vector operation
+only with its last element, so nothing is in flight in the datapath when the
+program reaches ``WAITH``. Every strip enable and ``cov_filt_req`` is then 0,
+and it stays 0 for as long as the gate is closed. A host access reaches only
+``u_mem_chan``, ``u_mem_filt`` and ``u_mem_meas`` through the bridge, and BIST
+drives the strips through their BIST ports while ``busy`` is 0, so neither
+needs the gate open. The clock pins of the strip macros stay on ``clk_core``.
+The gate changes no result or cycle count of the instruction set.
+
 
 Covariance path
 ---------------
@@ -619,6 +656,8 @@ The parameter ``N_LANES`` (8 to 12) sets the lanes that the program may enable.
 Port                                       Dir   Function
 ========================================== ===== ===================================================
 ``clk_core``                               in    core clock
+``test_enable``                            in    opens the datapath clock gate (``test_mode`` or ``scan_en``)
+``clk_filt``                               out   gated datapath clock, to ``vtl_cov_path``
 ``rst_filt_n``                             in    chip or filter reset, asynchronous, active low
 ``rst_xfer_n``                             in    reset of the core end of the half-ready crossing
 ``quiesce``                                in    drop memory enables, offer no new transfer
@@ -657,7 +696,8 @@ vtl_cov_path
 ================================================= ===== ==============================================
 Port                                              Dir   Function
 ================================================= ===== ==============================================
-``clk_core``, ``rst_filt_n``                      in    as above
+``clk_filt``                                      in    gated datapath clock from ``vtl_sequencer``
+``rst_filt_n``                                    in    as above
 ``quiesce``, ``mbist_active``                     in    as above
 ``cov0_men``, ``cov0_wen``, ``cov0_ren``          out   ``u_mem_cov0`` functional port, from registers
 ``cov0_addr[7:0]``, ``cov0_din[31:0]``            out   address and write data

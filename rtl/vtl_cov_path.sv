@@ -1,7 +1,7 @@
 // Covariance path
 
 module vtl_cov_path (
-  input  logic        clk_core,
+  input  logic        clk_filt,
   input  logic        rst_filt_n,
   input  logic        quiesce,
   input  logic        mbist_active,
@@ -172,7 +172,7 @@ module vtl_cov_path (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_filt_n) begin
+  always_ff @(posedge clk_filt or negedge rst_filt_n) begin
     if (!rst_filt_n) begin
       gen_valid <= 1'b0;
       gen_gap <= 1'b0;
@@ -403,7 +403,7 @@ module vtl_cov_path (
 
   assign scalar_start = cov_start && cov_op == OP_FMA;
 
-  always_ff @(posedge clk_core or negedge rst_filt_n) begin
+  always_ff @(posedge clk_filt or negedge rst_filt_n) begin
     if (!rst_filt_n) begin
       stage_valid <= '0;
       stage_last <= '0;
@@ -423,7 +423,7 @@ module vtl_cov_path (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     stage_main_req[0] <= main_req;
     stage_main_addr[0] <= main_addr;
     stage_b_sel[0] <= early_b_sel;
@@ -478,7 +478,7 @@ module vtl_cov_path (
 
   assign last_done = stage_valid[AT_5] & stage_last[AT_5];
 
-  always_ff @(posedge clk_core or negedge rst_filt_n) begin
+  always_ff @(posedge clk_filt or negedge rst_filt_n) begin
     if (!rst_filt_n) begin
       op <= OP_FMA;
       fn <= '0;
@@ -513,7 +513,7 @@ module vtl_cov_path (
   // Capture read data at the pins
   logic [31:0] capture [4];
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     capture[COV0] <= cov0_dout;
     capture[COV1] <= cov1_dout;
     capture[FP0] <= fp0_dout;
@@ -531,7 +531,7 @@ module vtl_cov_path (
   assign block = quiesce | mbist_active;
   assign wrg_start = cov_start && cov_op == OP_WRG;
 
-  always_ff @(posedge clk_core or negedge rst_filt_n) begin
+  always_ff @(posedge clk_filt or negedge rst_filt_n) begin
     if (!rst_filt_n) begin
       pin_men <= '0;
       pin_wen <= '0;
@@ -548,7 +548,7 @@ module vtl_cov_path (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     for (int m = 0; m < 4; m++) begin
       if (stage_write_req[AT_4][m] & stage_valid[AT_4]) begin
         pin_addr[m] <= stage_write_addr[AT_4];
@@ -569,7 +569,7 @@ module vtl_cov_path (
 
   assign pht_b_index = cov_start ? cov_index : stage_j[AT_M1];
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     if (wrg_start) begin
       wrg_data <= cov_b;
     end
@@ -597,7 +597,7 @@ module vtl_cov_path (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     if (scalar_start) begin
       operand_a <= cov_a;
       operand_b <= cov_b;
@@ -639,7 +639,7 @@ module vtl_cov_path (
   logic [3:0] addend_cov0;
   logic [3:0] addend_cov1;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     for (int byte_index = 0; byte_index < 4; byte_index++) begin
       addend_cov0[byte_index] <= stage_c_main[AT_1] & stage_main_req[AT_1][COV0];
       addend_cov1[byte_index] <= stage_c_main[AT_1] & stage_main_req[AT_1][COV1];
@@ -661,7 +661,7 @@ module vtl_cov_path (
   logic        fma_overflow;
 
   vtl_fma u_fma (
-    .clk          (clk_core),
+    .clk          (clk_filt),
     .rst_n        (rst_filt_n),
     .in_valid     (stage_valid[AT_0]),
     .a            (operand_a),
@@ -676,7 +676,7 @@ module vtl_cov_path (
 
   // PHt register file
   vtl_cov_pht u_pht (
-    .clk          (clk_core),
+    .clk          (clk_filt),
     .write_enable (stage_valid[AT_5] & stage_write_pht[AT_5]),
     .write_index  (stage_i[AT_5]),
     .write_data   (fma_result),

@@ -4,6 +4,8 @@ module vtl_sequencer #(
   parameter int N_LANES = 10
 ) (
   input  logic        clk_core,
+  input  logic        test_enable,
+  output logic        clk_filt,
   input  logic        rst_filt_n,
   input  logic        rst_xfer_n,
   input  logic        quiesce,
@@ -209,7 +211,7 @@ module vtl_sequencer #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     for (int r = 1; r < 32; r++) begin
       if (write_enable && field_rd == 5'(r)) begin
         registers[r] <= write_data;
@@ -230,7 +232,7 @@ module vtl_sequencer #(
   assign convert_start = state == EXEC && (opcode == OP_ITOF || opcode == OP_FTOI);
 
   vtl_recip_seed u_seed (
-    .clk        (clk_core),
+    .clk        (clk_filt),
     .rst_n      (rst_filt_n),
     .in_valid   (seed_start),
     .x          (operand_a),
@@ -240,7 +242,7 @@ module vtl_sequencer #(
   );
 
   vtl_fp_cvt u_cvt (
-    .clk       (clk_core),
+    .clk       (clk_filt),
     .rst_n     (rst_filt_n),
     .in_valid  (convert_start),
     .to_int    (opcode == OP_FTOI),
@@ -388,15 +390,12 @@ module vtl_sequencer #(
       started <= 1'b0;
       half_sel <= 1'b0;
       epoch_sel <= '0;
-      cycle_count <= '0;
     end else begin
-      cycle_count <= cycle_count + 32'd1;
       if (event_accept) begin
         busy <= 1'b1;
         started <= 1'b1;
         half_sel <= half_index;
         epoch_sel <= half_epoch;
-        cycle_count <= '0;
       end
       if (state == WAIT_EVENT && started) begin
         started <= 1'b0;
@@ -407,10 +406,33 @@ module vtl_sequencer #(
     end
   end
 
+  // Datapath clock, stopped while the engine waits in WAITH with no event
+  logic datapath_enable;
+
+  assign datapath_enable = busy | event_accept | state != WAIT_EVENT;
+
+  vtl_clkgate u_clkgate (
+    .clk         (clk_core),
+    .enable      (datapath_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_filt)
+  );
+
+  // Count the cycles of a filter cycle from the event
+  always_ff @(posedge clk_filt or negedge rst_filt_n) begin
+    if (!rst_filt_n) begin
+      cycle_count <= '0;
+    end else if (event_accept) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 32'd1;
+    end
+  end
+
   // Dump read data at the pins
   logic [31:0] dump_data;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     dump_data <= b_dout;
   end
 
@@ -456,10 +478,6 @@ module vtl_sequencer #(
       cov_fn <= '0;
       cov_index <= '0;
       xfer_valid <= 1'b0;
-      xfer_index <= '0;
-      xfer_seq <= '0;
-      xfer_word0 <= '0;
-      xfer_word1 <= '0;
       filter_cycles <= '0;
       lane_skip <= '0;
       last_epoch <= '0;
@@ -534,10 +552,6 @@ module vtl_sequencer #(
         end
 
         XFER_OFFER: begin
-          xfer_index <= operand_a[3:0];
-          xfer_seq <= operand_d[7:0];
-          xfer_word0 <= operand_b;
-          xfer_word1 <= operand_c;
           xfer_valid <= ~quiesce;
           if (xfer_valid && xfer_ready) begin
             xfer_valid <= 1'b0;
@@ -552,7 +566,7 @@ module vtl_sequencer #(
   end
 
   // Operand registers
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_filt) begin
     if (state == READ) begin
       operand_a <= read_a;
       operand_b <= read_b;
@@ -560,6 +574,21 @@ module vtl_sequencer #(
     if (state == EXEC) begin
       operand_c <= read_a;
       operand_d <= read_b;
+    end
+  end
+
+  // Rate transfer words, held from the offer to the end of the transfer
+  always_ff @(posedge clk_filt or negedge rst_filt_n) begin
+    if (!rst_filt_n) begin
+      xfer_index <= '0;
+      xfer_seq <= '0;
+      xfer_word0 <= '0;
+      xfer_word1 <= '0;
+    end else if (state == XFER_OFFER) begin
+      xfer_index <= operand_a[3:0];
+      xfer_seq <= operand_d[7:0];
+      xfer_word0 <= operand_b;
+      xfer_word1 <= operand_c;
     end
   end
 
