@@ -454,11 +454,14 @@ module vtl_core
   logic [15:0] meas_pub_epoch;
   logic ctrl_filt_run;
   logic [11:0] lane_en;
+  logic clk_filt;
 
   vtl_sequencer #(
     .N_LANES (N_LANES)
   ) u_sequencer (
     .clk_core       (clk_core),
+    .test_enable    (test_enable),
+    .clk_filt       (clk_filt),
     .rst_filt_n     (rst_filt_n),
     .rst_xfer_n     (rst_xfer_core_n),
     .quiesce        (quiesce_core),
@@ -509,7 +512,7 @@ module vtl_core
   );
 
   vtl_cov_path u_cov_path (
-    .clk_core       (clk_core),
+    .clk_filt       (clk_filt),
     .rst_filt_n     (rst_filt_n),
     .quiesce        (quiesce_core),
     .mbist_active   (mbist_busy),
