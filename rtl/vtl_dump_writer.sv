@@ -1,0 +1,161 @@
+// Dump buffer writer
+
+module vtl_dump_writer
+  import vtl_pkg::*;
+#(
+  parameter int N_LANES = 10
+) (
+  input  logic                     clk_smp,
+  input  logic                     rst_smp_n,
+  input  logic                     rst_lane_n,
+  input  logic                     rst_dump_n,
+  input  logic                     quiesce_smp,
+
+  input  logic                     epoch_tick,
+  input  logic [15:0]              epoch_count,
+
+  input  logic [N_LANES-1:0]       dump_request,
+  input  logic [N_LANES-1:0]       dump_half,
+  input  logic [N_LANES-1:0][31:0] dump_data,
+  output logic [3:0]               dump_word,
+  output logic [N_LANES-1:0]       dump_ack,
+
+  output logic                     a_men,
+  output logic                     a_wen,
+  output logic [7:0]               a_addr,
+  output logic [31:0]              a_din,
+
+  output logic                     half_toggle,
+  output logic                     half_index,
+  output logic [15:0]              half_epoch
+);
+
+  localparam int LANE_BITS = 4;
+  localparam logic [3:0] LAST_WORD = 4'(DUMP_WORDS - 1);
+
+  logic rst_half_n;
+  logic rst_queue_n;
+
+  logic                 busy;
+  logic [LANE_BITS-1:0] lane;
+  logic                 half;
+  logic                 last_word;
+  logic                 advance;
+  logic                 pick;
+  logic [N_LANES-1:0]   candidates;
+  logic                 found;
+  logic [LANE_BITS-1:0] next_lane;
+
+  logic                 armed;
+  logic                 closing_half;
+  logic                 closing_pending;
+  logic                 release_half;
+
+  // Split the resets: memory BIST holds only the queue and port A
+  assign rst_half_n = rst_smp_n & rst_lane_n;
+  assign rst_queue_n = rst_half_n & rst_dump_n;
+
+  // Issue one word per clock unless quiesced
+  assign last_word = (dump_word == LAST_WORD);
+  assign advance = busy && !quiesce_smp;
+  assign pick = !quiesce_smp && (!busy || last_word);
+
+  // Pick the lowest requesting lane, skipping the one that is finishing
+  always_comb begin
+    candidates = dump_request;
+    if (busy) begin
+      candidates[lane] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    found = 1'b0;
+    next_lane = '0;
+    for (int i = N_LANES - 1; i >= 0; i--) begin
+      if (candidates[i]) begin
+        found = 1'b1;
+        next_lane = LANE_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_smp or negedge rst_queue_n) begin
+    if (!rst_queue_n) begin
+      busy <= 1'b0;
+      lane <= '0;
+      half <= 1'b0;
+      dump_word <= '0;
+    end else begin
+      if (advance) begin
+        dump_word <= last_word ? 4'd0 : dump_word + 4'd1;
+      end
+      if (pick) begin
+        busy <= found;
+        if (found) begin
+          lane <= next_lane;
+          half <= dump_half[next_lane];
+        end
+      end
+    end
+  end
+
+  // Take the request back as its last word is issued
+  always_comb begin
+    dump_ack = '0;
+    if (advance && last_word) begin
+      dump_ack[lane] = 1'b1;
+    end
+  end
+
+  // Register port A at the macro pins
+  always_ff @(posedge clk_smp or negedge rst_queue_n) begin
+    if (!rst_queue_n) begin
+      a_men <= 1'b0;
+      a_wen <= 1'b0;
+      a_addr <= '0;
+      a_din <= '0;
+    end else begin
+      a_men <= advance;
+      a_wen <= advance;
+      if (advance) begin
+        a_addr <= {half, 7'(lane * DUMP_WORDS) + {3'b0, dump_word}};
+        a_din <= dump_data[lane];
+      end
+    end
+  end
+
+  // Signal the closing half once none of its dumps is queued or at the pins
+  assign closing_half = !epoch_count[0];
+
+  always_comb begin
+    closing_pending = 1'b0;
+    for (int i = 0; i < N_LANES; i++) begin
+      if (dump_request[i] && dump_half[i] == closing_half) begin
+        closing_pending = 1'b1;
+      end
+    end
+  end
+
+  assign release_half = armed && !quiesce_smp && !closing_pending && !(a_men && a_addr[7] == closing_half);
+
+  always_ff @(posedge clk_smp or negedge rst_half_n) begin
+    if (!rst_half_n) begin
+      armed <= 1'b0;
+      half_toggle <= 1'b0;
+      half_index <= 1'b0;
+      half_epoch <= '0;
+    end else begin
+      if (epoch_tick) begin
+        armed <= 1'b1;
+      end else if (release_half) begin
+        armed <= 1'b0;
+      end
+      if (release_half && !epoch_tick) begin
+        half_toggle <= !half_toggle;
+        half_index <= closing_half;
+        half_epoch <= epoch_count - 16'd1;
+      end
+    end
+  end
+
+endmodule
