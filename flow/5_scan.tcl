@@ -262,7 +262,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $order_file
 
-# Take the scan enable off the placer's buffers
+# Take the scan enable off the placer's buffers and inverters
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "scan: [$inst getName] has no output"
+}
+
 set enable_pin [pad_core_net scan_en]
 set enable_root [$enable_pin getNet]
 set enable_pins {}
@@ -279,9 +288,9 @@ while {[llength $pending]} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* $master]} {
             lappend enable_pins $iterm
-        } elseif {[string match sg13g2_buf* $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv)} $master]} {
             lappend old_buffers $inst
-            lappend pending [[$inst findITerm X] getNet]
+            lappend pending [[output_pin $inst] getNet]
         }
     }
 }
@@ -290,7 +299,7 @@ foreach iterm $enable_pins {
 }
 set kept_buffers 0
 foreach inst [lreverse $old_buffers] {
-    set out [[$inst findITerm X] getNet]
+    set out [[output_pin $inst] getNet]
     if {[llength [$out getITerms]] > 1} {
         incr kept_buffers
         continue
