@@ -41,7 +41,7 @@ settings_part = awk '/^\# [A-Z]/ {keep = ($$0 == "\# Design" || $$0 == "\# $(1)"
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
 	CORE_SIDE_FILE=$(LAYOUT_DIR)/core_side.txt
 
-.PHONY: synth floorplan place picture check-floorplan clean-layout
+.PHONY: synth floorplan place scan cts picture check-floorplan clean-layout
 
 synth:
 	@mkdir -p $(SYNTH_DIR) $(STAMPS)
@@ -70,6 +70,15 @@ place: floorplan
 	$(call stage,place,$(STAMPS)/pdn.sha flow/4_place.tcl $(LAYOUT_DIR)/settings_place.tcl $(SDC_READ),\
 	    $(LAYOUT_DIR)/4_place.odb,$(LAYOUT_ENV) $(PNR) flow/4_place.tcl > $(LAYOUT_DIR)/4_place.log 2>&1 && grep "^place:" $(LAYOUT_DIR)/4_place.log)
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=4_place
+
+scan: place
+	$(call stage,scan,$(STAMPS)/place.sha flow/5_scan.tcl $(LAYOUT_DIR)/settings_place.tcl $(SDC_READ),\
+	    $(LAYOUT_DIR)/5_scan.odb,$(LAYOUT_ENV) $(PNR) flow/5_scan.tcl > $(LAYOUT_DIR)/5_scan.log 2>&1 && grep "^scan:" $(LAYOUT_DIR)/5_scan.log)
+
+cts: scan
+	$(call stage,cts,$(STAMPS)/scan.sha flow/6_cts.tcl $(LAYOUT_DIR)/settings_place.tcl $(wildcard constraints/*.sdc),\
+	    $(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_ENV) $(PNR) flow/6_cts.tcl > $(LAYOUT_DIR)/6_cts.log 2>&1)
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_cts
 
 # Draw a stage's DEF with OpenROAD, which can read the DEF but not the database
 PICTURE_STAGE ?= 4_place
