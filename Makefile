@@ -36,7 +36,7 @@ define stage
 endef
 
 # Pick out one stage's part of the flow settings, so that a change to another stage's part reruns nothing here
-settings_part = awk '/^\# [A-Z]/ {keep = ($$0 == "\# Design" || $$0 == "\# $(1)")} keep' flow/settings.tcl > $(LAYOUT_DIR)/settings_$(2).tcl
+settings_part = awk '/^\# (Design|Floorplan|Macros|Power grid|Placement)$$/ {keep = ($$0 == "\# Design" || $$0 == "\# $(1)")} keep' flow/settings.tcl > $(LAYOUT_DIR)/settings_$(2).tcl
 
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
 	CORE_SIDE_FILE=$(LAYOUT_DIR)/core_side.txt
