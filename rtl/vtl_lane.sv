@@ -187,6 +187,7 @@ module vtl_lane
     logic signed [4:0] product;
     logic       [23:0] addend;
     logic       [23:0] value;
+    logic       [23:0] base;
     logic       [23:0] held;
 
     assign chip = (k < 2) ? chip_early : ((k < 4) ? chip_prompt : chip_late);
@@ -194,13 +195,13 @@ module vtl_lane
     assign product = chip ? -mix : mix;
     assign addend = {{19{product[4]}}, product};
 
+    assign base = restart ? '0 : value;
+
     always_ff @(posedge clk_lane or negedge rst_datapath_n) begin
       if (!rst_datapath_n) begin
         value <= '0;
-      end else if (restart) begin
-        value <= addend;
       end else begin
-        value <= value + addend;
+        value <= base + addend;
       end
     end
 
