@@ -28,7 +28,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-set files [split [string trim [read [open $env(SYNTH_FILE_LIST)]]] "\n"]
+set list [open $env(SYNTH_FILE_LIST)]
+set files [split [string trim [read $list]] "\n"]
+close $list
 read_rtl -top $top {*}$files
 
 # Constrain for the functional mode
@@ -46,4 +48,4 @@ report_cell_usage -flat > $out/cell_usage.txt
 report_design_area > $out/area.txt
 report_estimate > $out/estimate.txt
 write_netlist $out/$top.v
-write_cell_counts -netlist $out/$top.v -top $top -macro_lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib $out/cell_counts.txt
+write_cell_counts -netlist $out/$top.v -top $top $out/cell_counts.txt
