@@ -6,7 +6,9 @@ import sys
 from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 DEFAULT_LEFS = [
+    PLATFORM / "lef" / "bondpad_70x70.lef",
     KIT / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef",
     KIT / "sg13g2_io" / "lef" / "sg13g2_io.lef",
     KIT / "sg13g2_sram" / "lef" / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
