@@ -118,12 +118,17 @@ module vtl_rate_xfer
 
   assign ack_event = ack_sync ^ ack_seen;
 
-  // Report completion per port; a transfer whose busy state a reset cleared is dropped
+  // Report completion per port. A transfer whose busy state a reset cleared is dropped, and the
+  // drop is reported from a register so that the pulse lasts a whole clock whatever the reset timing.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       seq_waiting <= 1'b0;
       host_waiting <= 1'b0;
+      seq_dropped <= 1'b0;
+      host_dropped <= 1'b0;
     end else begin
+      seq_dropped <= seq_waiting && !busy && !ack_event && !seq_dropped;
+      host_dropped <= host_waiting && !busy && !ack_event && !host_dropped;
       if (accept && take_seq) begin
         seq_waiting <= 1'b1;
       end else if (seq_done || seq_dropped) begin
@@ -138,9 +143,7 @@ module vtl_rate_xfer
   end
 
   assign seq_done = seq_waiting && ack_event;
-  assign seq_dropped = seq_waiting && !busy && !ack_event;
   assign host_done = host_waiting && ack_event;
-  assign host_dropped = host_waiting && !busy && !ack_event;
 
   // Synchronize the request into the sample clock
   vtl_sync #(
