@@ -1,7 +1,5 @@
 # Lherzolite-VTL mission modes
 
-source /opt/signoff/sdc.tcl
-
 # Clocks
 create_clock -name clk_core -period 7.1428 [get_ports clk_core]
 create_clock -name clk_smp -period 28.5714 [get_ports fe_clk]
@@ -30,23 +28,27 @@ set_case_analysis $mbist_level [get_pins -of_objects [get_cells *u_sync_mbist_en
 set_load 10.0 [all_outputs]
 set_input_transition 0.5 [all_inputs]
 
+# Port delays
+# Every port is a pad, so each delay counts from its clock's edge at the clock pad, as the
+# board sees it. The clock tree's insertion delay then comes out of the hold margin of the
+# inputs and the setup margin of the outputs, which a budget from the mean register
+# arrival would hide.
+
 # Front end on the forwarded sample clock
-set sample [at_mean_arrival clk_smp]
-set_input_delay {*}$sample -max 11.4 [get_ports fe_l*]
-set_input_delay {*}$sample -min 2.0 [get_ports fe_l*]
+set_input_delay -clock clk_smp -max 11.4 [get_ports fe_l*]
+set_input_delay -clock clk_smp -min 2.0 [get_ports fe_l*]
 
 # Epoch outputs, registered on the sample clock
-set_output_delay {*}$sample -max 12.9 [get_ports {pps epoch_irq}]
-set_output_delay {*}$sample -min 0.0 [get_ports {pps epoch_irq}]
+set_output_delay -clock clk_smp -max 12.9 [get_ports {pps epoch_irq}]
+set_output_delay -clock clk_smp -min 0.0 [get_ports {pps epoch_irq}]
 
 # SPI, mode 0
 # spi_cs_n also clears the frame logic. Its release is timed as recovery and removal
 # against clk_spi with the 45 ns budget, which a bound of one core period could not hold.
-set host [at_mean_arrival clk_spi]
-set_input_delay {*}$host -max 45.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$host -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$host -max 40.0 [get_ports spi_miso]
-set_output_delay {*}$host -min 0.0 [get_ports spi_miso]
+set_input_delay -clock clk_spi -max 45.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # Crossings
 # The three clocks are mutually asynchronous. Every crossing passes a synchronizer or a

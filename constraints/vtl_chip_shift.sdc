@@ -1,7 +1,5 @@
 # Lherzolite-VTL scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 # Clock
 # The tester's shift clock enters on the core clock pad and reaches every domain
 # through the test clock muxes.
@@ -26,12 +24,12 @@ set_case_analysis 0 [get_pins -of_objects [get_cells *u_sync_mbist_en.stage2*] -
 set_load 10.0 [all_outputs]
 set_input_transition 0.5 [all_inputs]
 
-# Scan pads against the tester, a fifth of the shift period outside the chip
-set tester [at_mean_arrival clk_scan]
-set_input_delay {*}$tester -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$tester -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$tester -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$tester -min 0.0 [get_ports scan_out*]
+# Scan pads against the tester, a fifth of the shift period outside the chip, from the
+# shift clock's edge at its pad
+set_input_delay -clock clk_scan -max 10.0 [get_ports scan_in*]
+set_input_delay -clock clk_scan -min 0.0 [get_ports scan_in*]
+set_output_delay -clock clk_scan -max 10.0 [get_ports scan_out*]
+set_output_delay -clock clk_scan -min 0.0 [get_ports scan_out*]
 
 # Functional pads
 # While the chains shift, the functional inputs reach only data pins that the scan
