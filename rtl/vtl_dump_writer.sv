@@ -107,16 +107,16 @@ module vtl_dump_writer
     end
   end
 
-  // Register port A at the macro pins
+  // Register port A at the macro pins; every access is a write
+  assign a_wen = a_men;
+
   always_ff @(posedge clk_smp or negedge rst_queue_n) begin
     if (!rst_queue_n) begin
       a_men <= 1'b0;
-      a_wen <= 1'b0;
       a_addr <= '0;
       a_din <= '0;
     end else begin
       a_men <= advance;
-      a_wen <= advance;
       if (advance) begin
         a_addr <= {half, 7'(lane * DUMP_WORDS) + {3'b0, dump_word}};
         a_din <= dump_data[lane];
