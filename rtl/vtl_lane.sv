@@ -5,6 +5,7 @@ module vtl_lane
 (
   input  logic        clk_smp,
   input  logic        rst_smp_n,
+  // The chip reset also asserts rst_lane_n, so the datapath takes it alone
   input  logic        rst_lane_n,
   input  logic        test_enable,
 
@@ -37,7 +38,6 @@ module vtl_lane
   localparam logic [5:0] CODE_RATE_TOP = 6'b000001;
   localparam logic [25:0] CODE_RATE_RESET = CODE_RATE_NOMINAL[25:0];
 
-  logic rst_datapath_n;
   logic clk_lane;
 
   logic enable;
@@ -77,9 +77,6 @@ module vtl_lane
   logic [31:0]      held_carr_phase;
   logic [7:0]       code_epoch_count;
 
-  // Combine chip and lane resets for the datapath
-  assign rst_datapath_n = rst_smp_n & rst_lane_n;
-
   // Lane control, outside the clock gate
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
@@ -96,8 +93,8 @@ module vtl_lane
   end
 
   // Pending rates, outside the clock gate
-  always_ff @(posedge clk_smp or negedge rst_datapath_n) begin
-    if (!rst_datapath_n) begin
+  always_ff @(posedge clk_smp or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
       code_rate_pending <= CODE_RATE_RESET;
       carr_rate_pending <= '0;
       seq_pending <= '0;
@@ -120,8 +117,8 @@ module vtl_lane
   assign restart = code_epoch || start;
   assign apply = restart || (epoch_tick && !epoch_seen);
 
-  always_ff @(posedge clk_lane or negedge rst_datapath_n) begin
-    if (!rst_datapath_n) begin
+  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
       code_rate_active <= CODE_RATE_RESET;
       carr_rate_active <= '0;
       seq_active <= '0;
@@ -135,8 +132,8 @@ module vtl_lane
   end
 
   // Track code epochs within the filter epoch
-  always_ff @(posedge clk_lane or negedge rst_datapath_n) begin
-    if (!rst_datapath_n) begin
+  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
       epoch_seen <= 1'b0;
     end else if (code_epoch) begin
       epoch_seen <= 1'b1;
@@ -148,8 +145,8 @@ module vtl_lane
   // Advance the NCOs
   assign {code_carry, code_phase_next} = {1'b0, code_phase} + {1'b0, CODE_RATE_TOP, code_rate_active};
 
-  always_ff @(posedge clk_lane or negedge rst_datapath_n) begin
-    if (!rst_datapath_n) begin
+  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
       carr_phase <= '0;
       code_phase <= '0;
     end else begin
@@ -160,7 +157,7 @@ module vtl_lane
 
   vtl_code_gen u_code_gen (
     .clk        (clk_lane),
-    .rst_n      (rst_datapath_n),
+    .rst_n      (rst_lane_n),
     .advance    (code_carry),
     .chip_early (chip_early),
     .chip_prompt(chip_prompt),
@@ -197,16 +194,16 @@ module vtl_lane
 
     assign base = restart ? '0 : value;
 
-    always_ff @(posedge clk_lane or negedge rst_datapath_n) begin
-      if (!rst_datapath_n) begin
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+      if (!rst_lane_n) begin
         value <= '0;
       end else begin
         value <= base + addend;
       end
     end
 
-    always_ff @(posedge clk_lane or negedge rst_datapath_n) begin
-      if (!rst_datapath_n) begin
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+      if (!rst_lane_n) begin
         held <= '0;
       end else if (code_epoch) begin
         held <= value;
@@ -215,8 +212,8 @@ module vtl_lane
   end
 
   // Hold the tag and phases at the code epoch
-  always_ff @(posedge clk_lane or negedge rst_datapath_n) begin
-    if (!rst_datapath_n) begin
+  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
       held_epoch <= '0;
       held_sample <= '0;
       held_seq <= '0;
@@ -236,8 +233,8 @@ module vtl_lane
   end
 
   // Request the dump; the gated clock ticks in this cycle only when enable is set
-  always_ff @(posedge clk_smp or negedge rst_datapath_n) begin
-    if (!rst_datapath_n) begin
+  always_ff @(posedge clk_smp or negedge rst_lane_n) begin
+    if (!rst_lane_n) begin
       dump_request <= 1'b0;
     end else if (enable && code_epoch) begin
       dump_request <= 1'b1;
