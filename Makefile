@@ -69,7 +69,8 @@ place: floorplan
 	@$(call settings_part,Placement,place)
 	$(call stage,place,$(STAMPS)/pdn.sha flow/4_place.tcl $(LAYOUT_DIR)/settings_place.tcl $(SDC_READ),\
 	    $(LAYOUT_DIR)/4_place.odb,$(LAYOUT_ENV) $(PNR) flow/4_place.tcl > $(LAYOUT_DIR)/4_place.log 2>&1 && grep "^place:" $(LAYOUT_DIR)/4_place.log)
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=4_place
+	$(call stage,picture_place,$(STAMPS)/place.sha flow/picture.tcl,$(LAYOUT_DIR)/4_place.png,\
+	    $(MAKE) --no-print-directory picture PICTURE_STAGE=4_place)
 
 scan: place
 	$(call stage,scan,$(STAMPS)/place.sha flow/5_scan.tcl $(LAYOUT_DIR)/settings_place.tcl $(SDC_READ),\
@@ -78,7 +79,8 @@ scan: place
 cts: scan
 	$(call stage,cts,$(STAMPS)/scan.sha flow/6_cts.tcl $(LAYOUT_DIR)/settings_place.tcl $(wildcard constraints/*.sdc),\
 	    $(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_ENV) $(PNR) flow/6_cts.tcl > $(LAYOUT_DIR)/6_cts.log 2>&1)
-	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_cts
+	$(call stage,picture_cts,$(STAMPS)/cts.sha flow/picture.tcl,$(LAYOUT_DIR)/6_cts.png,\
+	    $(MAKE) --no-print-directory picture PICTURE_STAGE=6_cts)
 
 # Draw a stage's DEF with OpenROAD, which can read the DEF but not the database
 PICTURE_STAGE ?= 4_place
