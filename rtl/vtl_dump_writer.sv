@@ -39,12 +39,12 @@ module vtl_dump_writer
   logic                 busy;
   logic [LANE_BITS-1:0] lane;
   logic                 half;
-  logic                 last_word;
-  logic                 advance;
-  logic                 pick;
-  logic [N_LANES-1:0]   candidates;
   logic                 found;
   logic [LANE_BITS-1:0] next_lane;
+  logic [LANE_BITS-1:0] word_lane;
+  logic                 word_half;
+  logic                 last_word;
+  logic                 issue;
 
   logic                 armed;
   logic                 closing_half;
@@ -55,29 +55,24 @@ module vtl_dump_writer
   assign rst_half_n = rst_smp_n & rst_lane_n;
   assign rst_queue_n = rst_half_n & rst_dump_n;
 
-  // Issue one word per clock unless quiesced
-  assign last_word = (dump_word == LAST_WORD);
-  assign advance = busy && !quiesce_smp;
-  assign pick = !quiesce_smp && (!busy || last_word);
-
-  // Pick the lowest requesting lane, skipping the one that is finishing
-  always_comb begin
-    candidates = dump_request;
-    if (busy) begin
-      candidates[lane] = 1'b0;
-    end
-  end
-
+  // Pick the lowest requesting lane when no record is under way
   always_comb begin
     found = 1'b0;
     next_lane = '0;
     for (int i = N_LANES - 1; i >= 0; i--) begin
-      if (candidates[i]) begin
+      if (dump_request[i]) begin
         found = 1'b1;
         next_lane = LANE_BITS'(i);
       end
     end
   end
+
+  // Issue one word per clock unless quiesced; the first word of a record goes out in the clock
+  // that picks it, and the finished lane's request is already gone when the next pick is made
+  assign word_lane = busy ? lane : next_lane;
+  assign word_half = busy ? half : dump_half[next_lane];
+  assign last_word = (dump_word == LAST_WORD);
+  assign issue = !quiesce_smp && (busy || found);
 
   always_ff @(posedge clk_smp or negedge rst_queue_n) begin
     if (!rst_queue_n) begin
@@ -85,25 +80,19 @@ module vtl_dump_writer
       lane <= '0;
       half <= 1'b0;
       dump_word <= '0;
-    end else begin
-      if (advance) begin
-        dump_word <= last_word ? 4'd0 : dump_word + 4'd1;
-      end
-      if (pick) begin
-        busy <= found;
-        if (found) begin
-          lane <= next_lane;
-          half <= dump_half[next_lane];
-        end
-      end
+    end else if (issue) begin
+      busy <= !last_word;
+      lane <= word_lane;
+      half <= word_half;
+      dump_word <= last_word ? 4'd0 : dump_word + 4'd1;
     end
   end
 
   // Take the request back as its last word is issued
   always_comb begin
     dump_ack = '0;
-    if (advance && last_word) begin
-      dump_ack[lane] = 1'b1;
+    if (issue && last_word) begin
+      dump_ack[word_lane] = 1'b1;
     end
   end
 
@@ -116,15 +105,16 @@ module vtl_dump_writer
       a_addr <= '0;
       a_din <= '0;
     end else begin
-      a_men <= advance;
-      if (advance) begin
-        a_addr <= {half, 7'(lane * DUMP_WORDS) + {3'b0, dump_word}};
-        a_din <= dump_data[lane];
+      a_men <= issue;
+      if (issue) begin
+        a_addr <= {word_half, 7'(word_lane * DUMP_WORDS) + {3'b0, dump_word}};
+        a_din <= dump_data[word_lane];
       end
     end
   end
 
-  // Signal the closing half once none of its dumps is queued or at the pins
+  // Signal the closing half once none of its dumps is queued. The toggle changes at the edge that
+  // writes the last word, which is safe because the core sees it two core clocks later at the earliest.
   assign closing_half = !epoch_count[0];
 
   always_comb begin
@@ -136,7 +126,7 @@ module vtl_dump_writer
     end
   end
 
-  assign release_half = armed && !quiesce_smp && !closing_pending && !(a_men && a_addr[7] == closing_half);
+  assign release_half = armed && !quiesce_smp && !closing_pending;
 
   always_ff @(posedge clk_smp or negedge rst_half_n) begin
     if (!rst_half_n) begin
