@@ -14,7 +14,7 @@ module vtl_code_gen (
   logic       half_odd;
   logic       last_half_chip;
 
-  // Early is the register output itself: it runs one half-chip ahead of prompt
+  // Take early straight from the register, which runs one half-chip ahead of prompt
   assign chip_early = lfsr[8];
 
   // Half-chip 1021 is the only odd half-chip that sees the all-ones state

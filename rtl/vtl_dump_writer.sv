@@ -51,7 +51,7 @@ module vtl_dump_writer
   logic                 closing_pending;
   logic                 release_half;
 
-  // Split the resets: memory BIST holds only the queue and port A
+  // Let memory BIST reset only the queue and port A
   assign rst_half_n = rst_smp_n & rst_lane_n;
   assign rst_queue_n = rst_half_n & rst_dump_n;
 
@@ -67,8 +67,8 @@ module vtl_dump_writer
     end
   end
 
-  // Issue one word per clock unless quiesced; the first word of a record goes out in the clock
-  // that picks it, and the finished lane's request is already gone when the next pick is made
+  // Issue one word per clock unless quiesced. The first word of a record goes out in the clock
+  // that picks it, and the finished lane's request is gone by the next pick.
   assign word_lane = busy ? lane : next_lane;
   assign word_half = busy ? half : dump_half[next_lane];
   assign last_word = (dump_word == LAST_WORD);
@@ -96,7 +96,7 @@ module vtl_dump_writer
     end
   end
 
-  // Register port A at the macro pins; every access is a write
+  // Register port A at the macro pins, where every access is a write
   assign a_wen = a_men;
 
   always_ff @(posedge clk_smp or negedge rst_queue_n) begin

@@ -232,7 +232,7 @@ module vtl_lane
     end
   end
 
-  // Request the dump; the gated clock ticks in this cycle only when enable is set
+  // Request the dump. The gated clock ticks in this cycle only while enable is set.
   always_ff @(posedge clk_smp or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       dump_request <= 1'b0;

@@ -84,7 +84,7 @@ module vtl_rate_xfer
     end
   end
 
-  // Hold the data until the acknowledge returns; it carries no reset, so a reset cannot tear it
+  // Hold the data until the acknowledge returns. It has no reset, so that a reset cannot tear it.
   always_ff @(posedge clk_core) begin
     if (accept) begin
       held_index <= offer_index;
@@ -118,8 +118,8 @@ module vtl_rate_xfer
 
   assign ack_event = ack_sync ^ ack_seen;
 
-  // Report completion per port. A transfer whose busy state a reset cleared is dropped, and the
-  // drop is reported from a register so that the pulse lasts a whole clock whatever the reset timing.
+  // Report completion per port. A transfer whose busy state a reset cleared is dropped, and the drop
+  // comes from a register so that its pulse lasts a whole clock whatever the reset timing.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       seq_waiting <= 1'b0;
