@@ -1,0 +1,171 @@
+# Lherzolite-VTL routing
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read both corners and every mode, with the trees built
+set fast_libs [string map {
+    stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C
+    bist_slow_1p08V_125C bist_fast_1p32V_m55C
+    io_slow_1p08V_3p0V_125C io_fast_1p32V_3p6V_m40C
+} $slow_libs]
+foreach lib [concat $slow_libs $fast_libs] {
+    read_liberty $lib
+}
+read_db $results/7_spares.odb
+set ::clock_tree_built 1
+set constraints [file dirname $sdc_func]
+read_sdc -mode func $sdc_func
+read_sdc -mode mbist $constraints/vtl_chip_mbist.sdc
+read_sdc -mode shift $constraints/vtl_chip_shift.sdc
+foreach mode {func mbist shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+source $rc_script
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_extraction_rules_file $extraction_rules
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Route globally, leaving room on the crowded lower layers
+# Metal2 carries most pin access and Metal3 most short wires, so both give up more capacity.
+# At 0.65 and 0.5 the pin channels of the south-east macro column overflowed by 167 tracks.
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $results/8_congestion.rpt -verbose
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Protect long nets with diodes while the routes are still global
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement
+
+write_db $results/8_groute.odb
+
+# Fill every row gap that fits a decap cell with the largest decap cells that fit
+# Decap goes in before detailed routing, because cells added later can break spacing to wires.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set decap_masters {}
+foreach name {sg13g2_decap_8 sg13g2_decap_4} {
+    set master [$db findMaster $name]
+    dict set decap_masters $name [list $master [expr {[$master getWidth] / $site_width}]]
+}
+lassign [dict get $decap_masters sg13g2_decap_8] large_master large_sites
+lassign [dict get $decap_masters sg13g2_decap_4] small_master small_sites
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_ys [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+set taken {}
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        lappend obstacles [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend obstacles [$blockage getBBox]
+    }
+}
+foreach box $obstacles {
+    if {[$box yMax] - [$box yMin] == $row_height} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        continue
+    }
+    foreach y $row_ys {
+        if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set decap_count 0
+set gap_count 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    set busy {}
+    if {[dict exists $taken $row_y]} {
+        foreach span [dict get $taken $row_y] {
+            lassign $span x0 x1
+            if {$x1 > [$row_box xMin] && $x0 < [$row_box xMax]} {
+                lappend busy $span
+            }
+        }
+    }
+    lappend busy [list [$row_box xMax] [$row_box xMax]]
+    set cursor [$row_box xMin]
+    foreach span [lsort -integer -index 0 $busy] {
+        lassign $span x0 x1
+        set sites [expr {($x0 - $cursor) / $site_width}]
+        if {$sites >= $small_sites} {
+            incr gap_count
+            set best_large 0
+            set best_small 0
+            set best_left $sites
+            for {set large [expr {$sites / $large_sites}]} {$large >= 0} {incr large -1} {
+                set small [expr {($sites - $large * $large_sites) / $small_sites}]
+                set left [expr {$sites - $large * $large_sites - $small * $small_sites}]
+                if {$left < $best_left} {
+                    lassign [list $large $small $left] best_large best_small best_left
+                }
+            }
+            set x $cursor
+            foreach {count master sites_each} [list $best_large $large_master $large_sites $best_small $small_master $small_sites] {
+                for {set k 0} {$k < $count} {incr k} {
+                    set inst [odb::dbInst_create $block $master "decap_$decap_count"]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x $row_y
+                    $inst setPlacementStatus FIRM
+                    incr x [expr {$sites_each * $site_width}]
+                    incr decap_count
+                }
+            }
+        }
+        set cursor [expr {max($cursor, $x1)}]
+    }
+}
+global_connect
+puts "route: $decap_count decap cells in $gap_count row gaps"
+
+# Route in detail
+detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+set markers [finish_route]
+puts "route: $markers router markers left"
+check_antennas -report_file $results/8_antenna.rpt
+
+# Fill the rest of the rows with plain filler cells
+# Decap cells are kept out of the filler list, since placed here they can break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db $results/8_route.odb
+write_def $results/8_route.def
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_latency -scenes func_slow -digits 3

@@ -1,0 +1,123 @@
+# Clock tree measurement
+
+# Run by scripts/check_clocks.py in OpenROAD, one corner and one mode a session. It reads
+# CLOCK_* variables from the environment and prints RESULT lines for the caller to judge.
+
+proc result {args} {
+    puts "RESULT $args"
+}
+
+# Read the layout
+foreach lef $::env(CLOCK_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(CLOCK_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+
+# Note every clock-path slew limit that the constraints set
+# The command is wrapped, so limits set through variables or sourced files count too.
+set ::clock_slew_limits {}
+rename set_max_transition ::clock_check_set_max_transition
+proc set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        set value ""
+        set objects {}
+        foreach word $args {
+            if {[string is double -strict $word] && $value eq ""} {
+                set value $word
+            } elseif {![string match -* $word]} {
+                lappend objects $word
+            }
+        }
+        foreach object $objects {
+            foreach clock [get_clocks -quiet $object] {
+                dict lappend ::clock_slew_limits [get_name $clock] $value
+            }
+        }
+    }
+    uplevel 1 [list ::clock_check_set_max_transition {*}$args]
+}
+
+set ::clock_tree_built 1
+foreach sdc $::env(CLOCK_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+if {$::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    source $::env(CLOCK_RC)
+    estimate_parasitics -placement
+}
+
+# Time the trees without derates, so that skew is that of the tree alone
+unset_timing_derate
+
+dict for {clock values} $::clock_slew_limits {
+    result limit clock $clock slew [tcl::mathfunc::min {*}$values]
+}
+
+# Measure each clock at its sinks: register and macro clock pins
+# The rising arrival of each clock is read off report_arrival, since all_registers -clock also
+# names registers that a clock reaches only through a mux input held off by case analysis.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+        dict lappend sinks $clock [list [expr {($early + $late) / 2.0}] $late [get_full_name $pin]]
+    }
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $sinks $name]} {
+        result clock name $name sinks 0
+        continue
+    }
+    set mids [lsort -real -index 0 [dict get $sinks $name]]
+    set latest [lindex [lsort -real -index 1 $mids] end]
+    result clock name $name sinks [llength $mids] \
+        insertion [format %.4f [lindex $latest 1]] insertion_pin [lindex $latest 2] \
+        skew [format %.4f [expr {[lindex $mids end 0] - [lindex $mids 0 0]}]] \
+        early_pin [lindex $mids 0 2] late_pin [lindex $mids end 2]
+}
+
+# Read the slew at every pin of the clock networks
+set counted 0
+set worst 0.0
+set worst_pin ""
+set slews {}
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} {
+        continue
+    }
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value > $slew} {
+            set slew $value
+        }
+    }
+    incr counted
+    lappend slews [list $slew [get_full_name $pin]]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+# Count the pins over the tightest clock-path limit, which binds every clock network pin
+set over 0
+if {[dict size $::clock_slew_limits]} {
+    set tightest [tcl::mathfunc::min {*}[concat {*}[dict values $::clock_slew_limits]]]
+    foreach item $slews {
+        if {[lindex $item 0] > $tightest} {
+            incr over
+        }
+    }
+}
+result slews pins $counted over $over worst [format %.4f $worst] worst_pin $worst_pin
+foreach item [lrange [lsort -real -decreasing -index 0 $slews] 0 19] {
+    result slew pin [lindex $item 1] value [format %.4f [lindex $item 0]]
+}
+result done
