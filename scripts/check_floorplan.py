@@ -207,6 +207,7 @@ class Checker:
         self.design, self.settings, self.utilization, self.margin = design, settings, utilization, margin
         self.sizes, self.pins, self.kinds = lef
         self.results = {}
+        self.pad_centres = {}
 
     def record(self, name, problems, figure):
         self.results[name] = problems
@@ -280,6 +281,7 @@ class Checker:
             token = SUPPLY_PADS.get(part["master"]) or port_of.get(pad_name.get(name), pad_name.get(name, "?"))
             along = middle[0] if side in ("north", "south") else middle[1]
             sides[side].append((along, token, name))
+            self.pad_centres[token] = middle
             facing = edge_side(part, self.sizes)
             if facing != side:
                 problems.append(f"{name} on the {side} side has its bond edge to the {facing}")
@@ -332,6 +334,11 @@ class Checker:
         near(filt[1] - chan[3], pin_channel, "pin channel above u_mem_chan")
         near(chan[0], meas[0], "u_mem_chan west edge")
         near(filt[0], meas[0], "u_mem_filt west edge")
+        clock = self.settings.get("clock_pad")
+        if clock not in self.pad_centres:
+            problems.append(f"no pad found for {clock}")
+        elif not cov0[0] - channel - EPSILON <= self.pad_centres[clock][0] <= cov0[0] + EPSILON:
+            problems.append(f"{clock} pad centre at x {self.pad_centres[clock][0]:.1f}, not over the channel at the strip block's west end")
         names = list(boxes)
         for first in range(len(names)):
             box = boxes[names[first]]
@@ -414,14 +421,18 @@ def self_test(design, settings, lef, args):
         box = box_of(memory, sizes)
         cell["x"], cell["y"] = box[0] + 10.0, box[3] + 0.5
 
+    def move_clock_pad(copied, _settings):
+        pad = next(part for name, part in copied["components"].items() if part["placed"] and "clk_core" in name and part["master"] == "sg13g2_IOPadIn")
+        pad["x"] += 200.0
+
     def high_layers(_copied, changed):
         changed["signal_layers"] = "Metal2-TopMetal1"
 
     def wide_core(copied, _settings):
         copied["rows"] = [(x, y, width * 1.3) for x, y, width in copied["rows"]]
 
-    cases = [("macros", turn_memory), ("pads", swap_pads), ("pads", turn_pad), ("keepouts", cell_in_halo),
-             ("layers", high_layers), ("core", wide_core)]
+    cases = [("macros", turn_memory), ("pads", swap_pads), ("pads", turn_pad), ("macros", move_clock_pad),
+             ("keepouts", cell_in_halo), ("layers", high_layers), ("core", wide_core)]
     passed = failed = 0
     for rule, damage in cases:
         copied, changed = copy.deepcopy(design), dict(settings)
