@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import os
 import re
 import sys
 from pathlib import Path
@@ -19,7 +20,6 @@ EPSILON = 0.01
 
 def read_settings(path):
     """The plain 'set name value' lines of a Tcl settings file, with variables substituted."""
-    import os
     text = re.sub(r"\\\n\s*", " ", Path(path).read_text())
     values = {}
 
@@ -48,38 +48,35 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Sizes of macros and cells, and the rectangles of their signal pins."""
+    """Sizes and classes of macros and cells, and the rectangles of their signal pins."""
     sizes, pins, kinds = {}, {}, {}
     for path in paths:
-        macro = pin = layer = None
+        macro = pin = None
+        obstruction = False
         for line in Path(path).read_text(errors="replace").splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro, pin = words[1], None
+                macro, pin, obstruction = words[1], None, False
                 pins[macro] = {}
-            elif macro and words[0] == "CLASS" and pin is None:
+            elif not macro:
+                continue
+            elif words[0] == "OBS":
+                obstruction = True
+            elif obstruction:
+                obstruction = words != ["END"]
+            elif words[0] == "CLASS" and pin is None:
                 kinds[macro] = words[1]
-            elif macro and words[0] == "SIZE":
+            elif words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and words[0] == "PIN":
+            elif words[0] == "PIN":
                 pin = words[1]
-            elif macro and words[0] == "USE" and pin:
-                if words[1] != "SIGNAL":
-                    pins[macro].pop(pin, None)
-                    pin = None
-            elif macro and pin and words[0] == "LAYER":
-                layer = words[1]
-            elif macro and pin and words[0] == "RECT":
-                pins[macro].setdefault(pin, []).append(tuple(map(float, words[1:5])))
-            elif macro and words[0] == "END" and len(words) > 1 and words[1] == pin:
+            elif words[0] == "USE" and pin and words[1] != "SIGNAL":
                 pin = None
-            elif macro and words[0] == "OBS":
-                pin = "OBS"
-                pins[macro].pop("OBS", None)
-            elif macro and words[0] == "END" and len(words) == 1 and pin == "OBS":
-                pins[macro].pop("OBS", None)
+            elif words[0] == "RECT" and pin:
+                pins[macro].setdefault(pin, []).append(tuple(map(float, words[1:5])))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return sizes, pins, kinds
 
