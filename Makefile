@@ -88,7 +88,7 @@ picture:
 	PICTURE_DEF=$(LAYOUT_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(LAYOUT_DIR)/$(PICTURE_STAGE).png $(LAYOUT_ENV) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-check-floorplan:
+check-floorplan: place
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def flow/settings.tcl --utilization $(UTILIZATION) --self-test
 
 clean-layout:

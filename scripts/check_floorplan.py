@@ -456,6 +456,9 @@ def main():
     parser.add_argument("--self-test", action="store_true", help="also check that each rule fails on a damaged copy")
     args = parser.parse_args()
 
+    for path in (args.def_file, args.settings):
+        if not Path(path).is_file():
+            sys.exit(f"check_floorplan: FAIL, {path} does not exist")
     settings = read_settings(args.settings)
     if args.utilization is None:
         args.utilization = float(settings["utilization"])
