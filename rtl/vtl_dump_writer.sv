@@ -9,6 +9,7 @@ module vtl_dump_writer
   input  logic                     rst_smp_n,
   input  logic                     rst_lane_n,
   input  logic                     rst_dump_n,
+  input  logic                     rst_xfer_smp_n = 1'b1,
   input  logic                     quiesce_smp,
 
   input  logic                     epoch_tick,
@@ -51,9 +52,10 @@ module vtl_dump_writer
   logic                 closing_pending;
   logic                 release_half;
 
-  // Let memory BIST reset only the queue and port A
-  assign rst_half_n = rst_smp_n & rst_lane_n;
-  assign rst_queue_n = rst_half_n & rst_dump_n;
+  // Reset the half-ready end with every reset of the crossings, and let memory BIST reset only
+  // the queue and port A
+  assign rst_half_n = rst_smp_n & rst_lane_n & rst_xfer_smp_n;
+  assign rst_queue_n = rst_smp_n & rst_lane_n & rst_dump_n;
 
   // Pick the lowest requesting lane when no record is under way
   always_comb begin
