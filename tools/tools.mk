@@ -1,11 +1,7 @@
 # Tool command lines
 
 # Synthesis: the script reads DESIGN_TOP, SYNTH_DIR, SYNTH_THREADS, SYNTH_FILE_LIST and SYNTH_SDC
-SYNTH_TOOL = gatesyn
-SYNTH = $(SYNTH_TOOL) tools/synth.tcl
-SYNTH_VERSION = $(SYNTH_TOOL) --version
+SYNTH = gatesyn tools/synth.tcl
 
 # Place and route: each flow stage is a script of OpenROAD commands
-PNR_TOOL = laypnr
-PNR = $(PNR_TOOL) -exit
-PNR_VERSION = $(PNR_TOOL) -version
+PNR = laypnr -exit
