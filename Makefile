@@ -41,7 +41,7 @@ settings_part = awk '/^\# (Design|Floorplan|Macros|Power grid|Placement)$$/ {kee
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
 	CORE_SIDE_FILE=$(LAYOUT_DIR)/core_side.txt
 
-.PHONY: synth floorplan place scan cts picture check-floorplan clean-layout
+.PHONY: synth floorplan place scan cts picture check-floorplan early clean-layout
 
 synth:
 	@mkdir -p $(SYNTH_DIR) $(STAMPS)
@@ -90,6 +90,10 @@ picture:
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def flow/settings.tcl --utilization $(UTILIZATION) --self-test
+
+# Hold the constraints of every mode to the specification's limits on the stitched placement
+early: scan
+	signoff run signoff/vtl_chip.toml --early $(LAYOUT_DIR)/5_scan.def --out $(LAYOUT_DIR)/signoff_early -j $(THREADS)
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
