@@ -182,6 +182,7 @@ module vtl_core
     .rst_smp_n    (rst_smp_n),
     .rst_lane_n   (rst_lane_n),
     .rst_dump_n   (rst_dump_n),
+    .rst_xfer_smp_n (rst_xfer_smp_n),
     .quiesce_smp  (quiesce_smp),
     .epoch_tick   (epoch_tick),
     .epoch_count  (epoch_count),

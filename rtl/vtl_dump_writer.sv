@@ -9,7 +9,7 @@ module vtl_dump_writer
   input  logic                     rst_smp_n,
   input  logic                     rst_lane_n,
   input  logic                     rst_dump_n,
-  input  logic                     rst_xfer_smp_n = 1'b1,
+  input  logic                     rst_xfer_smp_n,
   input  logic                     quiesce_smp,
 
   input  logic                     epoch_tick,

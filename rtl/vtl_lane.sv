@@ -92,13 +92,17 @@ module vtl_lane
     end
   end
 
+  logic clk_hold;
+  logic clk_pending;
+  logic clk_active;
+
   // Pending rates, outside the clock gate
-  always_ff @(posedge clk_smp or negedge rst_lane_n) begin
+  always_ff @(posedge clk_pending or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       code_rate_pending <= CODE_RATE_RESET;
       carr_rate_pending <= '0;
       seq_pending <= '0;
-    end else if (rate_write) begin
+    end else begin
       code_rate_pending <= rate_code[25:0];
       carr_rate_pending <= rate_carr;
       seq_pending <= rate_seq;
@@ -113,17 +117,39 @@ module vtl_lane
     .gated_clk  (clk_lane)
   );
 
+  // Gate the holding, pending and active registers to their load cycles
+  vtl_clkgate u_clkgate_hold (
+    .clk(clk_lane),
+    .enable(code_epoch),
+    .test_enable(test_enable),
+    .gated_clk(clk_hold)
+  );
+
+  vtl_clkgate u_clkgate_pending (
+    .clk(clk_smp),
+    .enable(rate_write),
+    .test_enable(test_enable),
+    .gated_clk(clk_pending)
+  );
+
+  vtl_clkgate u_clkgate_active (
+    .clk(clk_lane),
+    .enable(apply),
+    .test_enable(test_enable),
+    .gated_clk(clk_active)
+  );
+
   // Apply pending values
   assign restart = code_epoch || start;
   assign apply = restart || (epoch_tick && !epoch_seen);
 
-  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+  always_ff @(posedge clk_active or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       code_rate_active <= CODE_RATE_RESET;
       carr_rate_active <= '0;
       seq_active <= '0;
       band_active <= 1'b0;
-    end else if (apply) begin
+    end else begin
       code_rate_active <= code_rate_pending;
       carr_rate_active <= carr_rate_pending;
       seq_active <= seq_pending;
@@ -202,17 +228,17 @@ module vtl_lane
       end
     end
 
-    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+    always_ff @(posedge clk_hold or negedge rst_lane_n) begin
       if (!rst_lane_n) begin
         held <= '0;
-      end else if (code_epoch) begin
+      end else begin
         held <= value;
       end
     end
   end
 
   // Hold the tag and phases at the code epoch
-  always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+  always_ff @(posedge clk_hold or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       held_epoch <= '0;
       held_sample <= '0;
@@ -221,7 +247,7 @@ module vtl_lane
       held_code_phase <= '0;
       held_carr_phase <= '0;
       code_epoch_count <= '0;
-    end else if (code_epoch) begin
+    end else begin
       held_epoch <= filter_epoch;
       held_sample <= sample_in_epoch;
       held_seq <= seq_active;
@@ -232,7 +258,7 @@ module vtl_lane
     end
   end
 
-  // Request the dump. The gated clock ticks in this cycle only while enable is set.
+  // Request the dump; the gated clock ticks in this cycle only when enable is set
   always_ff @(posedge clk_smp or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
       dump_request <= 1'b0;
