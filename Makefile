@@ -97,3 +97,12 @@ early: scan
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+# Stages after the clock tree, and the equivalence checks
+-include flow/backend.mk
+-include tools/equiv.mk
+
+# Checks that CI runs on every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count it
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Judge a sign-off run by its verdict line
+signoff_verdict() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  tail -n 30 "$log"
+  grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$log" && [ $status -eq 0 ]
+}
+
+mkdir -p build/ci
+
+# Generated sources match their generators
+check rom_current python3 scripts/asm_filter.py --check
+check misr_constants python3 scripts/misr_signature.py --check
+
+# Unit tests against the bit-accurate model
+check unit_tests bash tests/unit/run.sh
+
+# Lock, design description and the bench with its mutants
+check signoff_bench signoff_verdict build/ci/signoff_bench.log \
+  signoff/vtl_chip.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
+
+# Lane counts at both ends of the range
+check lane_counts bash tests/lanes/run.sh
+
+# BIST failure reporting
+check bist_faults bash tests/bist_fault/run.sh
+
+# Flow through global placement and scan stitching
+check flow_place make scan
+
+# Placed netlist against the RTL
+check equivalence make equiv
+
+# Constraints and taps on the placed design
+check signoff_early signoff_verdict build/ci/signoff_early.log \
+  signoff/vtl_chip.toml --early build/layout/5_scan.def -j 8 --out build/signoff/ci_early
+
+# Floorplan and scan targets
+check floorplan make check-floorplan
+check scan_chains python3 scripts/check_chains.py build/layout/5_scan.def
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
