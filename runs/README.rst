@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one run of the flow. WNS is on clk_core at the slow corner, hold at the fast corner.
+Overflow is the global router's, DRC the detailed router's count of markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - Trial synthesis (10 lanes)
+     - synthesis
+     - -1.442 (ideal)
+     - -305.7
+     - not run
+     - not run
+     - not run
+     - 986,200
+   * - First placement (8 lanes)
+     - scan stitching
+     - +0.495
+     - 0
+     - not run
+     - not run
+     - not run
+     - 869,502
