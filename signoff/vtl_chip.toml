@@ -46,6 +46,78 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after global placement"
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the launching clock is low, where a chain passes from one clock tree to another; their reset pin is tied high"
+
+# Clock-domain crossings
+# rst_n also clears the SPI frame logic, so its entry comes before the reset synchronizers'
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.header", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.shift_out", "u_core.u_spi_slave.miso_q"]
+modes = ["func", "mbist"]
+reason = "the SPI frame logic is cleared by rst_n and by spi_cs_n high; the host keeps spi_cs_n high while rst_n rises, so the frame logic is released by the fall of spi_cs_n, which is timed for recovery and removal against clk_spi, and not by rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage1", "u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage2"]
+modes = ["func", "mbist"]
+reason = "chip reset, asserted at once in every domain and released through the two-flop reset synchronizer of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clkrst.u_rst_ctrl.lane_clear", "u_core.u_clkrst.u_rst_ctrl.dump_clear", "u_core.u_clkrst.u_rst_ctrl.xfer_clear"]
+modes = ["func", "mbist"]
+reason = "host lane reset, host filter reset and BIST hold: the core-domain reset controller asserts the sample-domain resets at once, after both domains are quiesced, and each is released through its own two-flop reset synchronizer on clk_smp"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clkrst.u_rst_sync_lane.u_sync_release.stage2", "u_core.u_clkrst.u_rst_sync_dump.u_sync_release.stage2", "u_core.u_clkrst.u_rst_sync_xfer_smp.u_sync_release.stage2"]
+to = ["u_core.u_clkrst.u_rst_ctrl.u_sync_smp_status.stage1"]
+reason = "the released sample-domain resets, ANDed, return to the reset controller through a two-flop synchronizer; all three only fall while asserted and only rise while released, so the AND does not pulse"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "static mode pin, synchronized into clk_core before it starts a BIST run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clkrst.u_rst_ctrl.quiesce_core", "u_core.u_clkrst.u_rst_ctrl.smp_wait[1]"]
+reason = "quiesce request of the reset controller and its sample-domain acknowledge, levels held for the whole reset sequence"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_dump_writer.half_toggle", "u_core.u_rate_xfer.request_toggle", "u_core.u_rate_xfer.request_seen", "u_core.u_spi_slave.req_toggle", "u_core.u_host_bridge.spi_ack_toggle"]
+reason = "request and acknowledge toggles of the half-ready, rate-transfer and SPI handshakes; each changes at most once per transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_dump_writer.half_index", "u_core.u_dump_writer.half_epoch"]
+to = ["u_core.u_sequencer.half_sel", "u_core.u_sequencer.epoch_sel"]
+reason = "loaded with half_toggle and held until its next change, an epoch later; the sequencer captures them on a change of the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata"]
+to = ["u_core.u_host_bridge.access_write", "u_core.u_host_bridge.access_addr", "u_core.u_host_bridge.access_wdata"]
+reason = "loaded with req_toggle and held until the next request, at least 16 SCLK edges later; the bridge captures them when the synchronized toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_bridge.spi_rdata"]
+to = ["u_core.u_spi_slave.miso_q", "u_core.u_spi_slave.shift_out"]
+reason = "read data is loaded before spi_ack_toggle changes and held until the next request; the SPI slave loads it at edge 32 only when the synchronized acknowledge equals its request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rate_xfer.held_index", "u_core.u_rate_xfer.xfer_seq", "u_core.u_rate_xfer.xfer_word0", "u_core.u_rate_xfer.xfer_word1"]
+reason = "loaded with request_toggle and held until the acknowledge returns; the sample side takes them, through the lane-control enables and the pending-rate clock gates, only in the clock in which the synchronized request toggle differs from request_seen"
+
 # Power over the filter's run with every lane tracking
 [power]
 mode = "func"
