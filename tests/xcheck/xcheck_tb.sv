@@ -1,4 +1,4 @@
-// Chip pins after reset, four-state
+// Chip pins through reset and a BIST run, four-state
 
 `timescale 1ns/1ps
 
