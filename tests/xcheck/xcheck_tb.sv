@@ -94,6 +94,8 @@ module xcheck_tb;
   endtask
 
   // Sample the pins mid-cycle in every core clock
+  // spi_cs_n stays high, which holds the frame logic cleared, so spi_miso must be 0. Nothing
+  // enables the PPS, the interrupt or a BIST run, so pps, epoch_irq and mbist_* keep their reset 0.
   always @(negedge clk_core) begin
     cycle++;
     if (checking) begin
