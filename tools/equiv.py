@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Equivalence proof of a netlist against the RTL
+# Equivalence proofs of the chip netlists
 
 import argparse
 import json
