@@ -96,6 +96,8 @@ module xcheck_tb;
   // Sample the pins mid-cycle in every core clock
   // spi_cs_n stays high, which holds the frame logic cleared, so spi_miso must be 0. Nothing
   // enables the PPS, the interrupt or a BIST run, so pps, epoch_irq and mbist_* keep their reset 0.
+  // Every output is low during the chip reset; once stitched chains drive scan_out, it may
+  // take either value after the release.
   always @(negedge clk_core) begin
     cycle++;
     if (checking) begin
@@ -105,7 +107,7 @@ module xcheck_tb;
       expect_pin("mbist_done", mbist_done, 1'b0, !bist_running);
       expect_pin("mbist_fail", mbist_fail, 1'b0, 1'b1);
       for (int chain = 0; chain < 4; chain++) begin
-        expect_pin($sformatf("scan_out[%0d]", chain), scan_out[chain], 1'b0, scan_out_tied);
+        expect_pin($sformatf("scan_out[%0d]", chain), scan_out[chain], 1'b0, scan_out_tied || !rst_n);
       end
     end
   end
