@@ -50,7 +50,7 @@ def simulate(name, sources, work, plusargs):
         status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
     text = open(log_path).read()
     passed = status == 0 and "XCHECK PASS" in text and "XCHECK FAIL" not in text
-    errors = [line.strip() for line in text.splitlines() if "xcheck: cycle" in line]
+    errors = [line.strip() for line in text.splitlines() if "failed in" in line or "xcheck: cycle" in line]
     return passed, errors, log_path
 
 
@@ -123,7 +123,7 @@ def main():
     for name, sources, extra, should_pass in runs:
         log(f"{name}: simulating")
         passed, errors, log_path = simulate(name, sources, arguments.work, extra)
-        for line in errors[:3]:
+        for line in [line for line in errors if "failed in" in line] or errors[:3]:
             log(f"{name}: {line}")
         if should_pass and passed:
             log(f"{name}: PASS, every pin 0 or 1 and at its reset value")

@@ -70,6 +70,7 @@ module xcheck_tb;
   end
 
   int  errors = 0;
+  int  pin_errors[string];
   int  cycle = 0;
   bit  checking = 1'b0;
   bit  bist_running = 1'b0;
@@ -77,8 +78,11 @@ module xcheck_tb;
   bit  scan_out_tied;
 
   // Report one failed check, the first few in full
-  task automatic fail(input string what);
+  task automatic fail(input string what, input string pin = "");
     errors++;
+    if (pin != "") begin
+      pin_errors[pin]++;
+    end
     if (errors <= 10) begin
       $error("xcheck: cycle %0d: %s", cycle, what);
     end
@@ -87,9 +91,9 @@ module xcheck_tb;
   // Check that a pin is 0 or 1 and, where the design defines it, its value
   task automatic expect_pin(input string name, input logic value, input logic expected, input bit defined);
     if ($isunknown(value)) begin
-      fail($sformatf("%s is %b", name, value));
+      fail($sformatf("%s is %b", name, value), name);
     end else if (defined && value !== expected) begin
-      fail($sformatf("%s is %b, expected %b", name, value, expected));
+      fail($sformatf("%s is %b, expected %b", name, value, expected), name);
     end
   endtask
 
@@ -151,6 +155,9 @@ module xcheck_tb;
       end
     end
 
+    foreach (pin_errors[pin]) begin
+      $display("xcheck: %s failed in %0d cycles", pin, pin_errors[pin]);
+    end
     if (errors == 0) begin
       $display("XCHECK PASS");
     end else begin
