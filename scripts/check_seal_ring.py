@@ -71,21 +71,17 @@ def check(path, top_name=None):
         problems.append(f"design ({content.left * dbu:.1f}, {content.bottom * dbu:.1f}; "
                         f"{content.right * dbu:.1f}, {content.top * dbu:.1f}) reaches past the ring's inner edge")
 
-    # Each metal of the stack must close a ring of its own between the outline and the design
-    # Only shapes in the bands outside the design are read, which keeps the chip's own metal out.
+    # Each metal of the stack must close a ring of its own in the ring's cells, around the design
     die = top.bbox()
-    bands = kdb.Region(die) - kdb.Region(content)
     rings = 0
     for name, layer in METALS.items():
         index = layout.find_layer(*layer)
         metal = kdb.Region()
         if index is not None:
-            for band in (kdb.Box(die.left, die.bottom, die.right, content.bottom),
-                         kdb.Box(die.left, content.top, die.right, die.top),
-                         kdb.Box(die.left, die.bottom, content.left, die.top),
-                         kdb.Box(content.right, die.bottom, die.right, die.top)):
-                metal += kdb.Region(top.begin_shapes_rec_overlapping(index, band))
-        metal = (metal & bands).merged()
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_all_cells()
+            shapes.select_cells(list(ring_cells))
+            metal = kdb.Region(shapes).merged()
         closed = False
         for polygon in metal.each():
             for hole in range(polygon.holes()):
