@@ -49,9 +49,10 @@ puts "cts: [llength $test_inputs] clock mux test inputs set aside"
 
 # Build the trees
 # The library's fanout limit of 8 holds on clocks too, so leaf clusters take 8 sinks at most.
-# Only the two strongest buffers and a slew aim of 0.2 ns keep clk_core to seven levels. With
-# the default aim of about 0.09 ns the tree took nine levels and missed the 1.5 ns insertion limit.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters \
+# Only the two strongest buffers, a slew aim of 0.2 ns and a tree built without regard to the
+# data paths keep clk_core to about nine levels. With the default aim of about 0.09 ns the tree
+# took up to thirteen, and its insertion delay ran further past the 1.5 ns of the clock plan.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters -no_timing \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8}
 
 # Hang each mux test input on the nearest core tree net with room and no inversion

@@ -62,6 +62,13 @@ foreach item $arrivals {
 puts "eco: clk_core sinks from [format %.3f [lindex $arrivals 0 0]] to [format %.3f $latest] ns,\
     [llength $early_pins] over 100 ps ahead of the latest"
 
+# Leave a spread that many sinks share to the tree: a buffer for each would cost more than it mends
+set outlier_limit [expr {max(10, [llength $arrivals] / 100)}]
+if {[llength $early_pins] > $outlier_limit} {
+    puts "eco: over $outlier_limit early pins, so the spread is the tree's own and no pin is delayed"
+    set early_pins {}
+}
+
 # Free the filler and decap sites, so that repairs have room near the paths they mend
 set freed 0
 foreach inst [$block getInsts] {
