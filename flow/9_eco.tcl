@@ -98,8 +98,13 @@ global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_route -output_drc $results/9_eco_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+# Count the detailed router's markers before finish_route mends what it can; markers on the
+# grid's own vias stay in the report and are counted here, not in the return of finish_route
+set report [open $results/9_eco_drc.rpt]
+set reported [regexp -all {violation type} [read $report]]
+close $report
 set markers [finish_route]
-puts "eco: $markers router markers left"
+puts "eco: $reported markers in the router's report, $markers left after finish_route"
 check_antennas -report_file $results/9_eco_antenna.rpt
 
 # Fill the rest of the rows with plain filler cells
