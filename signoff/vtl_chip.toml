@@ -8,6 +8,11 @@ synth = "build/synth/vtl_chip.v"
 def = "build/layout/6_final.def"
 gds = "build/layout/vtl_chip.gds"
 
+# The layout is built on the flow platform's views of the kit (its technology LEF names the
+# generated via rules that the power grid uses), and on the kit's pad and memory views
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+
 # Pad Liberty beside each locked corner
 [[corner]]
 name = "slow_1p08V_125C"
