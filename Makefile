@@ -101,6 +101,7 @@ clean-layout:
 # Stages after the clock tree, and the equivalence checks
 -include flow/backend.mk
 -include tools/equiv.mk
+-include tests/scan/scan.mk
 
 # Checks that CI runs on every landing
 .PHONY: ci
