@@ -215,7 +215,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set name "scan_lockup_${chain}_$latches"
             set latch [new_cell sg13g2_dllrq_1 $name $x $y]
             set tie [new_cell sg13g2_tiehi "${name}_tie" $x $y]
-            set tie_net [new_net "${name}_tie"]
+            set tie_net [new_net "${name}_high"]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
@@ -339,7 +339,7 @@ while {[llength $loads] > $root_loads} {
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         set name "scan_enable_${level}_[llength $next]"
         set buffer [new_cell $master $name $x $y]
-        set net [new_net $name]
+        set net [new_net "${name}_out"]
         [$buffer findITerm X] connect $net
         foreach iterm $group {
             $iterm connect $net
