@@ -52,8 +52,10 @@ puts "cts: [llength $test_inputs] clock mux test inputs set aside"
 # Only the two strongest buffers, a slew aim of 0.2 ns and a tree built without regard to the
 # data paths keep clk_core to about nine levels. With the default aim of about 0.09 ns the tree
 # took up to thirteen, and its insertion delay ran further past the 1.5 ns of the clock plan.
+# The test clock muxes must not be copied: a copy made while their test inputs are set aside
+# keeps a floating test input, which the equivalence and structure checks refuse.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters -no_timing \
-    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8}
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8} -no_gate_clones
 
 # Hang each mux test input on the nearest core tree net with room and no inversion
 set tree_nets {}
@@ -97,6 +99,18 @@ foreach iterm $test_inputs {
     }
     $iterm connect $best
     puts "cts: [$mux getName]/A1 on [$best getName], [expr {$best_distance / $dbu}] um away"
+}
+
+# Stop on any clock mux with an open input
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach pin {A0 A1 S} {
+        if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+            error "cts: [$inst getName]/$pin is not connected"
+        }
+    }
 }
 
 # List the SRAM clock pins with the register tree nets that they share

@@ -31,3 +31,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - not run
      - not run
      - 869,502
+   * - Test clock muxes not copied (03)
+     - GDS and checklist
+     - +0.682
+     - 0
+     - +0.094
+     - 131
+     - 82
+     - 1,147,795
