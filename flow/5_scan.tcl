@@ -175,6 +175,54 @@ if {$position != [llength $sequence]} {
     error "scan: [expr {[llength $sequence] - $position}] units left outside the chains"
 }
 
+# Tell whether a flop's reset comes from logic rather than from a tie cell
+# Placement repair buffers a tie net with buffers and pairs of inverters, which are walked back.
+proc reset_driven {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# End every chain on a flop whose reset is driven
+# A flop without a reset leaves its scan_out pin unknown through reset. The nearest flop on the
+# same clock tree that has one is moved to the end of the chain, which keeps the chain's length.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set last [lindex $members end]
+    if {[reset_driven [lindex $last 3 end]]} {
+        continue
+    }
+    set pick -1
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+        set unit [lindex $members $index]
+        if {[lindex $unit 0] eq [lindex $last 0] && [llength [lindex $unit 3]] == 1 && [reset_driven [lindex $unit 3 0]]} {
+            set pick $index
+            break
+        }
+    }
+    if {$pick < 0} {
+        error "scan: chain $chain has no flop with a reset to end on"
+    }
+    set unit [lindex $members $pick]
+    lset chains $chain [linsert [lreplace $members $pick $pick] end $unit]
+    puts "scan: chain $chain ends on [[lindex $unit 3 0] getName], moved from\
+        [expr {[llength $members] - 1 - $pick}] places before the end"
+}
+
 # Make a net of a given name
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]

@@ -39,3 +39,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 131
      - 82
      - 1,147,795
+   * - Scan chains end on a flop with a reset (04)
+     - GDS and checklist
+     - +0.680
+     - 0
+     - +0.093
+     - 136
+     - 82
+     - 1,147,267
