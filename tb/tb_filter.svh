@@ -1,0 +1,210 @@
+// Filter memories and measurement collection
+
+  localparam int MAX_EPOCHS = 40;
+  localparam int CHAN_WORDS = 21;
+
+  // Lane setup as the host writes it
+  int          lane_slot [MAX_LANES];
+  bit          lane_band [MAX_LANES];
+  real         lane_los [MAX_LANES][3];
+  real         lane_range_rate [MAX_LANES];
+  logic [31:0] lane_host_code [MAX_LANES];
+  logic [31:0] lane_host_carr [MAX_LANES];
+  logic [31:0] player_code [MAX_LANES];
+  logic [31:0] player_carr [MAX_LANES];
+  bit          lane_player = 1'b0;
+
+  // Filter constants
+  real filter_dt = 0.001;
+  real filter_code_limit = 100.0;
+  real filter_freq_limit = 20.0;
+  real filter_code_gain = -146.66;
+  real filter_steer = -500.0;
+  real filter_code_noise = 25.0;
+  real filter_freq_noise = 0.25;
+  real filter_pps_scale = 0.0;
+  real filter_pps_base = 1000.0;
+  int  filter_pps_epoch = 0;
+  real filter_x0 [22];
+  real filter_q [22];
+  real filter_p0 [22];
+
+  // Collected measurements, one entry per published filter cycle
+  int          meas_count = 0;
+  int          meas_epoch [MAX_EPOCHS];
+  int          meas_half [MAX_EPOCHS];
+  int          meas_seq [MAX_EPOCHS];
+  logic [31:0] meas_applied [MAX_EPOCHS];
+  logic [31:0] meas_cycles [MAX_EPOCHS];
+  logic [31:0] meas_skip [MAX_EPOCHS];
+  logic [31:0] meas_lane [MAX_EPOCHS][MAX_LANES][8];
+  logic [31:0] meas_state [MAX_EPOCHS][22];
+  realtime     meas_busy_min [MAX_EPOCHS];
+  realtime     meas_busy_max [MAX_EPOCHS];
+  bit          meas_busy_seen [MAX_EPOCHS];
+
+  // Rates the sequencer sent, by lane and sequence number
+  logic [31:0] seq_code [MAX_LANES][256];
+  logic [31:0] seq_carr [MAX_LANES][256];
+  bit          seq_known [MAX_LANES][256];
+
+  task automatic write_real(input logic [9:0] address, input real value);
+    spi_write(address, fp32_from_real(value));
+  endtask
+
+  function automatic real chan_carrier_scale(input int lane);
+    return -band_carrier_hz(lane_band[lane], lane_slot[lane]) / SPEED_OF_LIGHT / SAMPLE_RATE * TWO_POW_32;
+  endfunction
+
+  // Write the lane records and the filter constants
+  task automatic load_filter(input int lanes_to_load);
+    int base;
+    real code_nominal;
+    real carr_nominal;
+    for (int n = 0; n < lanes_to_load; n++) begin
+      base = CHAN_WORDS * n;
+      code_nominal = real'(fp32_int_value(fp32_from_real(code_word_real(0.0))));
+      carr_nominal = carrier_word_real(lane_band[n], lane_slot[n], 0.0);
+      if (lane_player) begin
+        code_nominal = real'(player_code[n]);
+        carr_nominal = real'(signed'(player_carr[n]));
+      end
+      spi_write(WIN_CHAN + 10'(base), 32'(lane_slot[n] + 7));
+      for (int k = 0; k < 3; k++) write_real(WIN_CHAN + 10'(base + 1 + k), lane_los[n][k]);
+      write_real(WIN_CHAN + 10'(base + 4), lane_range_rate[n]);
+      write_real(WIN_CHAN + 10'(base + 5), code_nominal);
+      write_real(WIN_CHAN + 10'(base + 6), lane_player ? 0.0 : -real'(CODE_RATE_NOMINAL) / SPEED_OF_LIGHT);
+      write_real(WIN_CHAN + 10'(base + 7), carr_nominal);
+      write_real(WIN_CHAN + 10'(base + 8), lane_player ? 0.0 : chan_carrier_scale(n));
+      write_real(WIN_CHAN + 10'(base + 9),
+                 -SPEED_OF_LIGHT / band_carrier_hz(lane_band[n], lane_slot[n]) / (2.0 * PI * filter_dt));
+      write_real(WIN_CHAN + 10'(base + 10), 1.0);
+    end
+    for (int i = 0; i < 22; i++) begin
+      write_real(WIN_FILT + 10'(i), filter_x0[i]);
+      write_real(WIN_FILT + 10'(64 + i), filter_q[i]);
+      write_real(WIN_FILT + 10'(96 + i), filter_p0[i]);
+    end
+    write_real(WIN_FILT + 10'd192, filter_dt);
+    write_real(WIN_FILT + 10'd193, lane_player ? 0.0 : filter_code_limit);
+    write_real(WIN_FILT + 10'd194, lane_player ? 0.0 : filter_freq_limit);
+    write_real(WIN_FILT + 10'd195, filter_code_gain);
+    write_real(WIN_FILT + 10'd196, lane_player ? 0.0 : filter_steer);
+    write_real(WIN_FILT + 10'd197, filter_code_noise);
+    write_real(WIN_FILT + 10'd198, filter_freq_noise);
+    write_real(WIN_FILT + 10'd200, filter_pps_scale);
+    write_real(WIN_FILT + 10'd201, filter_pps_base);
+    spi_write(WIN_FILT + 10'd202, 32'(filter_pps_epoch));
+    spi_write(WIN_FILT + 10'd255, 32'd1);
+  endtask
+
+  // Default filter tuning: loose initial covariance, small process noise
+  task automatic default_filter();
+    for (int i = 0; i < 22; i++) begin
+      filter_x0[i] = 0.0;
+      filter_q[i] = (i >= 3 && i <= 5) || i == 7 ? 0.01 : 0.0001;
+      filter_p0[i] = (i >= 3 && i <= 5) || i == 7 ? 400.0 : 10000.0;
+    end
+  endtask
+
+  bit collide_next = 1'b0;
+
+  // Watch one filter cycle through STATUS, then read what it published
+  task automatic collect_cycle(input int lanes_to_read, input bit read_state);
+    logic [31:0] status;
+    logic [31:0] published;
+    logic [31:0] again;
+    logic [31:0] word;
+    realtime last_idle;
+    realtime first_busy;
+    realtime last_busy;
+    realtime first_idle;
+    bit busy_seen;
+    int slot;
+    int half_base;
+    int reads;
+    slot = meas_count;
+    if (slot >= MAX_EPOCHS) begin
+      fail("too many filter cycles collected");
+      return;
+    end
+    busy_seen = 1'b0;
+    last_idle = $realtime;
+    first_busy = 0;
+    last_busy = 0;
+    first_idle = 0;
+    reads = 0;
+
+    // Poll the busy bit through the cycle
+    if (collide_next) collide_prepare();
+    while (reads < 400) begin
+      read_status(status);
+      reads++;
+      if (status[ST_BUSY]) begin
+        if (!busy_seen) first_busy = edge16_time;
+        if (!busy_seen && collide_next) collide_burst();
+        busy_seen = 1'b1;
+        last_busy = edge16_time;
+      end else if (busy_seen) begin
+        first_idle = edge16_time;
+        break;
+      end else begin
+        last_idle = edge16_time;
+      end
+    end
+    if (!busy_seen || first_idle == 0) begin
+      fail($sformatf("no complete filter cycle seen in STATUS after %0d reads", reads));
+      return;
+    end
+    meas_busy_min[slot] = last_busy - first_busy;
+    meas_busy_max[slot] = first_idle - last_idle;
+    meas_busy_seen[slot] = 1'b1;
+
+    // Read the publication, then the published half, then the publication again
+    spi_read(REG_FILT_CYCLES, meas_cycles[slot]);
+    spi_read(REG_LANE_SKIP, meas_skip[slot]);
+    spi_read(REG_MEAS_PUB, published);
+    if (!published[1]) fail("MEAS_PUB not valid after a filter cycle");
+    half_base = published[0] ? 128 : 0;
+    meas_epoch[slot] = int'(published[31:16]);
+    meas_half[slot] = int'(published[0]);
+    check(status[31:16] == published[31:16],
+          $sformatf("STATUS epoch %0d differs from MEAS_PUB epoch %0d", status[31:16], published[31:16]));
+    spi_read(WIN_FILT + 10'd208, word);
+    meas_seq[slot] = int'(word);
+    spi_read(WIN_MEAS + 10'(half_base), word);
+    check(word == 32'(meas_epoch[slot]),
+          $sformatf("measurement epoch word %0d differs from MEAS_PUB epoch %0d", word, meas_epoch[slot]));
+    spi_read(WIN_MEAS + 10'(half_base + 1), meas_applied[slot]);
+    for (int n = 0; n < lanes_to_read; n++) begin
+      for (int k = 0; k < 8; k++) spi_read(WIN_MEAS + 10'(half_base + 32 + 8 * n + k), meas_lane[slot][n][k]);
+      if (meas_seq[slot] >= 0 && meas_seq[slot] < 256) begin
+        seq_code[n][meas_seq[slot]] = meas_lane[slot][n][5];
+        seq_carr[n][meas_seq[slot]] = meas_lane[slot][n][6];
+        seq_known[n][meas_seq[slot]] = 1'b1;
+      end
+    end
+    if (read_state) begin
+      for (int i = 0; i < 22; i++) spi_read(WIN_MEAS + 10'(half_base + 2 + i), meas_state[slot][i]);
+    end
+    spi_read(REG_MEAS_PUB, again);
+    check(again == published, $sformatf("MEAS_PUB changed while its half was read: %h then %h", published, again));
+    meas_count++;
+  endtask
+
+  // Check the cycle count against the limit and the busy window seen in STATUS
+  task automatic check_cycle_counts(input int first_slot, output int worst);
+    real window_ns;
+    worst = 0;
+    for (int s = first_slot; s < meas_count; s++) begin
+      window_ns = real'(meas_cycles[s]) * core_period;
+      if (int'(meas_cycles[s]) > worst) worst = int'(meas_cycles[s]);
+      check(meas_cycles[s] != 0 && meas_cycles[s] <= FILTER_CYCLE_LIMIT,
+            $sformatf("FILT_CYCLES %0d of epoch %0d outside 1 to %0d", meas_cycles[s], meas_epoch[s], FILTER_CYCLE_LIMIT));
+      if (meas_busy_seen[s]) begin
+        check(window_ns >= meas_busy_min[s] - 200.0 && window_ns <= meas_busy_max[s] + 200.0,
+              $sformatf("FILT_CYCLES %0d (%.0f ns) outside the busy window seen in STATUS (%.0f to %.0f ns)",
+                        meas_cycles[s], window_ns, meas_busy_min[s], meas_busy_max[s]));
+      end
+    end
+  endtask
