@@ -47,3 +47,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 136
      - 82
      - 1,147,267
+   * - First whole sign-off
+     - GDS, whole sign-off
+     - +0.683
+     - 0
+     - +0.100
+     - 0
+     - 82 router markers; 11 DRC rules
+     - 1,145,900
