@@ -57,6 +57,47 @@ puts "cts: [llength $test_inputs] clock mux test inputs set aside"
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters -no_timing \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8} -no_gate_clones
 
+# Fold the repeater at the centre of the core tree into the root buffer
+# The builder puts its root buffer at the core edge below the clk_core pad, and repeats the
+# 1 mm trunk to the sinks' centre with a second buffer that drives only the first branches and
+# the filter datapath's clock gate. The root buffer drives that trunk, on Metal4 and Metal5,
+# and those few pins well within the slew aim, so the repeater only adds a stage to every sink.
+proc only_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+set root_pin [only_load $core_root]
+if {$root_pin eq "" || ![string match sg13g2_buf* [[[$root_pin getInst] getMaster] getName]]} {
+    error "cts: $clock_pad drives no single root buffer"
+}
+set root_buffer [$root_pin getInst]
+set trunk [[$root_buffer findITerm X] getNet]
+set repeater_pin [only_load $trunk]
+if {$repeater_pin ne "" && [string match sg13g2_buf* [[[$repeater_pin getInst] getMaster] getName]]} {
+    set repeater [$repeater_pin getInst]
+    set branch [[$repeater findITerm X] getNet]
+    set moved {}
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend moved $iterm
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $trunk
+    }
+    puts "cts: repeater [$repeater getName] folded into [$root_buffer getName], [llength $moved] pins moved to [$trunk getName]"
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $branch
+} else {
+    puts "cts: no repeater behind [$root_buffer getName]"
+}
+
 # Hang each mux test input on the nearest core tree net with room and no inversion
 set tree_nets {}
 set pending [list $core_root 0]

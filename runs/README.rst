@@ -55,3 +55,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 0
      - 82 router markers; 11 DRC rules
      - 1,145,900
+   * - Core clock repeater folded into the root buffer (05)
+     - GDS and checklist
+     - +0.661
+     - 0
+     - +0.073
+     - 112
+     - 82
+     - 1,147,280
