@@ -10,6 +10,9 @@ set_clock_uncertainty -setup 0.9 [get_clocks clk_smp]
 set_clock_uncertainty -setup 3.0 [get_clocks clk_spi]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_smp clk_spi}]
 
+# Hold every clock pin to 0.5 ns, inside the 0.595 ns over which the SRAM clock pins are characterized
+set_max_transition 0.5 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -25,8 +28,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis $mbist_level [get_pins -of_objects [get_cells *u_sync_mbist_en.stage2*] -filter "direction == output"]
 
 # Board
+# The clock pads are driven by clock buffers with 0.3 ns edges (20 to 80%), which the pads'
+# Liberty reads as 0.4 ns between its 10 and 90% points.
 set_load 10.0 [all_outputs]
 set_input_transition 0.5 [all_inputs]
+set_input_transition 0.3 [get_ports {clk_core fe_clk spi_sclk}]
 
 # Port delays
 # Every port is a pad, so each delay counts from its clock's edge at the clock pad, as the

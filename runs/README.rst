@@ -63,3 +63,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 112
      - 82
      - 1,147,280
+   * - Clock slew limit, clock pad edges (06)
+     - GDS and checklist
+     - +0.623
+     - 0
+     - +0.089
+     - 107
+     - 82
+     - 1,149,529
