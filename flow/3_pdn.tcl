@@ -78,15 +78,21 @@ proc ring_wire {net side} {
     error "pdn: no $net ring wire on the $side side"
 }
 
-# Tell whether a box would come nearer than the spacing to another net's wire on a layer
-proc blocked {layer net x1 y1 x2 y2 spacing} {
-    global block
+# Tell whether a box would come nearer than the spacing to a grid wire on a layer, other than
+# the ring wire that it joins. Wires of its own net are kept at the layer's own spacing: a strap
+# that overlaps a stripe or the ring's side puts its via array on the grid's own vias there, and
+# one that stops closer than that leaves a notch.
+proc blocked {layer net x1 y1 x2 y2 spacing ring} {
+    global block tech
+    set own_spacing [[$tech findLayer $layer] getSpacing]
     foreach other [$block getNets] {
-        if {![$other isSpecial] || [$other getName] eq $net} continue
+        if {![$other isSpecial]} continue
+        set gap [expr {[$other getName] eq $net ? $own_spacing : $spacing}]
         foreach swire [$other getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-                if {[$box xMin] < $x2 + $spacing && [$box xMax] > $x1 - $spacing && [$box yMin] < $y2 + $spacing && [$box yMax] > $y1 - $spacing} {
+                if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $ring} continue
+                if {[$box xMin] < $x2 + $gap && [$box xMax] > $x1 - $gap && [$box yMin] < $y2 + $gap && [$box yMax] > $y1 - $gap} {
                     return 1
                 }
             }
@@ -124,7 +130,8 @@ foreach inst [$block getInsts] {
     set side [expr {[$box yMin] >= [$core yMax] ? "north" : "south"}]
     set layer [expr {$kind eq "VDD" ? "TopMetal2" : "TopMetal1"}]
     lassign [pad_rail $inst [string tolower $kind] $layer] rail_x1 rail_y1 rail_x2 rail_y2
-    lassign [ring_wire $kind $side] ring_x1 ring_y1 ring_x2 ring_y2
+    set ring [ring_wire $kind $side]
+    lassign $ring ring_x1 ring_y1 ring_x2 ring_y2
     if {$side eq "north"} {
         set y1 $ring_y1
         set y2 $rail_y2
@@ -136,7 +143,7 @@ foreach inst [$block getInsts] {
     set swire [odb::dbSWire_create $net ROUTED]
     set made 0
     for {set x $rail_x1} {$x + $width <= $rail_x2 && $made < $pad_straps} {incr x [microns 1.0]} {
-        if {[blocked $layer $kind $x $y1 [expr {$x + $width}] $y2 $spacing]} continue
+        if {[blocked $layer $kind $x $y1 [expr {$x + $width}] $y2 $spacing $ring]} continue
         odb::dbSBox_create $swire [$tech findLayer $layer] $x $y1 [expr {$x + $width}] $y2 STRIPE
         if {$layer eq "TopMetal1"} {
             odb::dbSBox_create $swire $strap_via [expr {$x + $width / 2}] [expr {($ring_y1 + $ring_y2) / 2}] STRIPE

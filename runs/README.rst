@@ -71,3 +71,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 107
      - 82
      - 1,149,529
+   * - Pad straps clear of the grid's own wires (07)
+     - GDS and checklist
+     - +0.623
+     - 0
+     - +0.089
+     - 107
+     - 0
+     - 1,149,529
