@@ -41,7 +41,7 @@ settings_part = awk '/^\# (Design|Floorplan|Macros|Power grid|Placement)$$/ {kee
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
 	CORE_SIDE_FILE=$(LAYOUT_DIR)/core_side.txt
 
-.PHONY: synth floorplan place scan cts picture check-floorplan early clean-layout
+.PHONY: synth floorplan place picture check-floorplan early clean-layout
 
 synth:
 	@mkdir -p $(SYNTH_DIR) $(STAMPS)
@@ -72,16 +72,6 @@ place: floorplan
 	$(call stage,picture_place,$(STAMPS)/place.sha flow/picture.tcl,$(LAYOUT_DIR)/4_place.png,\
 	    $(MAKE) --no-print-directory picture PICTURE_STAGE=4_place)
 
-scan: place
-	$(call stage,scan,$(STAMPS)/place.sha flow/5_scan.tcl $(LAYOUT_DIR)/settings_place.tcl $(SDC_READ),\
-	    $(LAYOUT_DIR)/5_scan.odb,$(LAYOUT_ENV) $(PNR) flow/5_scan.tcl > $(LAYOUT_DIR)/5_scan.log 2>&1 && grep "^scan:" $(LAYOUT_DIR)/5_scan.log)
-
-cts: scan
-	$(call stage,cts,$(STAMPS)/scan.sha flow/6_cts.tcl $(LAYOUT_DIR)/settings_place.tcl $(wildcard constraints/*.sdc),\
-	    $(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_ENV) $(PNR) flow/6_cts.tcl > $(LAYOUT_DIR)/6_cts.log 2>&1)
-	$(call stage,picture_cts,$(STAMPS)/cts.sha flow/picture.tcl,$(LAYOUT_DIR)/6_cts.png,\
-	    $(MAKE) --no-print-directory picture PICTURE_STAGE=6_cts)
-
 # Draw a stage's DEF with OpenROAD, which can read the DEF but not the database
 PICTURE_STAGE ?= 4_place
 picture:
@@ -98,7 +88,7 @@ early: scan
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
-# Stages after the clock tree, and the equivalence checks
+# Stages from scan stitching on, and the equivalence checks
 -include flow/backend.mk
 -include tools/equiv.mk
 -include tests/scan/scan.mk

@@ -18,6 +18,8 @@ scan: place
 cts: scan
 	$(call stage,cts,$(STAMPS)/scan.sha flow/6_cts.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
 	    $(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_ENV) $(PNR) flow/6_cts.tcl > $(LAYOUT_DIR)/6_cts.log 2>&1 && grep "^cts:\|^worst\|^tns" $(LAYOUT_DIR)/6_cts.log)
+	$(call stage,picture_cts,$(STAMPS)/cts.sha flow/picture.tcl,$(LAYOUT_DIR)/6_cts.png,\
+	    $(MAKE) --no-print-directory picture PICTURE_STAGE=6_cts)
 
 spares: cts
 	$(call stage,spares,$(STAMPS)/cts.sha flow/7_spares.tcl $(BACKEND_SETTINGS),\
