@@ -93,6 +93,11 @@ clean-layout:
 -include tools/equiv.mk
 -include tests/scan/scan.mk
 
+# Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: gds
+	LAYOUT_DIR=$(LAYOUT_DIR) bash scripts/signoff_all.sh
+
 # Checks that CI runs on every landing
 .PHONY: ci
 ci:

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Whole sign-off of the chip
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+layout=${LAYOUT_DIR:-build/layout}
+threads=${SIGNOFF_THREADS:-8}
+out=build/signoff/vtl_chip
+log=build/signoff/vtl_chip.log
+passed=0
+failed=0
+failures=()
+
+# Run one own check and count it
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: PASS"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL"
+  fi
+}
+
+# Run the sign-off command on the final layout
+mkdir -p build/signoff
+echo "=== signoff run signoff/vtl_chip.toml"
+signoff run signoff/vtl_chip.toml -j "$threads" --out "$out" > "$log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF|^figures' "$log"
+verdict=$(grep '^SIGNOFF ' "$log" | tail -n 1)
+if [ $status -eq 0 ] && [[ $verdict == "SIGNOFF PASS"* ]]; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=("signoff: ${verdict:-no verdict}")
+fi
+
+# Measure the checklist figures that the command does not
+check checklist make --no-print-directory checklist LAYOUT_DIR="$layout"
+check signal_layers python3 scripts/check_signal_layers.py "$layout/6_final.def"
+
+# Simulate the final netlist
+check scan_shift make --no-print-directory scan-sim LAYOUT_DIR="$layout"
+check reset_unknowns python3 scripts/reset_xcheck.py --netlist "$layout/9_eco.v" --work build/signoff/xcheck
+check bist_final env BIST_WORK=build/signoff/bist bash scripts/bist_netlist_sim.sh "$layout/9_eco.v"
+
+# Hold the lane-count range and the BIST failure reports
+for runner in tests/lanes/run.sh tests/bist_fault/run.sh; do
+  if [ -f "$runner" ]; then
+    check "$(dirname "$runner" | xargs basename)" bash "$runner"
+  else
+    failed=$((failed + 1))
+    failures+=("missing $runner")
+  fi
+done
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
