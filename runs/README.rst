@@ -79,3 +79,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 107
      - 0
      - 1,149,529
+   * - Whole flow again, timing sign-off (09)
+     - GDS, checklist, sign-off timing
+     - +0.643
+     - 0
+     - +0.102
+     - 107
+     - 0
+     - 1,149,529
