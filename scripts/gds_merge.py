@@ -128,11 +128,11 @@ def main():
         step(f"wrote {out} without fill")
         return 0
 
-    # Fill metal and top metal with the kit's own rules; Activ and poly are left out
-    # because their step did not end on a die of this size
-    step("filling Metal1 to TopMetal2")
-    run_kit_script("filler.py", ["-rd", f"output_file={out}", "-rd", "no_activ", str(sealed)],
-                   work / "filler.log")
+    # Fill every metal over the cells and Activ and GatPoly around them
+    step("filling Activ, GatPoly and Metal1 to TopMetal2")
+    fill = [sys.executable, str(Path(__file__).with_name("fill.py")), str(sealed), str(out), "--top", args.top]
+    if subprocess.run(fill).returncode:
+        sys.exit("gds_merge: fill.py failed")
     step(f"wrote {out}")
     return 0
 
