@@ -37,7 +37,7 @@ eco: route
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=9_eco
 
 gds: eco
-	$(call stage,gds,$(STAMPS)/eco.sha scripts/gds_merge.py,$(FINAL_GDS),\
+	$(call stage,gds,$(STAMPS)/eco.sha scripts/gds_merge.py scripts/fill.py,$(FINAL_GDS),\
 	    python3 scripts/gds_merge.py $(FINAL_DEF) $(FINAL_GDS) --top $(TOP) --work $(LAYOUT_DIR)/gds_work > $(LAYOUT_DIR)/gds.log 2>&1 && cat $(LAYOUT_DIR)/gds.log)
 
 # Measure the checklist figures on the final DEF and GDS; every script runs, and any miss fails
