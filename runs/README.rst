@@ -79,6 +79,14 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 107
      - 0
      - 1,149,529
+   * - Own fill in every density window (08)
+     - GDS, density deck
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run; density deck 0 markers (30 with the kit's filler)
+     - not run
    * - Whole flow again, timing sign-off (09)
      - GDS, checklist, sign-off timing
      - +0.643
