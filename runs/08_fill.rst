@@ -166,6 +166,4 @@ Open points
   sign-off's drc and lvs groups did not run on it either.
 - The fill is in the GDS only, so extraction and timing do not see it. The coupling of the
   Metal2 to Metal5 squares to the signal wires (0.425 um away, over the cells) is unmeasured.
-- The make stage that streams the GDS names ``scripts/gds_merge.py`` as its input but not
-  ``scripts/fill.py``, so an edit of the fill alone does not stream the GDS again.
 - The 3,584 off-grid Metal1 pin vertices lie in the GDS without fill too, and are still open.
