@@ -77,6 +77,13 @@ module vtl_core
     .mbist_en_sync     (mbist_en_sync)
   );
 
+  // Stop the sequencer's memory accesses only for a filter reset or BIST hold
+  // A lane reset quiesces the sample side and the crossings but leaves a running filter cycle
+  // its memories, so that the cycle still writes the measurement half that it publishes.
+  logic quiesce_filt;
+
+  assign quiesce_filt = quiesce_core & filt_reset_active;
+
   // Clock gates open in scan shift and capture
   assign test_enable = test_mode | scan_en;
 
@@ -465,7 +472,7 @@ module vtl_core
     .clk_filt       (clk_filt),
     .rst_filt_n     (rst_filt_n),
     .rst_xfer_n     (rst_xfer_core_n),
-    .quiesce        (quiesce_core),
+    .quiesce        (quiesce_filt),
     .mbist_active   (mbist_busy),
     .filt_run       (ctrl_filt_run),
     .lane_enable    (lane_en),
@@ -515,7 +522,7 @@ module vtl_core
   vtl_cov_path u_cov_path (
     .clk_filt       (clk_filt),
     .rst_filt_n     (rst_filt_n),
-    .quiesce        (quiesce_core),
+    .quiesce        (quiesce_filt),
     .mbist_active   (mbist_busy),
     .cov_start      (cov_start),
     .cov_op         (cov_op),

@@ -57,8 +57,12 @@ module vtl_rst_ctrl #(
   assign grow = (want_lane & ~select_lane) | (want_filt & ~select_filt) | (want_dump & ~select_dump);
 
   // Wait one idle core cycle after the quiesce takes effect
+  // Restart the wait when a request joins during the quiesce, because the sequencer is only
+  // quiesced for a filter reset and needs the same idle cycles before its reset is asserted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      core_wait <= '0;
+    end else if (state == QUIESCE && grow) begin
       core_wait <= '0;
     end else begin
       core_wait <= {core_wait[0], quiesce_core};
@@ -98,7 +102,7 @@ module vtl_rst_ctrl #(
 
   // A stopped sample clock would never answer, so give up after the timeout
   assign timed_out = (timer == TIMEOUT_CYCLES[7:0]);
-  assign quiesce_acked = (core_wait[1] & quiesce_ack_smp) | timed_out;
+  assign quiesce_acked = (core_wait[1] & quiesce_ack_smp & ~grow) | timed_out;
   assign release_seen = (core_released & smp_released_sync) | timed_out;
 
   // Sequence the quiesce, assertion, hold and release
