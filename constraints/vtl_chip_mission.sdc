@@ -49,10 +49,12 @@ set_output_delay -clock clk_smp -max 12.9 [get_ports {pps epoch_irq}]
 set_output_delay -clock clk_smp -min 0.0 [get_ports {pps epoch_irq}]
 
 # SPI, mode 0
-# spi_cs_n also clears the frame logic. Its release is timed as recovery and removal
-# against clk_spi with the 45 ns budget, which a bound of one core period could not hold.
-set_input_delay -clock clk_spi -max 45.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# The host changes MOSI and CS_N after the falling SCLK edge, so their 45 ns count from that
+# edge and leave 5 ns before the sampling rise. spi_cs_n also clears the frame logic. Its
+# release is timed as recovery and removal against clk_spi with the same budget, which a
+# bound of one core period could not hold.
+set_input_delay -clock clk_spi -clock_fall -max 45.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock clk_spi -max 40.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
