@@ -29,7 +29,7 @@ check() {
 # Run the sign-off command on the final layout
 mkdir -p build/signoff
 echo "=== signoff run signoff/vtl_chip.toml"
-signoff run signoff/vtl_chip.toml -j "$threads" --out "$out" > "$log" 2>&1
+signoff run signoff/vtl_chip.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-} > "$log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF|^figures' "$log"
 verdict=$(grep '^SIGNOFF ' "$log" | tail -n 1)
