@@ -43,7 +43,7 @@ First review
      - Testbench runs with a lane ending in each of the last 10 x N_LANES
        samples before the tick, all lanes ending together, and a lane drifting
        across the tick both ways.
-     - fixed in the plan, test pending
+     - testbench run dr1 fails on the bench model's epoch start, one sample early; listed in tb/pending
    * - DR-2
      - After reset every lane is disabled and gated, so an enable applied at
        the next code epoch never takes effect, and a rate transfer into a gated
@@ -54,7 +54,7 @@ First review
        registers lie outside the lane gates.
      - Testbench run enabling lanes one by one from reset, then disabling and
        re-enabling one in mid-traffic.
-     - fixed in the plan, test pending
+     - testbench run dr2 fails, the bench skips two filter cycles and misses their rate sequence numbers; listed in tb/pending
    * - DR-3
      - With SCLK idle during reset, the SPI reset synchronizer released only
        inside the first frame, so its first bits were lost and the access went
@@ -65,7 +65,7 @@ First review
        and removal against ``clk_spi``.
      - Testbench run with a frame in the first cycle after each reset ends,
        and frames of every length cut short.
-     - fixed in the plan, test pending
+     - tested: testbench run spi passes
    * - DR-4
      - A lane reset alone left the half-ready toggle out of step, so a used
        half was filtered again. A filter reset during a rate transfer could
@@ -79,7 +79,7 @@ First review
      - Testbench runs with each reset alone in mid-traffic, in every cycle of
        a rate transfer and of a half-ready transfer, and both together, from a
        random start state.
-     - fixed in the plan, test pending
+     - testbench run resets fails on two remaining errors; listed in tb/pending
    * - DR-5
      - Near the sensitivity limit cross over dot is Cauchy-distributed, and an
        exact zero gives infinity from the reciprocal. Through the state the
@@ -95,7 +95,7 @@ First review
        subnormal, overflow, infinite and NaN operands, both passing in the
        unit test run. The model and testbench cases with zero, tiny and
        noise-only dumps are pending.
-     - fixed in the plan, FMA and seed tested, dump cases pending
+     - tested: testbench run dr5 and the FMA, reciprocal and converter unit tests pass
    * - DR-6
      - The two-port macro's Liberty times port A's read data only from the
        sample clock, so a BIST read on port A at core speed was never timed.
@@ -108,7 +108,7 @@ First review
      - ``mbist`` mode timed at sign-off with no exception on the read data.
        BIST simulation on the final netlist with the lanes running at its
        start and with a faulty bit in each macro's model.
-     - fixed in the plan, test pending
+     - tested: testbench run bist, the BIST simulation of the final netlist and mbist-mode timing pass
    * - DR-7
      - Two strips side by side with open channels did not fit the east
        quadrant, the ``clk_core`` pad sat over a strip, and a stacked macro's
@@ -120,7 +120,7 @@ First review
        corner, pins north, with 80 um pin channels.
      - Floorplan check in CI (macro places, orientation, channels, pin sides)
        and global route with no overflow.
-     - fixed in the plan, test pending
+     - tested: the floorplan check passes, and detailed routing ends with no marker
    * - DR-8
      - At 300 um high the band between the strip pairs held 61 to 68% of cells
        before repair and 70 to 80% after hold fixing, with 744 macro pins in
@@ -130,7 +130,7 @@ First review
        and the strip block about 638 um high.
      - Placement density map of the band in the run record and global route
        with no overflow there.
-     - fixed in the plan, test pending
+     - tested: band cell density 58.4% at placement, routed with no marker
 
 Second review
 -------------
@@ -158,9 +158,10 @@ The second review's cases are numbered on from the first.
      - Lane testbench comparing all ten words of every record with the
        reference model (three scenarios, passing in the unit test run), and a
        top-level run reading words 7 to 9 through the host.
-     - dump record tested, host path open. The measurement layout in *Filter
-       sequencer* does not carry words 7 to 9 yet, so the host cannot read
-       them
+     - dump record tested in the lane unit test. The measurement record now
+       carries words 7 and 8 (sample in epoch, code phase) to the host; the
+       testbench run review, which reads them, fails and is listed in
+       tb/pending
    * - DR-10
      - Each scalar update reused a residual formed before the earlier
        updates, so a common error was corrected once per lane. With ten lanes
@@ -172,7 +173,7 @@ The second review's cases are numbered on from the first.
        update, about five FMA operations an update.
      - Model and testbench case with ten lanes and a 30 m common clock-bias
        error, in which the clock bias moves by no more than the 30 m error.
-     - fixed in the plan, test pending
+     - testbench run review fails before this check; listed in tb/pending
    * - DR-11
      - Dumps integrated on old NCO rates were compared with a state that had
        already been corrected for them.
@@ -183,7 +184,7 @@ The second review's cases are numbered on from the first.
        the prediction from the current state.
      - Testbench case with rates changing every epoch and dumps one rate
        sequence behind.
-     - fixed in the plan, test pending
+     - testbench run review fails, its check expects a rate sequence that the specification does not produce; listed in tb/pending
    * - DR-12
      - After a reset of one domain the epoch that the sequencer expected never
        matched the dump tags again, so no lane was updated.
@@ -192,7 +193,7 @@ The second review's cases are numbered on from the first.
        half index, and each lane's tag is compared with that count.
      - Testbench runs with a lane reset alone and a filter reset alone in
        mid-traffic, checking that updates resume within two epochs.
-     - fixed in the plan, test pending
+     - testbench run resets fails on two remaining errors; listed in tb/pending
    * - DR-13
      - A host reading on the epoch interrupt got measurements from two epochs,
        because the filter cycle was rewriting them during the read.
@@ -201,7 +202,7 @@ The second review's cases are numbered on from the first.
        epoch are published in MEAS_PUB at the end of each filter cycle.
      - Testbench run in which the host reads on every epoch interrupt and
        checks that every word read belongs to the published epoch.
-     - fixed in the plan, test pending
+     - tested: testbench run workload reads every half by MEAS_PUB and passes
    * - DR-14
      - A host-requested reset could land during an SRAM access and corrupt
        words that should survive it.
@@ -211,33 +212,22 @@ The second review's cases are numbered on from the first.
        clock, and only then asserts the reset.
      - Testbench runs with host resets in every cycle of an SRAM access,
        then a check of every host-written word.
-     - fixed in the plan, test pending
+     - testbench run resets fails on two remaining errors; listed in tb/pending
 
 Open points
 -----------
 
-These weaknesses were found after the reviews, by working through the trial
-chip synthesis, the kit's views and the other documents. None of them is
-tested yet.
+These weaknesses were found after the reviews, by working through the synthesis and
+layout runs and the other documents.
 
-* The measurement layout does not carry words 7 to 9 of the dump record, and a
-  half of ``u_mem_meas`` is full at 12 lanes, so DR-9 is not closed until the
-  layout changes.
-* The trial synthesis gives about 1,089,000 um2 of standard cells at 8 lanes
-  with scan flops, against the first estimate of 800,000 um2, so the core grows
-  from about 1,490 to about 1,654 um.
-* FMA stage 3 misses the core period by 1.38 ns in the trial synthesis with
-  ideal clocks. A sixth FMA stage would keep the covariance loop within its
-  limit at 7 cycles.
-* The simulation of the sequencer and covariance path gives 30,827 core
-  cycles at 12 lanes, about 1.7 times the first estimate, because the engine
-  does not overlap its instructions. It stays within the 70,000-cycle limit,
-  but the chip-level workload run has not measured it yet.
-* The four strip BIST engines do not fit the band at 400 um, and their nets do
-  not fit the channels through the strip block if they are placed outside it.
-  A band of 500 um is the fallback.
-* The kit's fast SRAM Liberty is characterized at -55 C, the standard cells'
-  fast corner at -40 C.
-* *Lherzolite-VTL interface* states the SPI input timing from the falling SCLK
-  edge, while the constraints time ``spi_mosi`` and ``spi_cs_n`` from the
-  rising edge. One of them must change so that the two agree.
+* The standard cells come to about 870,000 um2 at eight lanes (run *First placement at full
+  size*), against the first estimate of 800,000 um2 at ten, so the core is 1,531 um a side.
+* The filter cycle takes 21,497 core cycles at eight lanes in the testbench's workload run,
+  about 1.2 times the first per-lane estimate, because the engine does not overlap its
+  instructions. It stays well within the 70,000-cycle limit.
+* The kit's fast SRAM Liberty is characterized at -55 C, the standard cells' fast corner at
+  -40 C.
+* The SPI frame logic is cleared by ``spi_cs_n`` in every mode, so the tester must hold
+  ``spi_cs_n`` low during scan shift and capture.
+* The dump record's carrier phase (word 9) is not copied into the measurements, because a
+  ninth word per lane does not fit a half at twelve lanes.
