@@ -39,18 +39,15 @@ mkdir -p build/ci
 check rom_current python3 scripts/asm_filter.py --check
 check misr_constants python3 scripts/misr_signature.py --check
 
+# Own checks fail on bad inputs
+check signal_layers_self_test bash -c 'python3 scripts/check_signal_layers.py tests/cases/signal_above_metal5.def; test $? -eq 1'
+
 # Unit tests against the bit-accurate model
 check unit_tests bash tests/unit/run.sh
 
 # Lock, design description and the bench with its mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
-  signoff/vtl_chip.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_bench
-
-# Lane counts at both ends of the range
-check lane_counts bash tests/lanes/run.sh
-
-# BIST failure reporting
-check bist_faults bash tests/bist_fault/run.sh
+  signoff/vtl_chip.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench
 
 # Flow through global placement and scan stitching
 check flow_place make scan

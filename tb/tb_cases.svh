@@ -31,9 +31,10 @@
 
   // Load a player filter: updates change nothing and every rate sent is the lane's player word
   task automatic setup_player(input real amplitude, input real period);
-    lane_player = 1'b1;
+    lane_player = 1'b0;
     default_filter();
     setup_constellation(MAX_LANES, amplitude, 0, 1'b0);
+    lane_player = 1'b1;
     for (int n = 0; n < MAX_LANES; n++) begin
       player_code[n] = code_word_for_period(period);
       player_carr[n] = carrier_word_exact(n, truth_range_rate[n]);

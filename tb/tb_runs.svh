@@ -38,10 +38,12 @@
       truth_range_rate[n] = lane_range_rate[n] - projection + truth_drift;
       truth_carr_word[n] = 32'(longint'(carrier_word_real(lane_band[n], lane_slot[n], truth_range_rate[n])));
       truth_code_word[n] = 32'(longint'(code_word_real(truth_range_rate[n])));
-      lane_host_code[n] = 32'(longint'(code_word_real(lane_range_rate[n])));
-      lane_host_carr[n] = 32'(longint'(carrier_word_real(lane_band[n], lane_slot[n], lane_range_rate[n])));
-      seq0_code[n] = lane_host_code[n];
-      seq0_carr[n] = lane_host_carr[n];
+      if (!lane_player) begin
+        lane_host_code[n] = 32'(longint'(code_word_real(lane_range_rate[n])));
+        lane_host_carr[n] = 32'(longint'(carrier_word_real(lane_band[n], lane_slot[n], lane_range_rate[n])));
+        seq0_code[n] = lane_host_code[n];
+        seq0_carr[n] = lane_host_carr[n];
+      end
       offset = (real'($urandom_range(0, 300)) - 150.0) / 1000.0;
       if (with_signals) begin
         set_satellite(n, int'(lane_band[n]), lane_slot[n], amplitude, truth_range_rate[n], -offset, start_guess);
