@@ -3,7 +3,7 @@ Lherzolite-VTL interface
 
 Lherzolite-VTL tracks GLONASS FDMA signals on L1 and L2. An RF front end
 delivers 2-bit I and Q samples for both bands on its own forwarded clock.
-``N_LANES`` correlator lanes (10 in the delivered chip, 8 to 12 by parameter)
+``N_LANES`` correlator lanes (8 in the delivered chip, 8 to 12 by parameter)
 integrate the samples against a local carrier and ranging code and dump their
 integrators at every code epoch. Between filter epochs a sequencer runs the
 navigation filter on those dumps, publishes measurements and sends new NCO rates
@@ -142,7 +142,8 @@ Modes
        Memory BIST)
 
 Switch ``test_mode`` and ``scan_en`` only while ``rst_n`` is low, and apply a
-chip reset after leaving the scan shift mode.
+chip reset after leaving the scan shift mode. Hold ``spi_cs_n`` low in the scan
+modes, because it clears the SPI frame logic in every mode.
 
 SPI frame
 ---------
@@ -435,7 +436,7 @@ Filter cycle
 
 With CTRL.FILT_RUN set the sequencer runs one filter cycle per filter epoch. At
 the tick that closes epoch e the dump writer finishes the records of epoch e,
-at most 10 x N_LANES sample clocks later, and then signals the half ready, with
+at most 10 x N_LANES + 1 sample clocks later, and then signals the half ready, with
 h = e mod 2 and epoch e. The sequencer starts the cycle when the signal reaches
 the core clock, sets STATUS[2] and runs the steps of the sequencer document. The
 cycle ends with the last rate transfer. At its end the sequencer publishes the
