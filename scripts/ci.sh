@@ -37,7 +37,7 @@ mkdir -p build/ci
 
 # Generated sources match their generators
 check rom_current python3 scripts/asm_filter.py --check
-check misr_constants python3 scripts/misr_signature.py --check
+check misr_constants python3 scripts/misr_signature.py --check rtl/vtl_mbist_engine.sv rtl/vtl_misr_not.sv
 
 # Own checks fail on bad inputs
 check signal_layers_self_test bash -c 'python3 scripts/check_signal_layers.py tests/cases/signal_above_metal5.def; test $? -eq 1'
