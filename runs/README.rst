@@ -95,3 +95,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 107
      - 0
      - 1,149,529
+   * - Whole sign-off at the RTL freeze
+     - GDS, whole sign-off
+     - +0.553
+     - 0
+     - +0.096
+     - 93
+     - 0 router markers; DRC M1.e 5
+     - 1,145,400
