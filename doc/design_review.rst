@@ -231,3 +231,6 @@ layout runs and the other documents.
   ``spi_cs_n`` low during scan shift and capture.
 * The dump record's carrier phase (word 9) is not copied into the measurements, because a
   ninth word per lane does not fit a half at twelve lanes.
+* A filter reset request that arrives while a lane reset is held asserts the filter reset
+  without first quiescing the sequencer's memories. It was found by reasoning and is not
+  tested.
