@@ -104,7 +104,7 @@
   task automatic fail(input string message);
     errors++;
     if (errors == 1) first_error = message;
-    if (errors <= 40) $display("ERROR %0t ns: %s", $time, message);
+    if (errors <= 40) $display("ERROR %0d ns: %s", $time, message);
   endtask
 
   task automatic check(input bit condition, input string message);
@@ -130,10 +130,16 @@
   endtask
 
   // Pulse the chip reset and let every synchronizer release
+  // Epoch numbering restarts at every chip reset; the model takes its start from here
+  longint reset_release_sample = 0;
+  longint m_epoch_zero = 0;
+
   task automatic chip_reset(input real length_ns);
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
+    reset_release_sample = sample_index;
+    m_epoch_zero = sample_index + 2;
   endtask
 
   // Run the clocks before asserting the reset, so that the reset synchronizers

@@ -116,7 +116,6 @@
   longint      m_dump_sample [MAX_LANES];
   logic [31:0] m_dump_phase [MAX_LANES];
   bit          m_dump_band [MAX_LANES];
-  longint      m_epoch_zero = 0;
 
   function automatic logic [31:0] clamp_code(input logic [31:0] rate);
     if (rate < CODE_RATE_MIN) return CODE_RATE_MIN;

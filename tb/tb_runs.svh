@@ -1,6 +1,5 @@
 // Runs
 
-  longint reset_release_sample = 0;
   real    truth_velocity [3] = '{2.0, -1.0, 1.0};
   real    truth_drift = 8.0;
   real    truth_range_rate [MAX_LANES];
@@ -18,8 +17,7 @@
 
   task automatic power_up_and_mark();
     power_up();
-    reset_release_sample = sample_index - 4;
-    m_epoch_zero = reset_release_sample + 1;
+    epoch_aligned = 1'b0;
   endtask
 
   // Fill the lane tables and place the satellites of the truth
@@ -89,6 +87,11 @@
       carrier = seq0_carr[lane];
       return 1'b1;
     end
+    if (!seq_known[lane][sequence_number] && lane_player) begin
+      code = player_code[lane];
+      carrier = player_carr[lane];
+      return 1'b1;
+    end
     code = seq_code[lane][sequence_number];
     carrier = seq_carr[lane][sequence_number];
     return seq_known[lane][sequence_number];
@@ -124,6 +127,15 @@
       if (model_power(m_dump[lane][2], m_dump[lane][3]) == power && m_count[lane] == tag[15:8]) begin
         if (match_count == 0) start = candidate;
         match_count++;
+      end
+    end
+
+    // Leave the model at the matching start's dump
+    if (start >= 0) begin
+      model_reset(lane, start, lane_band[lane], enable_start, seq0_code[lane], seq0_carr[lane]);
+      for (int d = 0; d < 8; d++) begin
+        if (!model_run_to_epoch(lane, code, carrier, start + 300000)) break;
+        if (m_count[lane] == tag[15:8]) break;
       end
     end
     $display("MODEL lane %0d start sample %0d (%0d candidates match, enable written at %0d)",
@@ -262,7 +274,7 @@
 
     // Enable every lane in mid-epoch, with the signals placed on the expected start
     wait (irq_rise_count > 0);
-    while ((sample_index - irq_rise_sample) % SAMPLES_PER_EPOCH != 16000) @(posedge fe_clk);
+    while ((sample_index - irq_rise_sample) % SAMPLES_PER_EPOCH != 12000) @(posedge fe_clk);
     setup_constellation(n_lanes, 0.12, sample_index + frame_samples() + 3, 1'b1);
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1));
     enable_sample = edge64_sample;
@@ -271,11 +283,7 @@
 
     // Collect every filter cycle, the first of which initializes the filter
     for (int c = 0; c < cycles; c++) begin
-      collect_cycle(n_lanes, 1'b1);
-      $display("WORKLOAD state %.2f %.2f %.2f | %.3f %.3f %.3f | %.2f %.3f", fp32_to_real(meas_state[c][0]),
-               fp32_to_real(meas_state[c][1]), fp32_to_real(meas_state[c][2]), fp32_to_real(meas_state[c][3]),
-               fp32_to_real(meas_state[c][4]), fp32_to_real(meas_state[c][5]), fp32_to_real(meas_state[c][6]),
-               fp32_to_real(meas_state[c][7]));
+      collect_cycle(n_lanes, 1'b0);
       for (int n = 0; n < n_lanes; n++)
         $display("WORKLOAD   lane %0d rc %.2f rf %.3f carrier %.1f Hz from the truth", n, fp32_to_real(meas_lane[c][n][0]),
                  fp32_to_real(meas_lane[c][n][1]), carrier_error_hz(n, meas_lane[c][n][6]));
@@ -286,6 +294,11 @@
         spi_write(WIN_FILT + 10'd202, 32'(pps_epoch_target));
       end
     end
+
+    // Rate entries before the last cycle uses them, the state it started from after it
+    read_rate_entries();
+    collect_cycle(n_lanes, 1'b0);
+    read_start_state();
 
     // Cycle counts against the limit and the busy window
     check_cycle_counts(1, worst);
@@ -301,6 +314,7 @@
       end
     end
     $display("WORKLOAD %0d dumps matched the model", total_checked);
+    check_residuals(meas_count - 1);
     for (int s = 2; s < meas_count; s++) begin
       check((meas_skip[s] & 32'((1 << n_lanes) - 1)) == 32'd0, $sformatf("lanes skipped in epoch %0d: %h", meas_epoch[s], meas_skip[s]));
     end
