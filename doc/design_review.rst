@@ -43,7 +43,7 @@ First review
      - Testbench runs with a lane ending in each of the last 10 x N_LANES
        samples before the tick, all lanes ending together, and a lane drifting
        across the tick both ways.
-     - testbench run dr1 fails on the bench model's epoch start, one sample early; listed in signoff/pending
+     - tested: testbench run dr1 passes
    * - DR-2
      - After reset every lane is disabled and gated, so an enable applied at
        the next code epoch never takes effect, and a rate transfer into a gated
@@ -54,7 +54,7 @@ First review
        registers lie outside the lane gates.
      - Testbench run enabling lanes one by one from reset, then disabling and
        re-enabling one in mid-traffic.
-     - testbench run dr2 fails, the bench skips two filter cycles and misses their rate sequence numbers; listed in signoff/pending
+     - testbench run dr2 fails, the bench skips the filter cycle of the epoch in which the drifting lane has no code epoch; listed in signoff/pending
    * - DR-3
      - With SCLK idle during reset, the SPI reset synchronizer released only
        inside the first frame, so its first bits were lost and the access went
@@ -79,7 +79,7 @@ First review
      - Testbench runs with each reset alone in mid-traffic, in every cycle of
        a rate transfer and of a half-ready transfer, and both together, from a
        random start state.
-     - testbench run resets fails on two remaining errors; listed in signoff/pending
+     - testbench run resets fails on one remaining error; listed in signoff/pending
    * - DR-5
      - Near the sensitivity limit cross over dot is Cauchy-distributed, and an
        exact zero gives infinity from the reciprocal. Through the state the
@@ -158,10 +158,8 @@ The second review's cases are numbered on from the first.
      - Lane testbench comparing all ten words of every record with the
        reference model (three scenarios, passing in the unit test run), and a
        top-level run reading words 7 to 9 through the host.
-     - dump record tested in the lane unit test. The measurement record now
-       carries words 7 and 8 (sample in epoch, code phase) to the host; the
-       testbench run review, which reads them, fails and is listed in
-       signoff/pending
+     - tested: the lane unit test checks all ten dump words, and testbench
+       run review checks words 7 and 8 in the measurement record and passes
    * - DR-10
      - Each scalar update reused a residual formed before the earlier
        updates, so a common error was corrected once per lane. With ten lanes
@@ -173,7 +171,7 @@ The second review's cases are numbered on from the first.
        update, about five FMA operations an update.
      - Model and testbench case with ten lanes and a 30 m common clock-bias
        error, in which the clock bias moves by no more than the 30 m error.
-     - testbench run review fails before this check; listed in signoff/pending
+     - tested: testbench run review passes
    * - DR-11
      - Dumps integrated on old NCO rates were compared with a state that had
        already been corrected for them.
@@ -184,7 +182,7 @@ The second review's cases are numbered on from the first.
        the prediction from the current state.
      - Testbench case with rates changing every epoch and dumps one rate
        sequence behind.
-     - testbench run review fails, its check expects a rate sequence that the specification does not produce; listed in signoff/pending
+     - tested: testbench run review passes
    * - DR-12
      - After a reset of one domain the epoch that the sequencer expected never
        matched the dump tags again, so no lane was updated.
@@ -193,7 +191,7 @@ The second review's cases are numbered on from the first.
        half index, and each lane's tag is compared with that count.
      - Testbench runs with a lane reset alone and a filter reset alone in
        mid-traffic, checking that updates resume within two epochs.
-     - testbench run resets fails on two remaining errors; listed in signoff/pending
+     - testbench run resets fails on one remaining error; listed in signoff/pending
    * - DR-13
      - A host reading on the epoch interrupt got measurements from two epochs,
        because the filter cycle was rewriting them during the read.
@@ -212,7 +210,7 @@ The second review's cases are numbered on from the first.
        clock, and only then asserts the reset.
      - Testbench runs with host resets in every cycle of an SRAM access,
        then a check of every host-written word.
-     - testbench run resets fails on two remaining errors; listed in signoff/pending
+     - testbench run resets fails on one remaining error; listed in signoff/pending
 
 Open points
 -----------

@@ -75,3 +75,9 @@ mutants need every run to pass, so neither was measured. The gate-level runs fai
 the RTL runs do and pass where they pass. The five Metal1 spacing markers lie in a line at
 y = 898.21 um along a macro row's top edge in the south-east column, and their cause is not
 found yet. Every miss stands in ``signoff/pending``.
+
+After this run the testbench was corrected (its model now aligns its epochs at every chip
+reset and checks dump words 7 and 8 exactly). ``signoff run --only lock,design,bench,mutants``
+on that bench then gave 11 of 13 bench items passing: dr1 and review now pass, dr2 fails on the
+bench's skipped filter cycle, and resets keeps one untraced error. The gate-level and coverage
+checks were not run again on it.
