@@ -37,14 +37,14 @@ fi
 simulate() {
   local name=$1
   local model_2p=$2
-  poppy sim --top xcheck_tb -nospecify +define+FUNCTIONAL \
-    -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-    -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-    -v "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-    -v "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    -v "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    -v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    -v "$model_2p" \
+  tools/simulate.sh --top xcheck_tb --gates \
+    --lib "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    --lib "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    --lib "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+    --lib "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    --lib "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    --lib "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    --lib "$model_2p" \
     "$work/netlist.v" tests/xcheck/xcheck_tb.sv +bist $scan_arg > "$work/$name.log" 2>&1
   local status=$?
   grep "^xcheck: \(mbist\|reset\)" "$work/$name.log" | sed "s/^/bist_netlist_sim: $name: /"

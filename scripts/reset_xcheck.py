@@ -41,9 +41,9 @@ def kit_models():
 
 def simulate(name, sources, work, plusargs):
     # Run the bench in four states and judge it by its exit status and its last verdict
-    command = ["poppy", "sim", "--top", "xcheck_tb", "-nospecify", "+define+FUNCTIONAL"]
+    command = ["tools/simulate.sh", "--top", "xcheck_tb", "--gates"]
     for model in kit_models():
-        command += ["-v", model]
+        command += ["--lib", model]
     command += sources + [BENCH] + plusargs
     log_path = os.path.join(work, f"{name}.log")
     with open(log_path, "w") as out:

@@ -162,9 +162,9 @@ def swap_scan_inputs(netlist, first, second, work):
 
 def simulate(name, netlist, chains, models, work, threads):
     """Run the bench on one netlist and return the exit status and each chain's verdict."""
-    command = ["poppy", "sim", "--top", "scan_shift_tb", "-nospecify", "+define+FUNCTIONAL", "--threads", str(threads)]
+    command = ["tools/simulate.sh", "--top", "scan_shift_tb", "--gates", "--threads", str(threads)]
     for model in models:
-        command += ["-v", model]
+        command += ["--lib", model]
     command += [netlist, BENCH]
     # A lockup latch passes its data in the low phase of the launching clock, so it adds no shift cycle
     command += [f"+length{index}={chain['flops']}" for index, chain in enumerate(chains)]

@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 work=${UNIT_WORK:-build/model/unit}
-simulator=${SIM:-poppy}
+simulator=${SIM:-event}
 export PYTHONDONTWRITEBYTECODE=1
 rm -rf "$work"
 mkdir -p "$work"
@@ -31,8 +31,8 @@ report() {
 # behavioural clock gate in Verilator, which cannot run the kit's gate
 kit_verilog=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 case $simulator in
-  poppy)
-    cell_options="-nospecify -v $kit_verilog/sg13g2_stdcell.v -v $kit_verilog/sg13g2_udp.v"
+  event)
+    cell_options="--gates --lib $kit_verilog/sg13g2_stdcell.v --lib $kit_verilog/sg13g2_udp.v"
     cell_files="$kit_verilog/sg13g2_stdcell.v $kit_verilog/sg13g2_udp.v"
     ;;
   verilator)
@@ -54,8 +54,8 @@ run_bench() {
   shift 3
 
   case $simulator in
-    poppy)
-      timeout 120 poppy sim $sources $cell_options --top "$top" --seed 1 "$@" > "$log" 2>&1
+    event)
+      timeout 120 tools/simulate.sh --top "$top" --seed 1 $cell_options $sources "$@" > "$log" 2>&1
       ;;
     verilator)
       if [ ! -x "$work/$top.obj/V$top" ]; then
