@@ -62,7 +62,7 @@ module vtl_rst_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_wait <= '0;
-    end else if (state == QUIESCE && grow) begin
+    end else if ((state == QUIESCE || state == HOLD) && grow) begin
       core_wait <= '0;
     end else begin
       core_wait <= {core_wait[0], quiesce_core};
@@ -102,7 +102,7 @@ module vtl_rst_ctrl #(
 
   // A stopped sample clock would never answer, so give up after the timeout
   assign timed_out = (timer == TIMEOUT_CYCLES[7:0]);
-  assign quiesce_acked = (core_wait[1] & quiesce_ack_smp & ~grow) | timed_out;
+  assign quiesce_acked = core_wait[1] & ~grow & (quiesce_ack_smp | timed_out);
   assign release_seen = (core_released & smp_released_sync) | timed_out;
 
   // Sequence the quiesce, assertion, hold and release
@@ -147,18 +147,16 @@ module vtl_rst_ctrl #(
         end
 
         HOLD: begin
-          // Take in a request that arrives during the hold
+          // Quiesce again for a request that arrives during the hold
+          // The clears already asserted stay on, and the new ones wait for the acknowledge, because
+          // the sequencer is only quiesced once its own reset is selected.
           if (grow) begin
             select_lane <= select_lane | want_lane;
             select_filt <= select_filt | want_filt;
             select_dump <= select_dump | want_dump;
-            lane_clear <= lane_clear | want_lane;
-            filt_clear <= filt_clear | want_filt;
-            dump_clear <= dump_clear | want_dump;
-          end
-
-          // Count the minimum length from the moment every request has dropped
-          if (want_any) begin
+            timer <= '0;
+            state <= QUIESCE;
+          end else if (want_any) begin
             timer <= '0;
           end else if (timer != MIN_HOLD_CYCLES[7:0]) begin
             timer <= timer + 8'd1;
@@ -189,6 +187,12 @@ module vtl_rst_ctrl #(
       endcase
     end
   end
+
+  // Check that a filter or dump clear rises only after two quiesced core cycles
+  a_filt_quiesced: assert property (@(posedge clk) disable iff (!rst_n)
+    $rose(filt_clear) |-> $past(quiesce_core & select_filt, 1) & $past(quiesce_core & select_filt, 2));
+  a_dump_quiesced: assert property (@(posedge clk) disable iff (!rst_n)
+    $rose(dump_clear) |-> $past(quiesce_core & select_dump, 1) & $past(quiesce_core & select_dump, 2));
 
   // Report the sequence from quiesce to release
   assign lane_reset_active = select_lane;
