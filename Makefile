@@ -92,6 +92,8 @@ clean-layout:
 -include flow/backend.mk
 -include tools/equiv.mk
 -include tests/scan/scan.mk
+-include tests/bist_fault/bist_fault.mk
+-include tests/lanes/lanes.mk
 
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
 .PHONY: signoff

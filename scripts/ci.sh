@@ -45,6 +45,10 @@ check signal_layers_self_test bash -c 'python3 scripts/check_signal_layers.py te
 # Unit tests against the bit-accurate model
 check unit_tests bash tests/unit/run.sh
 
+# Memory BIST failure reports, and the test's own failure on a wrong expectation
+check bist_fault make --no-print-directory bist-fault-test
+check bist_fault_self_test make --no-print-directory bist-fault-self-test
+
 # Lock, design description and the bench with its mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
   signoff/vtl_chip.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench
