@@ -39,7 +39,7 @@ endef
 settings_part = awk '/^\# (Design|Floorplan|Macros|Power grid|Placement)$$/ {keep = ($$0 == "\# Design" || $$0 == "\# $(1)")} keep' flow/settings.tcl > $(LAYOUT_DIR)/settings_$(2).tcl
 
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
-	CORE_SIDE_FILE=$(LAYOUT_DIR)/core_side.txt
+	CORE_SIDE_FILE=$(LAYOUT_DIR)/core_side.txt ROUTE_FINISH_HOOK=$(ROUTE_FINISH_HOOK)
 
 .PHONY: synth floorplan place picture check-floorplan early clean-layout
 

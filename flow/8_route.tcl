@@ -33,6 +33,30 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep Metal1 wires off the macro edges
+# The macros draw wide Metal1 up to their outline, and the router, which knows only the
+# minimum spacing of 0.18 um, ran wires along a top edge at that distance. Rule M1.e wants
+# 0.22 um beside a line wider than 0.3 um, so a 0.3 um strip round each macro is obstructed.
+set edge_strip [expr {round(0.3 * $dbu)}]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set strips 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $edge_strip}] $y2 [expr {$x2 + $edge_strip}] [expr {$y2 + $edge_strip}]
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $edge_strip}] [expr {$y1 - $edge_strip}] [expr {$x2 + $edge_strip}] $y1
+    odb::dbObstruction_create $block $metal1 [expr {$x1 - $edge_strip}] $y1 $x1 $y2
+    odb::dbObstruction_create $block $metal1 $x2 $y1 [expr {$x2 + $edge_strip}] $y2
+    incr strips 4
+}
+puts "route: $strips Metal1 strips along the macro edges"
+
 # Route globally, leaving room on the crowded lower layers
 # Metal2 carries most pin access and Metal3 most short wires, so both give up more capacity.
 # At 0.65 and 0.5 the pin channels of the south-east macro column overflowed by 167 tracks.
@@ -70,13 +94,16 @@ insert_decaps decap
 # Route in detail
 detailed_route -output_drc $results/8_route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
-# Count the detailed router's markers before finish_route mends what it can; markers on the
-# grid's own vias stay in the report and are counted here, not in the return of finish_route
+# Count the detailed router's markers, then let the build's router hook mend what it can
+# Markers on the grid's own vias stay in the report and are counted here.
 set report [open $results/8_route_drc.rpt]
 set reported [regexp -all {violation type} [read $report]]
 close $report
-set markers [finish_route]
-puts "route: $reported markers in the router's report, $markers left after finish_route"
+set markers $reported
+if {[info exists ::env(ROUTE_FINISH_HOOK)] && $::env(ROUTE_FINISH_HOOK) ne ""} {
+    source $::env(ROUTE_FINISH_HOOK)
+}
+puts "route: $reported markers in the router's report, $markers left after the clean-up"
 check_antennas -report_file $results/8_antenna.rpt
 
 # Fill the rest of the rows with plain filler cells

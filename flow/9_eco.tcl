@@ -39,35 +39,164 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -scenes func_slow -digits 3
 
-# Delay the clock pins that the core tree reaches far ahead of its latest sink
-# On the first routed layout a lockup latch and a few host registers set the core tree's skew
-# just over the 150 ps of the clock plan. The bound of 100 ps is taken on this tool's own
-# extraction, which reads the spread about 30 ps narrower than OpenRCX does.
-set arrivals {}
+# Read where each core tree sink lies against the median arrival
+# On this tool's extraction the sinks arrive about 35 ps earlier than on OpenRCX, which
+# sign-off and the checklist use, but the spread is the same within 20 ps.
+set arrivals [dict create]
+set sink_iterms [dict create]
+set ::sink_pins [dict create]
 foreach pin [all_registers -clock_pins] {
     with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
     if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        dict set arrivals $name [expr {($early + $late) / 2.0}]
+        dict set sink_iterms $name $iterm
+        dict set ::sink_pins $name $pin
     }
 }
-set arrivals [lsort -real -index 0 $arrivals]
-set latest [lindex $arrivals end 0]
-set early_pins {}
-foreach item $arrivals {
-    lassign $item arrival pin
-    if {$arrival < $latest - 0.10} {
-        lappend early_pins $pin
-    }
-}
-puts "eco: clk_core sinks from [format %.3f [lindex $arrivals 0 0]] to [format %.3f $latest] ns,\
-    [llength $early_pins] over 100 ps ahead of the latest"
+set ordered [lsort -real [dict values $arrivals]]
+set median [lindex $ordered [expr {[llength $ordered] / 2}]]
+set window 0.045
+puts "eco: clk_core sinks from [format %.3f [lindex $ordered 0]] to [format %.3f [lindex $ordered end]] ns,\
+    median [format %.3f $median]"
 
-# Leave a spread that many sinks share to the tree: a buffer for each would cost more than it mends
-set outlier_limit [expr {max(10, [llength $arrivals] / 100)}]
-if {[llength $early_pins] > $outlier_limit} {
-    puts "eco: over $outlier_limit early pins, so the spread is the tree's own and no pin is delayed"
-    set early_pins {}
+# Walk the tree: the cell that drives a pin's net, and the sinks below a tree cell
+proc tree_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    return [[$net getFirstOutput] getInst]
 }
+proc tree_sinks {inst} {
+    set sinks {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set pending [lassign $pending cell]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[$load getMaster] getName]]} {
+                    lappend pending $load
+                } else {
+                    lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Time one sink, and the earliest and latest of a group of sinks
+proc sink_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
+    if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc group_range {names} {
+    set earliest 1e9
+    set latest -1e9
+    foreach name $names {
+        if {[dict exists $::sink_pins $name]} {
+            set arrival [sink_arrival [dict get $::sink_pins $name]]
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return [list $earliest $latest]
+}
+
+# Resize tree buffers to pull the outlying sinks into the window about the median
+# Resizing keeps every wire, so the extracted parasitics still hold and each step is timed
+# exactly before it is kept. A late sink gets the buffers above it upsized, leaf first, as
+# long as no sink below them falls out of the window's early side. An early sink's leaf buffer
+# is downsized one step at a time, as long as no sink on it falls out of the late side.
+set low [expr {$median - $window}]
+set high [expr {$median + $window}]
+set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set late_sinks {}
+set early_leaves {}
+dict for {name arrival} $arrivals {
+    if {$arrival > $high} {
+        lappend late_sinks [list $arrival $name]
+    } elseif {$arrival < $low} {
+        set leaf [tree_driver [dict get $sink_iterms $name]]
+        if {$leaf ne "" && [lsearch -exact $early_leaves $leaf] < 0} {
+            lappend early_leaves $leaf
+        }
+    }
+}
+puts "eco: [llength $late_sinks] sinks over [expr {round($window * 1000)}] ps behind the median,\
+    [llength $early_leaves] leaf buffers with sinks as far ahead"
+set resizes {}
+foreach item [lsort -real -decreasing -index 0 $late_sinks] {
+    set name [lindex $item 1]
+    set cell [tree_driver [dict get $sink_iterms $name]]
+    while {$cell ne "" && [sink_arrival [dict get $sink_pins $name]] > $high} {
+        set master [[$cell getMaster] getName]
+        set step [lsearch -exact $ladder $master]
+        if {$step < 0} {
+            break
+        }
+        if {$step < [llength $ladder] - 1} {
+            replace_cell [$cell getName] sg13g2_buf_16
+            lassign [group_range [tree_sinks $cell]] earliest latest
+            if {$earliest < $low} {
+                replace_cell [$cell getName] $master
+            } else {
+                lappend resizes "[$cell getName] $master to sg13g2_buf_16"
+            }
+        }
+        set cell [tree_driver [$cell findITerm A]]
+    }
+}
+set delay_pins {}
+foreach leaf $early_leaves {
+    set names [tree_sinks $leaf]
+    set floor [expr {[llength $names] > 2 ? 1 : 0}]
+    set step [lsearch -exact $ladder [[$leaf getMaster] getName]]
+    while {$step > $floor} {
+        set master [lindex $ladder $step]
+        incr step -1
+        replace_cell [$leaf getName] [lindex $ladder $step]
+        lassign [group_range $names] earliest latest
+        if {$latest > $high} {
+            replace_cell [$leaf getName] $master
+            break
+        }
+        lappend resizes "[$leaf getName] $master to [lindex $ladder $step]"
+        if {$earliest >= $low} {
+            break
+        }
+    }
+    foreach name $names {
+        if {[dict exists $sink_pins $name] && [sink_arrival [dict get $sink_pins $name]] < $low} {
+            lappend delay_pins [dict get $sink_pins $name]
+        }
+    }
+}
+foreach resize $resizes {
+    puts "eco: resize clock buffer $resize"
+}
+
+# Leave a spread that many sinks share to the tree, since a buffer for each would cost more than it mends
+set outlier_limit [expr {max(20, [dict size $arrivals] / 100)}]
+if {[llength $delay_pins] > $outlier_limit} {
+    puts "eco: [llength $delay_pins] sinks still early, over $outlier_limit, so none gets a delay buffer"
+    set delay_pins {}
+}
+set ordered [lsort -real [lmap pin [dict values $sink_pins] {sink_arrival $pin}]]
+puts "eco: clk_core sinks from [format %.3f [lindex $ordered 0]] to [format %.3f [lindex $ordered end]] ns after resizing,\
+    [llength $delay_pins] early sinks left for delay buffers"
 
 # Free the filler and decap sites, so that repairs have room near the paths they mend
 set freed 0
@@ -81,7 +210,7 @@ puts "eco: $freed filler and decap cells taken out"
 
 # Repair the last misses on the extracted wires
 global_route -start_incremental
-foreach pin $early_pins {
+foreach pin $delay_pins {
     puts "eco: delay buffer before [get_full_name $pin]"
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name eco_clock_delay -net_name eco_clock_delay
 }
@@ -98,13 +227,16 @@ global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_route -output_drc $results/9_eco_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
-# Count the detailed router's markers before finish_route mends what it can; markers on the
-# grid's own vias stay in the report and are counted here, not in the return of finish_route
+# Count the detailed router's markers, then let the build's router hook mend what it can
+# Markers on the grid's own vias stay in the report and are counted here.
 set report [open $results/9_eco_drc.rpt]
 set reported [regexp -all {violation type} [read $report]]
 close $report
-set markers [finish_route]
-puts "eco: $reported markers in the router's report, $markers left after finish_route"
+set markers $reported
+if {[info exists ::env(ROUTE_FINISH_HOOK)] && $::env(ROUTE_FINISH_HOOK) ne ""} {
+    source $::env(ROUTE_FINISH_HOOK)
+}
+puts "eco: $reported markers in the router's report, $markers left after the clean-up"
 check_antennas -report_file $results/9_eco_antenna.rpt
 
 # Fill the rest of the rows with plain filler cells
