@@ -437,23 +437,22 @@
     collect_cycle(n_lanes, 1'b0);
     collect_cycle(n_lanes, 1'b0);
 
-    // Disable lane 1 in mid-epoch and enable it again an epoch later
-    wait_sample(next_tick(sample_index) + 17000);
+    // Disable lane 1 in mid-epoch and enable it again an epoch later, collecting every
+    // filter cycle so that the epoch without a code epoch of the drifting lane is seen
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1) & ~32'h2);
     disable_sample = edge64_sample;
     collect_cycle(n_lanes, 1'b0);
-    wait_sample(next_tick(sample_index) + 12000);
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1));
     again_sample = edge64_sample;
     for (int c = 0; c < 4; c++) collect_cycle(n_lanes, 1'b0);
 
     // Starts: search lane 0, then the others near the same delay
-    find_start(0, enable_sample[0], 2, start[0]);
+    find_start(0, enable_sample[0], 0, start[0]);
     if (start[0] < 0) return;
     offset = start[0] - enable_sample[0];
     total = 0;
     for (int n = 0; n < n_lanes; n++) begin
-      if (n > 0) find_start_in(n, enable_sample[n] + offset - 4, 9, 2, 1'b1, start[n]);
+      if (n > 0) find_start_in(n, enable_sample[n] + offset - 4, 9, 0, 1'b1, start[n]);
       if (start[n] < 0) continue;
       if (n != 1) begin
         check_lane(n, start[n], 1'b1, 1, meas_count - 1, 1'b1, checked);
@@ -660,7 +659,7 @@
     int cut;
     int landing;
     int before_slot;
-    watchdog_ns = 24.0e6;
+    watchdog_ns = 30.0e6;
     power_up_and_mark();
 
     // Chip reset in each core cycle of a host rate transfer, then a transfer in the first frame
@@ -726,11 +725,11 @@
       seq0_code[n] = CODE_RATE_NOMINAL;
       seq0_carr[n] = 32'd0;
     end
-    find_start_in(1, release_write + 4, 40, before_slot + 1, 1'b0, start);
+    find_start_in(1, release_write + 4, 40, before_slot, 1'b0, start);
     total = 0;
     if (start >= 0) begin
       for (int n = 1; n < n_lanes; n++) begin
-        check_lane(n, start, 1'b0, before_slot + 1, meas_count - 1, 1'b0, checked);
+        check_lane(n, start, 1'b0, start_slot, meas_count - 1, 1'b0, checked);
         total += checked;
       end
     end
@@ -753,6 +752,31 @@
     check(meas_count == before_slot + 2 && meas_epoch[before_slot + 1] == meas_epoch[before_slot] + 1,
           "the filter did not restart on consecutive epochs after its reset");
     check_host_words("a filter reset in mid-cycle");
+
+    // Filter reset requested while a lane reset is held and a filter cycle still runs
+    wait_status(ST_BUSY, 1'b1, 400, "cycle for the filter reset during a lane reset");
+    $display("RESETS filter reset joining a lane reset during the cycle of epoch %0d, at %0d ns",
+             model_epoch_of(sample_index) - 1, $time);
+    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_LANE_RST);
+    read_status(data);
+    check(data[ST_LANE_RST] && !data[ST_FILT_RST] && data[ST_BUSY],
+          $sformatf("STATUS %h with the lane reset held during a filter cycle", data));
+    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_LANE_RST | CTRL_FILT_RST);
+    read_status(data);
+    check(data[ST_LANE_RST] && data[ST_FILT_RST] && !data[ST_BUSY],
+          $sformatf("STATUS %h with the filter reset joining the lane reset", data));
+    spi_read(WIN_FILT + 10'd64, data);
+    check(data == 32'd0, $sformatf("memory window read %h during the joined filter reset, expected 0", data));
+    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
+    wait_status(ST_LANE_RST, 1'b0, 20, "lane reset release after the joined filter reset");
+    wait_status(ST_FILT_RST, 1'b0, 20, "filter reset release after joining a lane reset");
+    expect_read(REG_MEAS_PUB, 32'd0, "MEAS_PUB after the filter reset joined a lane reset");
+    expect_read(REG_FILT_CYCLES, 32'd0, "FILT_CYCLES after the filter reset joined a lane reset");
+    check_host_words("a filter reset joining a lane reset");
+    before_slot = meas_count;
+    for (int c = 0; c < 2; c++) collect_cycle(n_lanes, 1'b0);
+    check(meas_count == before_slot + 2 && meas_epoch[before_slot + 1] == meas_epoch[before_slot] + 1,
+          "the filter did not run on consecutive epochs after a filter reset joined a lane reset");
 
     // Both host resets at their minimum length, landing near the half ready after a tick
     for (int i = 0; i < 3; i++) begin

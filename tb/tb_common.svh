@@ -133,6 +133,7 @@
   // Epoch numbering restarts at every chip reset; the model takes its start from here
   longint reset_release_sample = 0;
   longint m_epoch_zero = 0;
+  bit     epoch_aligned = 1'b0;
 
   task automatic chip_reset(input real length_ns);
     rst_n = 1'b0;
@@ -140,6 +141,7 @@
     rst_n = 1'b1;
     reset_release_sample = sample_index;
     m_epoch_zero = sample_index + 2;
+    epoch_aligned = 1'b0;
   endtask
 
   // Run the clocks before asserting the reset, so that the reset synchronizers

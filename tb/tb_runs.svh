@@ -74,7 +74,6 @@
   endtask
 
   // Rates that a lane ran on, by rate sequence number
-  bit          epoch_aligned = 1'b0;
   real         model_dc [MAX_EPOCHS][MAX_LANES];
   real         model_df [MAX_EPOCHS][MAX_LANES];
   logic [31:0] seq0_code [MAX_LANES];
@@ -102,7 +101,32 @@
     find_start_in(lane, enable_sample, 48, slot, 1'b1, start);
   endtask
 
+  // Place epoch 0 of the model, once after each chip reset
+  task automatic align_epochs(input longint zero);
+    if (epoch_aligned) begin
+      check(zero == m_epoch_zero, $sformatf("a record gives epoch 0 at sample %0d, the model has it at %0d", zero, m_epoch_zero));
+      return;
+    end
+    m_epoch_zero = zero;
+    epoch_aligned = 1'b1;
+    $display("MODEL epoch 0 starts at sample %0d, %0d after the reset release", m_epoch_zero, m_epoch_zero - reset_release_sample);
+    check(m_epoch_zero - reset_release_sample >= 0 && m_epoch_zero - reset_release_sample <= 6,
+          "epoch timer start not within a few sample clocks of the reset release");
+  endtask
+
+  // Run a lane from a start to the record that a tag names
+  function automatic void model_first_record(input int lane, input longint start, input bit enable_start,
+                                             input logic [31:0] code, input logic [31:0] carrier, input logic [31:0] tag);
+    model_reset(lane, start, lane_band[lane], enable_start, seq0_code[lane], seq0_carr[lane]);
+    for (int d = 0; d < 8; d++) begin
+      if (!model_run_to_epoch(lane, code, carrier, start + 300000)) break;
+      if (model_epoch_of(m_dump_sample[lane]) >= int'(tag[31:16])) break;
+    end
+  endfunction
+
   // Search the sample at which a lane started, enabled there or leaving a reset enabled
+  int start_slot;
+
   task automatic find_start_in(input int lane, input longint enable_sample, input int window, input int slot,
                                input bit enable_start, output longint start);
     logic [31:0] code;
@@ -110,36 +134,58 @@
     logic [31:0] tag;
     logic [31:0] power;
     int match_count;
+    longint zero_before;
+    longint zero;
+    longint start_zero;
     start = -1;
     match_count = 0;
-    tag = meas_lane[slot][lane][7];
-    power = meas_lane[slot][lane][2];
+
+    // Take the first record of the lane that the filter used at or after the epoch of the start
+    start_slot = slot;
+    while (start_slot < meas_count &&
+           (meas_lane[start_slot][lane][7][31:16] != 16'(meas_epoch[start_slot]) ||
+            meas_epoch[start_slot] < model_epoch_of(enable_sample))) start_slot++;
+    if (start_slot >= meas_count) begin
+      fail($sformatf("lane %0d has no record in the cycles collected after sample %0d", lane, enable_sample));
+      return;
+    end
+    tag = meas_lane[start_slot][lane][7];
+    power = meas_lane[start_slot][lane][2];
     if (!rates_of(lane, int'(tag[7:0]), code, carrier)) begin
       fail($sformatf("first dump of lane %0d ran on unknown rate sequence %0d", lane, tag[7:0]));
       return;
     end
+
+    // Run each candidate again on the epoch alignment that its record's sample in epoch gives,
+    // because the bench raises rst_n at any point of the sample period and knows the epoch
+    // timer's start only to a sample
+    zero_before = m_epoch_zero;
     for (longint candidate = enable_sample; candidate < enable_sample + window; candidate++) begin
-      model_reset(lane, candidate, lane_band[lane], enable_start, seq0_code[lane], seq0_carr[lane]);
-      for (int d = 0; d < 8; d++) begin
-        if (!model_run_to_epoch(lane, code, carrier, candidate + 300000)) break;
-        if (model_epoch_of(m_dump_sample[lane]) >= int'(tag[31:16])) break;
+      m_epoch_zero = zero_before;
+      for (int pass = 0; pass < 2; pass++) begin
+        model_first_record(lane, candidate, enable_start, code, carrier, tag);
+        zero = m_dump_sample[lane] - longint'(meas_lane[start_slot][lane][3][15:0]) - longint'(tag[31:16]) * SAMPLES_PER_EPOCH;
+        if (zero == m_epoch_zero) break;
+        m_epoch_zero = zero;
       end
-      if (model_power(m_dump[lane][2], m_dump[lane][3]) == power && m_count[lane] == tag[15:8]) begin
-        if (match_count == 0) start = candidate;
+      if (zero == m_epoch_zero && model_power(m_dump[lane][2], m_dump[lane][3]) == power && m_count[lane] == tag[15:8] &&
+          m_dump_phase[lane] == meas_lane[start_slot][lane][4]) begin
+        if (match_count == 0) begin
+          start = candidate;
+          start_zero = zero;
+        end
         match_count++;
       end
     end
 
-    // Leave the model at the matching start's dump
+    // Leave the model at the matching start's record, on its alignment
+    m_epoch_zero = zero_before;
     if (start >= 0) begin
-      model_reset(lane, start, lane_band[lane], enable_start, seq0_code[lane], seq0_carr[lane]);
-      for (int d = 0; d < 8; d++) begin
-        if (!model_run_to_epoch(lane, code, carrier, start + 300000)) break;
-        if (m_count[lane] == tag[15:8]) break;
-      end
+      align_epochs(start_zero);
+      model_first_record(lane, start, enable_start, code, carrier, tag);
     end
-    $display("MODEL lane %0d start sample %0d (%0d candidates match, enable written at %0d)",
-             lane, start, match_count, enable_sample);
+    $display("MODEL lane %0d start sample %0d (%0d candidates match, enable written at %0d, first record of epoch %0d, tag %h)",
+             lane, start, match_count, enable_sample, meas_epoch[start_slot], tag);
     if (match_count == 0) fail($sformatf("no lane start matches the first dump of lane %0d", lane));
   endtask
 
@@ -199,13 +245,7 @@
       // Integer-exact tag, prompt power, sample in epoch and code phase
       power = model_power(m_dump[lane][2], m_dump[lane][3]);
       if (!epoch_aligned) begin
-        m_epoch_zero = m_dump_sample[lane] - longint'(meas_lane[s][lane][3][15:0])
-                       - longint'(tag[31:16]) * SAMPLES_PER_EPOCH;
-        epoch_aligned = 1'b1;
-        $display("MODEL epoch 0 starts at sample %0d, %0d after the reset release", m_epoch_zero,
-                 m_epoch_zero - reset_release_sample);
-        check(m_epoch_zero - reset_release_sample >= 0 && m_epoch_zero - reset_release_sample <= 6,
-              "epoch timer start not within a few sample clocks of the reset release");
+        align_epochs(m_dump_sample[lane] - longint'(meas_lane[s][lane][3][15:0]) - longint'(tag[31:16]) * SAMPLES_PER_EPOCH);
       end
       check(tag[15:8] == m_count[lane],
             $sformatf("lane %0d epoch %0d: code-epoch count %0d, model %0d", lane, epoch, tag[15:8], m_count[lane]));
