@@ -103,3 +103,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 93
      - 0 router markers; DRC M1.e 5
      - 1,145,400
+   * - Macro edges and core tree balance (11)
+     - GDS, sign-off without the bench checks
+     - +0.549
+     - 0
+     - +0.081
+     - 158
+     - 0 router markers; DRC 0
+     - 1,154,300
