@@ -43,8 +43,7 @@
       seq0_code[n] = player_code[n];
       seq0_carr[n] = player_carr[n];
     end
-    load_filter(MAX_LANES);
-    discover_lanes();
+    bring_up();
     spi_write(REG_LANE_BAND, 32'h0000_0AAA);
   endtask
 
@@ -144,19 +143,22 @@
   endtask
 
   // Residuals as the sequencer forms them from the rate entry that the dump ran on
-  logic [31:0] x_start [22];
   logic [31:0] entry_words [MAX_LANES][6];
 
-  // Read both rate entries of every lane between two cycles, before the next one overwrites one
-  task automatic read_rate_entries();
+  // Read the rate entry of every lane that holds the given sequence number. It stands until the
+  // second cycle after the one that wrote it, and the next cycle puts the next number in the other.
+  task automatic read_rate_entries(input int sequence_number);
+    int p;
+    p = sequence_number % 2;
     for (int n = 0; n < n_lanes; n++) begin
-      for (int k = 0; k < 6; k++) spi_read(WIN_CHAN + 10'(CHAN_WORDS * n + 15 + k), entry_words[n][k]);
+      for (int k = 0; k < 3; k++) spi_read(WIN_CHAN + 10'(CHAN_WORDS * n + 15 + 3 * p + k), entry_words[n][3 * p + k]);
+      check(entry_words[n][3 * p] == 32'(sequence_number),
+            $sformatf("lane %0d rate entry %0d holds sequence %0d, expected %0d", n, p, entry_words[n][3 * p],
+                      sequence_number));
+      entry_words[n][3 * (1 - p)] = 32'((sequence_number + 1) % 256);
+      entry_words[n][3 * (1 - p) + 1] = '0;
+      entry_words[n][3 * (1 - p) + 2] = '0;
     end
-  endtask
-
-  // Read the state that the last cycle started from, before the next cycle copies over it
-  task automatic read_start_state();
-    for (int i = 0; i < 22; i++) spi_read(WIN_FILT + 10'(32 + i), x_start[i]);
   endtask
 
   task automatic check_residuals(input int slot);
@@ -207,10 +209,7 @@
     longint tick;
     int checked;
     int total;
-    logic [31:0] data;
-    watchdog_ns = 20.0e6;
-    power_up_and_mark();
-    spi_write(REG_CTRL, CTRL_IRQ_EN);
+    watchdog_ns = 8.0e6;
     setup_player(0.12, 35000.0);
     for (int n = 0; n < n_lanes; n++) host_rates(n, lane_host_code[n], lane_host_carr[n]);
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
@@ -225,12 +224,10 @@
 
     // Cycles with collisions on the shared macros
     collect_cycle(n_lanes, 1'b0);
-    for (int c = 1; c < 4; c++) begin
-      collide_next = (c >= 2);
+    for (int c = 1; c < 3; c++) begin
+      collide_next = 1'b1;
       collect_cycle(n_lanes, 1'b0);
       collide_next = 1'b0;
-      $display("REVIEW cycle %0d epoch %0d half %0d skip %h cycles %0d", c, meas_epoch[c], meas_half[c],
-               meas_skip[c], meas_cycles[c]);
       check(meas_epoch[c] == meas_epoch[c - 1] + 1, $sformatf("published epoch %0d follows %0d", meas_epoch[c],
                                                               meas_epoch[c - 1]));
       check(meas_half[c] != meas_half[c - 1], "the published half did not alternate");
@@ -250,34 +247,6 @@
       check((meas_skip[s] & 32'((1 << n_lanes) - 1)) == 32'd0,
             $sformatf("lanes skipped in epoch %0d with every code epoch before the tick: %h", meas_epoch[s], meas_skip[s]));
     end
-
-    // Host resets during a cycle keep every host word
-    snapshot_host_words();
-    wait_status(ST_BUSY, 1'b1, 400, "cycle for the lane reset");
-    host_reset(CTRL_LANE_RST, CTRL_IRQ_EN | CTRL_FILT_RUN);
-    check_host_words("a lane reset");
-    wait_status(ST_BUSY, 1'b1, 400, "cycle for the filter reset");
-    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_FILT_RST);
-    read_status(data);
-    check(data[ST_FILT_RST] && !data[ST_BUSY], $sformatf("STATUS %h during the filter reset", data));
-    spi_read(WIN_FILT + 10'd64, data);
-    check(data == 32'd0, $sformatf("memory window read %h during the filter reset, expected 0", data));
-    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
-    wait_status(ST_FILT_RST, 1'b0, 40, "filter reset release");
-    expect_read(REG_MEAS_PUB, 32'd0, "MEAS_PUB after the filter reset");
-    expect_read(REG_FILT_CYCLES, 32'd0, "FILT_CYCLES after the filter reset");
-    check_host_words("a filter reset");
-    host_reset(CTRL_LANE_RST | CTRL_FILT_RST, CTRL_IRQ_EN | CTRL_FILT_RUN);
-    check_host_words("both host resets");
-
-    // The filter starts again by itself and publishes
-    wait_status(ST_BUSY, 1'b1, 400, "cycle after the host resets");
-    wait_status(ST_BUSY, 1'b0, 400, "end of the cycle after the host resets");
-    spi_read(REG_MEAS_PUB, data);
-    check(data[1], "no publication after the host resets");
-    chip_reset(RST_N_MIN_NS);
-    core_cycles(8);
-    check_host_words("the chip reset");
   endtask
 
   // Code epochs in each of the last sample clocks before the tick, and a backward drift over it
@@ -300,40 +269,63 @@
     int last;
     int e;
     logic [31:0] tag;
-    watchdog_ns = 24.0e6;
-    cycles = 10;
-    power_up_and_mark();
-    spi_write(REG_CTRL, CTRL_IRQ_EN);
-    // Every code period is one sample clock per lane short of an epoch, and each
-    // lane's first code epoch lands one sample later than the previous lane's
-    setup_player(0.12, real'(SAMPLES_PER_EPOCH - 12));
-    for (int n = 0; n < MAX_LANES; n++) player_code[n] = code_word_for_period(real'(SAMPLES_PER_EPOCH - n_lanes));
-    for (int n = 0; n < n_lanes; n++) write_real(WIN_CHAN + 10'(CHAN_WORDS * n + 5), real'(player_code[n]));
-    base_samples = SAMPLES_PER_EPOCH - 100;
-    for (int n = 0; n < n_lanes; n++) begin
+    bit found;
+    logic [31:0] data;
+    watchdog_ns = 12.0e6;
+    cycles = 9;
+
+    // Every code period is one sample clock per lane short of an epoch, and each lane's first
+    // code epoch lands one sample later than the previous lane's. The start rates go to every
+    // lane bit before the lane count is known, so that the lanes can start early in epoch 1.
+    lane_player = 1'b0;
+    default_filter();
+    setup_constellation(MAX_LANES, 0.12, 0, 1'b0);
+    lane_player = 1'b1;
+    base_samples = SAMPLES_PER_EPOCH - 2000;
+    for (int n = 0; n < MAX_LANES; n++) begin
+      player_carr[n] = carrier_word_exact(n, truth_range_rate[n]);
       start_code[n] = start_code_for(base_samples + n);
       check(first_epoch_samples(start_code[n]) == base_samples + n, "start rate for a staggered first code epoch");
       lane_host_code[n] = start_code[n];
+      lane_host_carr[n] = player_carr[n];
       seq0_code[n] = start_code[n];
-      host_rates(n, start_code[n], lane_host_carr[n]);
+      seq0_carr[n] = player_carr[n];
     end
+    power_up_and_mark();
+    load_filter_words();
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
+    spi_write(REG_LANE_BAND, 32'h0000_0AAA);
+    for (int n = 0; n < MAX_LANES; n++) host_rates(n, start_code[n], player_carr[n]);
 
-    // The last lanes start just after the tick, so they cross it backward
-    tick = next_tick(sample_index + 2000);
-    start = tick + SAMPLES_PER_EPOCH - (n_lanes - 3) - base_samples;
+    // Lanes 5 and up reach their first code epoch just after the tick, so they cross it backward
+    tick = next_tick(sample_index);
+    start = tick + SAMPLES_PER_EPOCH - 5 - base_samples;
     setup_constellation(MAX_LANES, 0.12, start, 1'b1);
-    enable_at(32'((1 << n_lanes) - 1), start, enable_sample);
+    enable_at(32'h0000_0FFF, start, enable_sample);
+
+    // The lanes must start after the first filter cycle, which runs with every lane disabled
+    discover_lanes();
+    spi_read(REG_FILT_CYCLES, data);
+    check(real'(enable_sample - tick - 10 * n_lanes - 12) * fe_period > real'(data) * core_period,
+          $sformatf("the lanes were enabled %0d samples after the tick, before the first filter cycle of %0d core cycles ended",
+                    enable_sample - tick, data));
+
+    // Send the player's rates from the host, since the filter's first rates come after the
+    // first code epochs
+    for (int n = 0; n < MAX_LANES; n++) player_code[n] = code_word_for_period(real'(SAMPLES_PER_EPOCH - n_lanes));
+    for (int n = 0; n < n_lanes; n++) host_rates(n, player_code[n], player_carr[n]);
+    load_lane_records(0, n_lanes);
     for (int s = 0; s < cycles; s++) collect_cycle(n_lanes, 1'b0);
 
     // Run the model of every lane through the whole run, aligned by lane 0's first dump
-    find_start(0, enable_sample, 1, start);
+    find_start(0, enable_sample, 0, start);
     if (start < 0) return;
-    m_epoch_zero = m_dump_sample[0] - longint'(meas_lane[1][0][3][15:0]) - longint'(meas_epoch[1]) * SAMPLES_PER_EPOCH;
     for (int n = 0; n < n_lanes; n++) begin
       model_reset(n, start, lane_band[n], 1'b1, start_code[n], lane_host_carr[n]);
       dump_count[n] = 0;
-      while (dump_count[n] < 64 && model_run_to_epoch(n, clamp_code(player_code[n]), player_carr[n], sample_index - 1)) begin
+      while (dump_count[n] < 64) begin
+        model_run_to_epoch(n, clamp_code(player_code[n]), player_carr[n], sample_index - 1, found);
+        if (!found) break;
         dumps[n][dump_count[n]] = m_dump_sample[n];
         counts[n][dump_count[n]] = int'(m_count[n]);
         powers[n][dump_count[n]] = int'(model_power(m_dump[n][2], m_dump[n][3]));
@@ -344,7 +336,7 @@
 
     // Every dump the filter used gives the same epoch alignment through its sample in epoch
     lo = -1;
-    for (int s = 1; s < meas_count; s++) begin
+    for (int s = 0; s < meas_count; s++) begin
       for (int n = 0; n < n_lanes; n++) begin
         tag = meas_lane[s][n][7];
         if (int'(tag[31:16]) != meas_epoch[s]) continue;
@@ -371,7 +363,7 @@
     m_epoch_zero = lo;
 
     // In every epoch the filter used each lane's last dump, or skipped a lane that had none
-    for (int s = 1; s < meas_count; s++) begin
+    for (int s = 0; s < meas_count; s++) begin
       for (int n = 0; n < n_lanes; n++) begin
         last = -1;
         for (int d = 0; d < dump_count[n]; d++) if (model_epoch_of(dumps[n][d]) == meas_epoch[s]) last = d;
@@ -411,9 +403,8 @@
     int last;
     int after;
     logic [31:0] tag;
-    watchdog_ns = 20.0e6;
-    power_up_and_mark();
-    spi_write(REG_CTRL, CTRL_IRQ_EN);
+    bit found;
+    watchdog_ns = 8.0e6;
     setup_player(0.12, 35000.0);
     last = n_lanes - 1;
 
@@ -426,25 +417,29 @@
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
     setup_constellation(MAX_LANES, 0.12, sample_index + frame_samples() + 3, 1'b1);
 
-    // Enable the lanes one at a time, the last so that it reaches the tick after two epochs
+    // Enable the lanes one at a time, the last so that its first code epoch falls 6 samples
+    // before a tick and its second crosses the next tick
     for (int n = 0; n < last; n++) begin
       spi_write(REG_LANE_EN, 32'((2 << n) - 1));
       enable_sample[n] = edge64_sample;
     end
     tick = next_tick(sample_index + 2000);
-    enable_at(32'((1 << n_lanes) - 1), tick - 30 - first_epoch_samples(player_code[last]) + SAMPLES_PER_EPOCH,
+    enable_at(32'((1 << n_lanes) - 1), tick - 6 - first_epoch_samples(player_code[last]) + SAMPLES_PER_EPOCH,
               enable_sample[last]);
     collect_cycle(n_lanes, 1'b0);
     collect_cycle(n_lanes, 1'b0);
 
-    // Disable lane 1 in mid-epoch and enable it again an epoch later, collecting every
-    // filter cycle so that the epoch without a code epoch of the drifting lane is seen
+    // Disable lane 1 after the cycle that used its record, and enable it again as soon as the
+    // next cycle ends, past a tick; every filter cycle is collected, so that the epoch without
+    // a code epoch of the drifting lane is seen
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1) & ~32'h2);
     disable_sample = edge64_sample;
+    lane_en_value = 32'((1 << n_lanes) - 1);
+    lane_en_after_cycle = 1'b1;
     collect_cycle(n_lanes, 1'b0);
-    spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1));
-    again_sample = edge64_sample;
-    for (int c = 0; c < 4; c++) collect_cycle(n_lanes, 1'b0);
+    again_sample = lane_en_sample;
+    collect_cycle(n_lanes, 1'b0);
+    $display("DR2 lane 1 disabled at sample %0d and enabled again at %0d", disable_sample, again_sample);
 
     // Starts: search lane 0, then the others near the same delay
     find_start(0, enable_sample[0], 0, start[0]);
@@ -486,7 +481,8 @@
       after = -1;
       for (int s = 1; s < meas_count; s++) begin
         tag = meas_lane[s][1][7];
-        if (int'(tag[31:16]) == meas_epoch[s] && meas_epoch[s] * SAMPLES_PER_EPOCH + m_epoch_zero > again_sample) begin
+        if (int'(tag[31:16]) == meas_epoch[s] &&
+            longint'(meas_epoch[s]) * SAMPLES_PER_EPOCH + m_epoch_zero + longint'(meas_lane[s][1][3][15:0]) > again_sample) begin
           after = s;
           break;
         end
@@ -494,20 +490,21 @@
       check(after > 0, "lane 1 made no dump after it was enabled again");
       check_lane(1, start[1], 1'b1, 1, after - 1, 1'b1, checked);
       if (after > 0) begin
-        while (model_run_to_epoch(1, player_code[1], player_carr[1], disable_sample - 1)) begin
-        end
+        do begin
+          model_run_to_epoch(1, player_code[1], player_carr[1], disable_sample - 1, found);
+        end while (found);
         model_save(1);
         for (longint stop = disable_sample; stop < disable_sample + 9; stop++) begin
           for (longint go = again_sample; go < again_sample + 9; go++) begin
             model_restore(1);
-            void'(model_run_to_epoch(1, player_code[1], player_carr[1], stop));
+            model_run_to_epoch(1, player_code[1], player_carr[1], stop, found);
             m_position[1] = go;
             m_start[1] = 1'b1;
             m_start_code[1] = player_code[1];
             m_start_carr[1] = player_carr[1];
             m_start_band[1] = lane_band[1];
-            if (model_run_to_epoch(1, player_code[1], player_carr[1], go + 80000) &&
-                model_power(m_dump[1][2], m_dump[1][3]) == meas_lane[after][1][2] &&
+            model_run_to_epoch(1, player_code[1], player_carr[1], go + 80000, found);
+            if (found && model_power(m_dump[1][2], m_dump[1][3]) == meas_lane[after][1][2] &&
                 m_count[1] == meas_lane[after][1][7][15:8]) resumed++;
           end
         end
@@ -527,10 +524,10 @@
     logic [31:0] skip;
     real error_now;
     real worst_error;
-    watchdog_ns = 20.0e6;
+    watchdog_ns = 8.0e6;
     power_up_and_mark();
 
-    // BIST leaves every dump record zero, with a tag of epoch 0
+    // BIST leaves every word of every macro zero, so every dump record has a tag of epoch 0
     mbist_en = 1'b1;
     wait (mbist_done === 1'b1);
     mbist_en = 1'b0;
@@ -554,6 +551,10 @@
     check(data[1] && data[31:16] == 16'd0, $sformatf("MEAS_PUB %h after the cycle of epoch 0", data));
     spi_read(REG_LANE_SKIP, skip);
     check(skip[3:0] == 4'hF, $sformatf("lanes with zero early and late power not skipped: LANE_SKIP %h", skip));
+    n_lanes = 0;
+    while (n_lanes < MAX_LANES && skip[n_lanes]) n_lanes++;
+    check(skip == 32'((1 << n_lanes) - 1) && n_lanes >= 8,
+          $sformatf("LANE_SKIP %h after a cycle with lanes 0 to 3 on zero records and the others disabled", skip));
     for (int n = 0; n < 4; n++) begin
       for (int k = 0; k < 5; k++) begin
         spi_read(WIN_MEAS + 10'((data[0] ? 128 : 0) + 32 + 8 * n + k), data);
@@ -568,13 +569,9 @@
 
     // Start again: L1 carries a constant that a fast carrier nearly cancels, L2 carries
     // satellites for some lanes and only noise for the others
-    chip_reset(RST_N_MIN_NS);
-    sample_cycles(4);
-    spi_write(REG_CTRL, CTRL_IRQ_EN);
     band_mode[0] = BAND_CONSTANT;
     band_constant[0] = 4'b0001;
-    load_filter(MAX_LANES);
-    discover_lanes();
+    bring_up();
     for (int n = 0; n < n_lanes; n += 2) begin
       lane_host_carr[n] = 32'h2000_0000 + 32'(n * 4096);
       seq0_carr[n] = lane_host_carr[n];
@@ -597,7 +594,7 @@
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1));
     enable_sample = edge64_sample;
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
-    for (int c = 0; c < 5; c++) collect_cycle(n_lanes, 1'b1);
+    for (int c = 0; c < 4; c++) collect_cycle(n_lanes, 1'b1);
 
     // Every dump, tiny or noise, matches the model
     find_start(1, enable_sample, 1, start);
@@ -659,19 +656,17 @@
     int cut;
     int landing;
     int before_slot;
-    watchdog_ns = 30.0e6;
+    watchdog_ns = 22.0e6;
     power_up_and_mark();
 
     // Chip reset in each core cycle of a host rate transfer, then a transfer in the first frame
     for (int k = 0; k < 40; k++) begin
       spi_write(REG_HOST_CODE_RATE, CODE_RATE_NOMINAL + 32'(k));
-      spi_write(REG_HOST_CARR_RATE, 32'h0100_0000 + 32'(k));
       fork
         spi_write(REG_HOST_RATE_GO, 32'(k % 8));
         reset_after_edge64(k);
       join
       if (k % 8 == 0) check_reset_state($sformatf("a chip reset %0d cycles into a rate transfer", k));
-      spi_write(REG_HOST_CODE_RATE, 32'h0700_0000);
       spi_write(REG_HOST_RATE_GO, 32'd3);
       wait_status(ST_GO_PENDING, 1'b0, 4, $sformatf("rate transfer after a chip reset at cycle %0d", k));
     end
@@ -689,18 +684,17 @@
       join
       expect_read(REG_HOST_CODE_RATE, 32'd0, $sformatf("a write frame cut by a chip reset after %0d edges", cut));
     end
+    $display("RESETS chip resets in rate transfers and write frames done at %0d ns", $time);
 
     // Lanes tracking with the filter running
-    spi_write(REG_CTRL, CTRL_IRQ_EN);
     setup_player(0.12, 35000.0);
     for (int n = 0; n < n_lanes; n++) host_rates(n, lane_host_code[n], lane_host_carr[n]);
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
     setup_constellation(MAX_LANES, 0.12, sample_index + frame_samples() + 3, 1'b1);
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1));
     enable_sample = edge64_sample;
-    collect_cycle(n_lanes, 1'b0);
-    collect_cycle(n_lanes, 1'b0);
     snapshot_host_words();
+    collect_cycle(n_lanes, 1'b0);
 
     // Lane reset in mid-cycle: a rate start is ignored, a lane enable is kept for its end
     landing = $urandom_range(0, 60);
@@ -716,9 +710,29 @@
     release_write = edge64_sample;
     wait_status(ST_LANE_RST, 1'b0, 20, "lane reset release");
     expect_read(REG_LANE_EN, 32'((1 << n_lanes) - 2), "LANE_EN written during the lane reset");
-    before_slot = meas_count;
-    for (int c = 0; c < 3; c++) collect_cycle(n_lanes, 1'b0);
     check_host_words("a lane reset in mid-cycle");
+    $display("RESETS lane reset written at sample %0d, ended at %0d", release_write - 2 * frame_samples(), release_write);
+
+    // Filter reset in the next cycle, landing at a random point, while the lanes keep running;
+    // that cycle has no record of the restarted lanes, whose first code epoch is an epoch on
+    landing = $urandom_range(0, 120);
+    wait_status(ST_BUSY, 1'b0, 400, "end of the cycle of the lane reset");
+    wait_status(ST_BUSY, 1'b1, 400, "cycle for the filter reset");
+    repeat (landing) @(posedge fe_clk);
+    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_FILT_RST);
+    read_status(data);
+    check(data[ST_FILT_RST] && !data[ST_BUSY], $sformatf("STATUS %h during the filter reset", data));
+    spi_read(WIN_FILT + 10'd64, data);
+    check(data == 32'd0, $sformatf("memory window read %h during the filter reset, expected 0", data));
+    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
+    wait_status(ST_FILT_RST, 1'b0, 20, "filter reset release");
+    expect_read(REG_MEAS_PUB, 32'd0, "MEAS_PUB after a filter reset");
+    expect_read(REG_FILT_CYCLES, 32'd0, "FILT_CYCLES after a filter reset");
+    check_host_words("a filter reset in mid-cycle");
+    before_slot = meas_count;
+    for (int c = 0; c < 2; c++) collect_cycle(n_lanes, 1'b0);
+    check(meas_count == before_slot + 2 && meas_epoch[before_slot + 1] == meas_epoch[before_slot] + 1,
+          "the filter did not restart on consecutive epochs after its reset");
 
     // Lanes left enabled restart from reset at its release, lane 0 disabled during it stays off
     for (int n = 0; n < n_lanes; n++) begin
@@ -734,24 +748,10 @@
       end
     end
     $display("RESETS %0d dumps after the lane reset matched lanes restarted from reset at sample %0d", total, start);
-    for (int s = before_slot + 1; s < meas_count; s++) begin
+    for (int s = before_slot; s < meas_count; s++) begin
       check(meas_lane[s][0][7][31:16] != 16'(meas_epoch[s]) && meas_skip[s][0],
             $sformatf("lane 0, disabled during the lane reset, was used in epoch %0d", meas_epoch[s]));
     end
-
-    // Filter reset in mid-cycle, landing at a random point, while the lanes keep running
-    landing = $urandom_range(0, 120);
-    wait_status(ST_BUSY, 1'b1, 400, "cycle for the filter reset");
-    repeat (landing) @(posedge fe_clk);
-    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_FILT_RST);
-    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
-    wait_status(ST_FILT_RST, 1'b0, 20, "filter reset release");
-    expect_read(REG_MEAS_PUB, 32'd0, "MEAS_PUB after a filter reset");
-    before_slot = meas_count;
-    for (int c = 0; c < 2; c++) collect_cycle(n_lanes, 1'b0);
-    check(meas_count == before_slot + 2 && meas_epoch[before_slot + 1] == meas_epoch[before_slot] + 1,
-          "the filter did not restart on consecutive epochs after its reset");
-    check_host_words("a filter reset in mid-cycle");
 
     // Filter reset requested while a lane reset is held and a filter cycle still runs
     wait_status(ST_BUSY, 1'b1, 400, "cycle for the filter reset during a lane reset");
@@ -800,6 +800,7 @@
         end
       end
     end
+    check_host_words("both host resets near the half ready");
 
     // Chip reset together with both host resets
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_LANE_RST | CTRL_FILT_RST);

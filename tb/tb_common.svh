@@ -131,6 +131,7 @@
 
   // Pulse the chip reset and let every synchronizer release
   // Epoch numbering restarts at every chip reset; the model takes its start from here
+  longint sample_index = -1;
   longint reset_release_sample = 0;
   longint m_epoch_zero = 0;
   bit     epoch_aligned = 1'b0;

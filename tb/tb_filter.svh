@@ -56,12 +56,12 @@
     return -band_carrier_hz(lane_band[lane], lane_slot[lane]) / SPEED_OF_LIGHT / SAMPLE_RATE * TWO_POW_32;
   endfunction
 
-  // Write the lane records and the filter constants
-  task automatic load_filter(input int lanes_to_load);
+  // Write the records of lanes first to last - 1
+  task automatic load_lane_records(input int first, input int last);
     int base;
     real code_nominal;
     real carr_nominal;
-    for (int n = 0; n < lanes_to_load; n++) begin
+    for (int n = first; n < last; n++) begin
       base = CHAN_WORDS * n;
       code_nominal = real'(fp32_int_value(fp32_from_real(code_word_real(0.0))));
       carr_nominal = carrier_word_real(lane_band[n], lane_slot[n], 0.0);
@@ -80,6 +80,10 @@
                  -SPEED_OF_LIGHT / band_carrier_hz(lane_band[n], lane_slot[n]) / (2.0 * PI * filter_dt));
       write_real(WIN_CHAN + 10'(base + 10), 1.0);
     end
+  endtask
+
+  // Write the state, noise and constants of the filter, and ask for its initialization
+  task automatic load_filter_words();
     for (int i = 0; i < 22; i++) begin
       write_real(WIN_FILT + 10'(i), filter_x0[i]);
       write_real(WIN_FILT + 10'(64 + i), filter_q[i]);
@@ -109,6 +113,13 @@
 
   bit collide_next = 1'b0;
 
+  // Actions taken as soon as a collected cycle ends, before its measurements are read
+  bit          lane_en_after_cycle = 1'b0;
+  logic [31:0] lane_en_value;
+  longint      lane_en_sample;
+  bit          start_state_after_cycle = 1'b0;
+  logic [31:0] x_start [22];
+
   // Watch one filter cycle through STATUS, then read what it published
   task automatic collect_cycle(input int lanes_to_read, input bit read_state);
     logic [31:0] status;
@@ -119,6 +130,7 @@
     realtime first_busy;
     realtime last_busy;
     realtime first_idle;
+    bit idle_seen;
     bit busy_seen;
     int slot;
     int half_base;
@@ -128,8 +140,9 @@
       fail("too many filter cycles collected");
       return;
     end
+    idle_seen = 1'b0;
     busy_seen = 1'b0;
-    last_idle = $realtime;
+    last_idle = 0;
     first_busy = 0;
     last_busy = 0;
     first_idle = 0;
@@ -149,6 +162,7 @@
         first_idle = edge16_time;
         break;
       end else begin
+        idle_seen = 1'b1;
         last_idle = edge16_time;
       end
     end
@@ -156,9 +170,21 @@
       fail($sformatf("no complete filter cycle seen in STATUS after %0d reads", reads));
       return;
     end
+
+    // Bound the busy window only where an idle read came before it
     meas_busy_min[slot] = last_busy - first_busy;
     meas_busy_max[slot] = first_idle - last_idle;
-    meas_busy_seen[slot] = 1'b1;
+    meas_busy_seen[slot] = idle_seen;
+
+    if (lane_en_after_cycle) begin
+      spi_write(REG_LANE_EN, lane_en_value);
+      lane_en_sample = edge64_sample;
+      lane_en_after_cycle = 1'b0;
+    end
+    if (start_state_after_cycle) begin
+      for (int i = 0; i < 22; i++) spi_read(WIN_FILT + 10'(32 + i), x_start[i]);
+      start_state_after_cycle = 1'b0;
+    end
 
     // Read the publication, then the published half, then the publication again
     spi_read(REG_FILT_CYCLES, meas_cycles[slot]);
@@ -190,6 +216,8 @@
     spi_read(REG_MEAS_PUB, again);
     check(again == published, $sformatf("MEAS_PUB changed while its half was read: %h then %h", published, again));
     meas_count++;
+    $display("CYCLE %0d epoch %0d half %0d seq %0d cycles %0d skip %h", slot, meas_epoch[slot], meas_half[slot],
+             meas_seq[slot], meas_cycles[slot], meas_skip[slot]);
   endtask
 
   // Check the cycle count against the limit and the busy window seen in STATUS

@@ -14,7 +14,6 @@
   localparam int BAND_CONSTANT = 1;
 
   byte unsigned sample_store [0:SAMPLE_DEPTH-1];
-  longint       sample_index = -1;
   longint       irq_rise_sample = -1;
   longint       irq_rise_count = 0;
   longint       pps_rise_sample = -1;

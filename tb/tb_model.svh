@@ -163,8 +163,8 @@
   // Run a lane up to and including its next code epoch sample. The given rates
   // become active after that sample, or at a tick that finds no code epoch since
   // the previous one. Returns 0 when no code epoch comes before the limit.
-  function automatic bit model_run_to_epoch(input int lane, input logic [31:0] next_code,
-                                            input logic [31:0] next_carr, input longint limit);
+  function automatic bit model_advance(input int lane, input logic [31:0] next_code,
+                                    input logic [31:0] next_carr, input longint limit);
     logic [7:0] pins;
     int i_sample;
     int q_sample;
@@ -244,6 +244,35 @@
     end
     return 1'b0;
   endfunction
+
+  // Run the model in a process of its own, which the simulator compiles with optimization,
+  // because a run's process, into which every task is inlined, is too long for that
+  int          model_calls = 0;
+  int          model_served = 0;
+  int          model_lane;
+  logic [31:0] model_code;
+  logic [31:0] model_carr;
+  longint      model_limit;
+  bit          model_found;
+
+  always @(model_calls) begin
+    model_found = model_advance(model_lane, model_code, model_carr, model_limit);
+    model_served = model_calls;
+  end
+
+  task automatic model_run_to_epoch(input int lane, input logic [31:0] next_code, input logic [31:0] next_carr,
+                                    input longint limit, output bit found);
+    model_lane = lane;
+    model_code = next_code;
+    model_carr = next_carr;
+    model_limit = limit;
+
+    // Take a picosecond for each run, because one time step holds only so many wake-ups
+    #0.001;
+    model_calls++;
+    wait (model_served == model_calls);
+    found = model_found;
+  endtask
 
   // Filter epoch of a sample for the current alignment
   function automatic int model_epoch_of(input longint t);

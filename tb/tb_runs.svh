@@ -49,28 +49,41 @@
     end
   endtask
 
-  // Take the lane count from the design: the first filter cycle with every lane
-  // bit set skips exactly the lanes that exist
+  // Take the lane count from the design: the first filter cycle after reset, run with every
+  // lane disabled, skips exactly the lanes that exist
   task automatic discover_lanes();
     logic [31:0] skip;
+    logic [31:0] published;
     int count;
-    spi_write(REG_LANE_EN, 32'h0000_0FFF);
-    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
-    wait_status(ST_BUSY, 1'b1, 400, "first filter cycle for the lane count");
-    wait_status(ST_BUSY, 1'b0, 400, "end of the first filter cycle");
+    int reads;
+    reads = 0;
+    do begin
+      spi_read(REG_MEAS_PUB, published);
+      reads++;
+    end while (!published[1] && reads < 200);
+    check(published[1] && published[31:16] == 16'd0,
+          $sformatf("MEAS_PUB %h after the first filter cycle, expected epoch 0 published", published));
+    wait_status(ST_BUSY, 1'b0, 4, "end of the first filter cycle");
     spi_read(REG_LANE_SKIP, skip);
     count = 0;
     while (count < MAX_LANES && skip[count]) count++;
     check(skip == 32'((1 << count) - 1) && count >= 8 && count <= 12,
-          $sformatf("LANE_SKIP %h after a cycle with every lane bit set is not 8 to 12 lanes from lane 0", skip));
+          $sformatf("LANE_SKIP %h after a cycle with every lane disabled is not 8 to 12 lanes from lane 0", skip));
     n_lanes = count;
     $display("LANES %0d lanes found through LANE_SKIP", n_lanes);
+  endtask
 
-    // Put the filter and the lanes back as they were after reset
+  // Power up, load the filter, and take the lane count from the cycle at the end of epoch 0.
+  // The lane records are written while that cycle runs, since it reads none of a disabled lane.
+  task automatic bring_up();
+    power_up_and_mark();
+    load_filter_words();
+    spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
+    load_lane_records(0, 8);
+    discover_lanes();
     spi_write(REG_CTRL, CTRL_IRQ_EN);
-    spi_write(REG_LANE_EN, 32'd0);
+    load_lane_records(8, n_lanes);
     spi_write(WIN_FILT + 10'd255, 32'd1);
-    host_reset(CTRL_LANE_RST, CTRL_IRQ_EN);
   endtask
 
   // Rates that a lane ran on, by rate sequence number
@@ -115,14 +128,15 @@
   endtask
 
   // Run a lane from a start to the record that a tag names
-  function automatic void model_first_record(input int lane, input longint start, input bit enable_start,
-                                             input logic [31:0] code, input logic [31:0] carrier, input logic [31:0] tag);
+  task automatic model_first_record(input int lane, input longint start, input bit enable_start,
+                                    input logic [31:0] code, input logic [31:0] carrier, input logic [31:0] tag);
+    bit found;
     model_reset(lane, start, lane_band[lane], enable_start, seq0_code[lane], seq0_carr[lane]);
     for (int d = 0; d < 8; d++) begin
-      if (!model_run_to_epoch(lane, code, carrier, start + 300000)) break;
-      if (model_epoch_of(m_dump_sample[lane]) >= int'(tag[31:16])) break;
+      model_run_to_epoch(lane, code, carrier, start + 300000, found);
+      if (!found || model_epoch_of(m_dump_sample[lane]) >= int'(tag[31:16])) break;
     end
-  endfunction
+  endtask
 
   // Search the sample at which a lane started, enabled there or leaving a reset enabled
   int start_slot;
@@ -208,6 +222,7 @@
     longint p_late;
     longint cross_value;
     longint dot_value;
+    bit found;
     checked = 0;
     previous_valid = 1'b0;
     model_reset(lane, start, lane_band[lane], enable_start, seq0_code[lane], seq0_carr[lane]);
@@ -231,7 +246,8 @@
       // Run the model to the last dump of this epoch
       epoch = -1;
       for (int d = 0; d < 40 && epoch < int'(tag[31:16]); d++) begin
-        if (!model_run_to_epoch(lane, code, carrier, m_position[lane] + 80000)) break;
+        model_run_to_epoch(lane, code, carrier, m_position[lane] + 80000, found);
+        if (!found) break;
         epoch = model_epoch_of(m_dump_sample[lane]);
         if (epoch == int'(tag[31:16]) && m_count[lane] != tag[15:8]) epoch = -1;
       end
@@ -291,7 +307,6 @@
   task automatic run_workload();
     longint enable_sample;
     longint start;
-    int cycles;
     int worst;
     int checked;
     int total_checked;
@@ -299,52 +314,46 @@
     real last_error_sum;
     real error_now;
     int pps_epoch_target;
-    watchdog_ns = 16.0e6;
-    cycles = 7;
-    power_up_and_mark();
-    spi_write(REG_CTRL, CTRL_IRQ_EN);
+    watchdog_ns = 8.0e6;
     default_filter();
     setup_constellation(MAX_LANES, 0.12, 0, 1'b0);
 
     // Filter memories, lane count, bands and starting rates
-    load_filter(MAX_LANES);
-    discover_lanes();
+    bring_up();
     spi_write(REG_LANE_BAND, 32'h0000_0AAA);
     for (int n = 0; n < n_lanes; n++) host_rates(n, lane_host_code[n], lane_host_carr[n]);
 
     // Enable every lane in mid-epoch, with the signals placed on the expected start
-    wait (irq_rise_count > 0);
-    while ((sample_index - irq_rise_sample) % SAMPLES_PER_EPOCH != 12000) @(posedge fe_clk);
+    wait_sample(next_tick(sample_index) - 20000);
     setup_constellation(n_lanes, 0.12, sample_index + frame_samples() + 3, 1'b1);
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1));
     enable_sample = edge64_sample;
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_PPS_EN);
-    $display("WORKLOAD lanes enabled near sample %0d, filter running", enable_sample);
+    $display("WORKLOAD lanes enabled at sample %0d, filter running", enable_sample);
 
-    // Collect every filter cycle, the first of which initializes the filter
-    for (int c = 0; c < cycles; c++) begin
+    // Collect every filter cycle: the first initializes the filter, the second finds records
+    // that ran on the host's rates, and the later ones update
+    for (int c = 0; c < 4; c++) begin
+      if (c == 3) start_state_after_cycle = 1'b1;
       collect_cycle(n_lanes, 1'b0);
       for (int n = 0; n < n_lanes; n++)
         $display("WORKLOAD   lane %0d rc %.2f rf %.3f carrier %.1f Hz from the truth", n, fp32_to_real(meas_lane[c][n][0]),
                  fp32_to_real(meas_lane[c][n][1]), carrier_error_hz(n, meas_lane[c][n][6]));
-      $display("WORKLOAD cycle %0d epoch %0d half %0d seq %0d cycles %0d skip %h applied %h",
-               c, meas_epoch[c], meas_half[c], meas_seq[c], meas_cycles[c], meas_skip[c], meas_applied[c]);
-      if (c == 1) begin
+      $display("WORKLOAD cycle %0d epoch %0d applied %h", c, meas_epoch[c], meas_applied[c]);
+
+      // Place the PPS three epochs on, and read the rate entries that the last cycle's records ran on
+      if (c == 0) begin
         pps_epoch_target = (meas_epoch[c] + 3) % 1000;
         spi_write(WIN_FILT + 10'd202, 32'(pps_epoch_target));
       end
+      if (c == 2) read_rate_entries(meas_seq[1]);
     end
-
-    // Rate entries before the last cycle uses them, the state it started from after it
-    read_rate_entries();
-    collect_cycle(n_lanes, 1'b0);
-    read_start_state();
 
     // Cycle counts against the limit and the busy window
     check_cycle_counts(1, worst);
     $display("FIGURE filter_cycles %0d", worst);
 
-    // Every lane tracks and each dump match_count the model
+    // Every lane tracks and each dump matches the model
     find_start(0, enable_sample, 1, start);
     total_checked = 0;
     if (start >= 0) begin
@@ -377,12 +386,13 @@
     // PPS at the epoch and sample that the filter constants ask for
     check(pps_rise_sample >= 0, "no PPS pulse in the run");
     if (pps_rise_sample >= 0) begin
+      check(model_epoch_of(pps_rise_sample) == pps_epoch_target,
+            $sformatf("PPS rose in epoch %0d, expected %0d", model_epoch_of(pps_rise_sample), pps_epoch_target));
       check(((pps_rise_sample - irq_rise_sample) % SAMPLES_PER_EPOCH + SAMPLES_PER_EPOCH) % SAMPLES_PER_EPOCH
             == longint'(filter_pps_base),
             $sformatf("PPS rose %0d samples after the epoch start, expected %0d",
                       ((pps_rise_sample - irq_rise_sample) % SAMPLES_PER_EPOCH), int'(filter_pps_base)));
-      check(pps_width_last == 0 || pps_width_last == 3500,
-            $sformatf("PPS pulse %0d samples wide, expected 3500", pps_width_last));
+      check(pps_width_last == 3500, $sformatf("PPS pulse %0d samples wide, expected 3500", pps_width_last));
     end
   endtask
 
