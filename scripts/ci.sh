@@ -49,6 +49,10 @@ check unit_tests bash tests/unit/run.sh
 check bist_fault make --no-print-directory bist-fault-test
 check bist_fault_self_test make --no-print-directory bist-fault-self-test
 
+# Filter cycle at the lane-count range, and the test's own failure on bad logs
+check lanes make --no-print-directory lanes-test
+check lanes_self_test make --no-print-directory lanes-self-test
+
 # Lock, design description and the bench with its mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
   signoff/vtl_chip.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench
