@@ -123,6 +123,13 @@
     int base;
     base = collide_published[0] ? 128 : 0;
     collide_round++;
+
+    // The publication stands whole until the cycle ends
+    spi_read(REG_MEAS_PUB, again);
+    read_status(data);
+    check(data[ST_BUSY], "the cycle ended before the collisions began");
+    check(again == collide_published, $sformatf("MEAS_PUB read %h early in a filter cycle, published %h", again,
+                                                collide_published));
     for (int i = 0; i < 4; i++) begin
       spi_write(WIN_CHAN + 10'(252 + i), 32'hA000_0000 + 32'(collide_round * 16 + i));
       spi_write(WIN_FILT + 10'(210 + i), 32'hB000_0000 + 32'(collide_round * 16 + i));
@@ -412,7 +419,7 @@
     player_code[last] = code_word_for_period(real'(SAMPLES_PER_EPOCH + 12));
     lane_host_code[last] = player_code[last];
     seq0_code[last] = player_code[last];
-    write_real(WIN_CHAN + 10'(CHAN_WORDS * last + 5), real'(player_code[last]));
+    write_chan(last, 5, fp32_from_real(real'(player_code[last])));
     for (int n = 0; n < n_lanes; n++) host_rates(n, lane_host_code[n], lane_host_carr[n]);
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
     setup_constellation(MAX_LANES, 0.12, sample_index + frame_samples() + 3, 1'b1);
@@ -538,10 +545,10 @@
     spi_write(REG_CTRL, CTRL_IRQ_EN);
     default_filter();
     setup_constellation(MAX_LANES, 0.12, 0, 1'b0);
-    write_real(WIN_FILT + 10'd192, filter_dt);
-    write_real(WIN_FILT + 10'd197, filter_code_noise);
-    write_real(WIN_FILT + 10'd198, filter_freq_noise);
-    for (int n = 0; n < 4; n++) write_real(WIN_CHAN + 10'(CHAN_WORDS * n + 10), 1.0);
+    write_filt(192, fp32_from_real(filter_dt));
+    write_filt(197, fp32_from_real(filter_code_noise));
+    write_filt(198, fp32_from_real(filter_freq_noise));
+    for (int n = 0; n < 4; n++) write_chan(n, 10, fp32_from_real(1.0));
     spi_write(REG_LANE_EN, 32'h0000_000F);
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
     check(sample_index - reset_release_sample < SAMPLES_PER_EPOCH - 3000, "setup after BIST overran epoch 0");
@@ -579,10 +586,10 @@
     spi_write(REG_LANE_BAND, 32'h0000_0AAA);
     for (int n = 0; n < n_lanes; n++) begin
       if (n % 2 == 0) begin
-        write_real(WIN_CHAN + 10'(CHAN_WORDS * n + 7), real'(lane_host_carr[n]));
-        write_real(WIN_CHAN + 10'(CHAN_WORDS * n + 8), 0.0);
+        write_chan(n, 7, fp32_from_real(real'(lane_host_carr[n])));
+        write_chan(n, 8, 32'd0);
       end
-      if (n % 2 == 0 || n >= 4) write_real(WIN_CHAN + 10'(CHAN_WORDS * n + 10), 100.0);
+      if (n % 2 == 0 || n >= 4) write_chan(n, 10, fp32_from_real(100.0));
       host_rates(n, lane_host_code[n], lane_host_carr[n]);
     end
     setup_constellation(MAX_LANES, 0.12, sample_index + frame_samples() + 3, 1'b1);
@@ -606,6 +613,7 @@
       end
     end
     $display("DR5 %0d tiny, noise-only and tracking dumps matched the model", total);
+    check_filter(0, 32'((1 << n_lanes) - 1), checked);
 
     // Clamped residuals keep the state bounded and the tracking lanes on their signals
     for (int s = 1; s < meas_count; s++) begin
@@ -671,9 +679,12 @@
       wait_status(ST_GO_PENDING, 1'b0, 4, $sformatf("rate transfer after a chip reset at cycle %0d", k));
     end
 
-    // Chip reset in the middle of a write frame makes no access
+    // Chip reset in the middle of a write frame makes no access. MISO is not judged in that
+    // frame, because the frame logic leaves the reset with spi_cs_n low and counts the rest
+    // of the host's frame as a frame of its own, which may read.
     for (int i = 0; i < 4; i++) begin
       cut = 5 + 17 * i;
+      spi_check_miso = 1'b0;
       fork
         spi_frame({1'b1, 5'd0, REG_HOST_CODE_RATE, 16'h0000, 32'h5A5A_0000 + 32'(i)}, 64, rx);
         begin
@@ -682,6 +693,8 @@
           chip_reset(RST_N_MIN_NS);
         end
       join
+      spi_check_miso = 1'b1;
+      check(spi_miso == 1'b0, $sformatf("MISO not 0 with spi_cs_n high after a frame cut by a chip reset after %0d edges", cut));
       expect_read(REG_HOST_CODE_RATE, 32'd0, $sformatf("a write frame cut by a chip reset after %0d edges", cut));
     end
     $display("RESETS chip resets in rate transfers and write frames done at %0d ns", $time);

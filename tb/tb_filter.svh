@@ -42,14 +42,25 @@
   realtime     meas_busy_min [MAX_EPOCHS];
   realtime     meas_busy_max [MAX_EPOCHS];
   bit          meas_busy_seen [MAX_EPOCHS];
+  bit          meas_state_read [MAX_EPOCHS];
 
   // Rates the sequencer sent, by lane and sequence number
   logic [31:0] seq_code [MAX_LANES][256];
   logic [31:0] seq_carr [MAX_LANES][256];
   bit          seq_known [MAX_LANES][256];
 
-  task automatic write_real(input logic [9:0] address, input real value);
-    spi_write(address, fp32_from_real(value));
+  // Host words of the filter memories as the bench wrote them
+  logic [31:0] chan_word [MAX_LANES][CHAN_WORDS];
+  logic [31:0] filt_word [256];
+
+  task automatic write_chan(input int lane, input int word, input logic [31:0] value);
+    chan_word[lane][word] = value;
+    spi_write(WIN_CHAN + 10'(CHAN_WORDS * lane + word), value);
+  endtask
+
+  task automatic write_filt(input int word, input logic [31:0] value);
+    filt_word[word] = value;
+    spi_write(WIN_FILT + 10'(word), value);
   endtask
 
   function automatic real chan_carrier_scale(input int lane);
@@ -69,36 +80,36 @@
         code_nominal = real'(player_code[n]);
         carr_nominal = real'(signed'(player_carr[n]));
       end
-      spi_write(WIN_CHAN + 10'(base), 32'(lane_slot[n] + 7));
-      for (int k = 0; k < 3; k++) write_real(WIN_CHAN + 10'(base + 1 + k), lane_los[n][k]);
-      write_real(WIN_CHAN + 10'(base + 4), lane_range_rate[n]);
-      write_real(WIN_CHAN + 10'(base + 5), code_nominal);
-      write_real(WIN_CHAN + 10'(base + 6), lane_player ? 0.0 : -real'(CODE_RATE_NOMINAL) / SPEED_OF_LIGHT);
-      write_real(WIN_CHAN + 10'(base + 7), carr_nominal);
-      write_real(WIN_CHAN + 10'(base + 8), lane_player ? 0.0 : chan_carrier_scale(n));
-      write_real(WIN_CHAN + 10'(base + 9),
-                 -SPEED_OF_LIGHT / band_carrier_hz(lane_band[n], lane_slot[n]) / (2.0 * PI * filter_dt));
-      write_real(WIN_CHAN + 10'(base + 10), 1.0);
+      write_chan(n, 0, 32'(lane_slot[n] + 7));
+      for (int k = 0; k < 3; k++) write_chan(n, 1 + k, fp32_from_real(lane_los[n][k]));
+      write_chan(n, 4, fp32_from_real(lane_range_rate[n]));
+      write_chan(n, 5, fp32_from_real(code_nominal));
+      write_chan(n, 6, fp32_from_real(lane_player ? 0.0 : -real'(CODE_RATE_NOMINAL) / SPEED_OF_LIGHT));
+      write_chan(n, 7, fp32_from_real(carr_nominal));
+      write_chan(n, 8, fp32_from_real(lane_player ? 0.0 : chan_carrier_scale(n)));
+      write_chan(n, 9, fp32_from_real(-SPEED_OF_LIGHT / band_carrier_hz(lane_band[n], lane_slot[n]) /
+                                      (2.0 * PI * filter_dt)));
+      write_chan(n, 10, fp32_from_real(1.0));
     end
   endtask
 
   // Write the state, noise and constants of the filter, and ask for its initialization
   task automatic load_filter_words();
     for (int i = 0; i < 22; i++) begin
-      write_real(WIN_FILT + 10'(i), filter_x0[i]);
-      write_real(WIN_FILT + 10'(64 + i), filter_q[i]);
-      write_real(WIN_FILT + 10'(96 + i), filter_p0[i]);
+      write_filt(i, fp32_from_real(filter_x0[i]));
+      write_filt(64 + i, fp32_from_real(filter_q[i]));
+      write_filt(96 + i, fp32_from_real(filter_p0[i]));
     end
-    write_real(WIN_FILT + 10'd192, filter_dt);
-    write_real(WIN_FILT + 10'd193, lane_player ? 0.0 : filter_code_limit);
-    write_real(WIN_FILT + 10'd194, lane_player ? 0.0 : filter_freq_limit);
-    write_real(WIN_FILT + 10'd195, filter_code_gain);
-    write_real(WIN_FILT + 10'd196, lane_player ? 0.0 : filter_steer);
-    write_real(WIN_FILT + 10'd197, filter_code_noise);
-    write_real(WIN_FILT + 10'd198, filter_freq_noise);
-    write_real(WIN_FILT + 10'd200, filter_pps_scale);
-    write_real(WIN_FILT + 10'd201, filter_pps_base);
-    spi_write(WIN_FILT + 10'd202, 32'(filter_pps_epoch));
+    write_filt(192, fp32_from_real(filter_dt));
+    write_filt(193, fp32_from_real(lane_player ? 0.0 : filter_code_limit));
+    write_filt(194, fp32_from_real(lane_player ? 0.0 : filter_freq_limit));
+    write_filt(195, fp32_from_real(filter_code_gain));
+    write_filt(196, fp32_from_real(lane_player ? 0.0 : filter_steer));
+    write_filt(197, fp32_from_real(filter_code_noise));
+    write_filt(198, fp32_from_real(filter_freq_noise));
+    write_filt(200, fp32_from_real(filter_pps_scale));
+    write_filt(201, fp32_from_real(filter_pps_base));
+    write_filt(202, 32'(filter_pps_epoch));
     spi_write(WIN_FILT + 10'd255, 32'd1);
   endtask
 
@@ -210,6 +221,7 @@
         seq_known[n][meas_seq[slot]] = 1'b1;
       end
     end
+    meas_state_read[slot] = read_state;
     if (read_state) begin
       for (int i = 0; i < 22; i++) spi_read(WIN_MEAS + 10'(half_base + 2 + i), meas_state[slot][i]);
     end

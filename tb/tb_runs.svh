@@ -257,6 +257,8 @@
       end
       m_code_rate[lane] = clamp_code(next_code);
       m_carr_rate[lane] = next_carr;
+      for (int k = 0; k < 6; k++) record_iq[s][lane][k] = m_dump[lane][k];
+      record_known[s][lane] = 1'b1;
 
       // Integer-exact tag, prompt power, sample in epoch and code phase
       power = model_power(m_dump[lane][2], m_dump[lane][3]);
@@ -335,7 +337,7 @@
     // that ran on the host's rates, and the later ones update
     for (int c = 0; c < 4; c++) begin
       if (c == 3) start_state_after_cycle = 1'b1;
-      collect_cycle(n_lanes, 1'b0);
+      collect_cycle(n_lanes, c == 3);
       for (int n = 0; n < n_lanes; n++)
         $display("WORKLOAD   lane %0d rc %.2f rf %.3f carrier %.1f Hz from the truth", n, fp32_to_real(meas_lane[c][n][0]),
                  fp32_to_real(meas_lane[c][n][1]), carrier_error_hz(n, meas_lane[c][n][6]));
@@ -344,7 +346,7 @@
       // Place the PPS three epochs on, and read the rate entries that the last cycle's records ran on
       if (c == 0) begin
         pps_epoch_target = (meas_epoch[c] + 3) % 1000;
-        spi_write(WIN_FILT + 10'd202, 32'(pps_epoch_target));
+        write_filt(202, 32'(pps_epoch_target));
       end
       if (c == 2) read_rate_entries(meas_seq[1]);
     end
@@ -363,6 +365,7 @@
       end
     end
     $display("WORKLOAD %0d dumps matched the model", total_checked);
+    check_filter(0, 32'((1 << n_lanes) - 1), checked);
     check_residuals(meas_count - 1);
     for (int s = 2; s < meas_count; s++) begin
       check((meas_skip[s] & 32'((1 << n_lanes) - 1)) == 32'd0, $sformatf("lanes skipped in epoch %0d: %h", meas_epoch[s], meas_skip[s]));

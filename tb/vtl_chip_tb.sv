@@ -1,5 +1,7 @@
 // Lherzolite-VTL chip testbench
 
+`include "tb_fp32.svh"
+
 module vtl_chip_tb;
 
   // Pads
@@ -52,6 +54,7 @@ module vtl_chip_tb;
   `include "tb_frontend.svh"
   `include "tb_model.svh"
   `include "tb_filter.svh"
+  `include "tb_kalman.svh"
   `include "tb_runs.svh"
   `include "tb_cases.svh"
 
