@@ -69,11 +69,9 @@
 
   // Write the records of lanes first to last - 1
   task automatic load_lane_records(input int first, input int last);
-    int base;
     real code_nominal;
     real carr_nominal;
     for (int n = first; n < last; n++) begin
-      base = CHAN_WORDS * n;
       code_nominal = real'(fp32_int_value(fp32_from_real(code_word_real(0.0))));
       carr_nominal = carrier_word_real(lane_band[n], lane_slot[n], 0.0);
       if (lane_player) begin

@@ -120,7 +120,7 @@
     return 1'b1;
   endfunction
 
-  // One filter cycle on the records of an epoch, as the sequencer document gives its steps
+  // One filter cycle on the records of an epoch
   function automatic void kalman_cycle(input int slot, input logic [31:0] lane_enable);
     logic [31:0] enabled;
     logic [31:0] tag;
@@ -138,13 +138,11 @@
     logic [31:0] range_ref;
     logic [31:0] steer;
     logic [31:0] range_end;
-    logic [31:0] qp_bits;
     bit flag;
     bit have_dc;
     bit have_df;
     int p;
     int previous;
-    int count;
     int q;
 
     // Initialize

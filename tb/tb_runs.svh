@@ -402,7 +402,6 @@
   // Registers, memory windows and frames of every length
   task automatic run_spi();
     logic [63:0] rx;
-    logic [31:0] data;
     logic [31:0] meas_before;
     logic [9:0]  address;
     logic [9:0]  probe [6] = '{10'h000, 10'h001, 10'h07F, 10'h080, 10'h0FE, 10'h0FF};
@@ -556,7 +555,6 @@
   endtask
 
   task automatic run_bist();
-    logic [31:0] data;
     watchdog_ns = 4.0e6;
     power_up_and_mark();
     bist_watch = 1'b1;
