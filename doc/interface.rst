@@ -330,7 +330,9 @@ state and code-epoch count, and has its clock stopped. After a chip or lane rese
 a lane stands at code phase 0, carrier phase 0, half-chip 0 and code-epoch count
 0. Enabling a lane (a 0 to 1 change of its LANE_EN bit) restarts its integrators
 and applies its pending rates and band, and the lane resumes from the state it
-held. A lane that is disabled in mid-epoch dumps nothing for the part of the
+held. A band change of a lane that is already enabled is held pending with its
+rates and applied with them (see Rates). A lane reset keeps the band that the
+lane works on. A lane that is disabled in mid-epoch dumps nothing for the part of the
 epoch that it ran.
 
 The arithmetic is exact and is given here so that a model can match every dump
@@ -627,7 +629,8 @@ Colliding requests
      - the transfers are serialized and each is applied whole. Which is applied
        last depends on their order of arrival, which is free
    * - a write to LANE_EN or LANE_BAND during a filter cycle
-     - taken at once. A lane disabled in mid-epoch dumps nothing for that epoch
+     - taken at once, and the lane control is sent at once. A lane disabled in
+       mid-epoch dumps nothing for that epoch
    * - half ready while a filter cycle runs
      - kept, and the next cycle starts when the running one ends. A second half
        ready replaces the kept one

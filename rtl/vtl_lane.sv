@@ -148,11 +148,18 @@ module vtl_lane
       code_rate_active <= CODE_RATE_RESET;
       carr_rate_active <= '0;
       seq_active <= '0;
-      band_active <= 1'b0;
     end else begin
       code_rate_active <= code_rate_pending;
       carr_rate_active <= carr_rate_pending;
       seq_active <= seq_pending;
+    end
+  end
+
+  // Keep the active band through a lane reset, which leaves the band registers as they are
+  always_ff @(posedge clk_active or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      band_active <= 1'b0;
+    end else begin
       band_active <= band_pending;
     end
   end
