@@ -211,18 +211,18 @@ def tick_scenario():
 
 
 def reset_scenario():
-    """Two lane resets in mid-epoch while enabled, each followed by a tick with no code epoch."""
+    """Two lane resets of an L2 lane in mid-epoch, each followed by a tick with no code epoch."""
     satellites = [
-        Satellite(slot=4, doppler_l1=-2700.0, cn0_db=50.0, phase_l1=0.2),
+        Satellite(slot=4, doppler_l1=-2700.0, cn0_db=50.0, phase_l1=0.2, phase_l2=-0.6),
         Satellite(slot=-1, doppler_l1=1900.0, cn0_db=47.0, code_offset=300.2),
     ]
     target = satellites[0]
     target.code_offset = aligned_offset(target, 2, 0.1)
     scenario = Scenario("reset", satellites, 5 * SAMPLES_PER_EPOCH + 3000, 12000, 0x4000, 14)
     code = signal.code_rate_word(target)
-    carrier = signal.carrier_rate_word(target, 0)
+    carrier = signal.carrier_rate_word(target, 1)
     scenario.rate(0, code, carrier, 21)
-    scenario.control(1, 1, 0)
+    scenario.control(1, 1, 1)
 
     # the first reset clears a pending rate and drops one sent during it, so the tick applies reset values
     epochs = code_epochs(scenario)
@@ -234,10 +234,14 @@ def reset_scenario():
              if (scenario.timer_start + clock) % SAMPLES_PER_EPOCH == 0]
     scenario.rate(ticks[0] + 100, code, carrier, 24)
 
-    # the second reset is followed by a rate that the next tick applies
+    # the second reset finds L1 pending, which the next tick applies with the L1 rate sent after the reset
     second = ticks[1] + 12000
+    switch = second - 40
+    scenario.control(switch, 1, 0)
     scenario.lane_reset(second, 5)
-    scenario.rate(second + 50, code - 300, carrier - 300, 25)
+    scenario.rate(second + 50, code - 300, signal.carrier_rate_word(target, 0) - 300, 25)
+    if any(switch <= clock < second for clock in code_epochs(scenario)):
+        raise RuntimeError("a code epoch applies the band change before the second reset")
     return scenario
 
 

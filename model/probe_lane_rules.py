@@ -59,6 +59,18 @@ CHANGES = {
         "early = HALF_CHIP_VALUE[(self.half_chip + HALF_CHIPS - 1) % HALF_CHIPS]"),
     "band of the record taken after the apply": (
         "status = (self.band_active << 31)", "status = (self.band_pending << 31)"),
+    "active band cleared by a lane reset": (
+        "            self.reset_datapath()\n",
+        "            self.reset_datapath()\n"
+        "            self.band_active = 0\n"),
+    "pending band applied by a lane reset": (
+        "            self.reset_datapath()\n",
+        "            self.reset_datapath()\n"
+        "            self.band_active = self.band_pending\n"),
+    "band change of an enabled lane applied on delivery": (
+        "            self.band_pending = int(bool(band))\n",
+        "            self.band_pending = int(bool(band))\n"
+        "            self.band_active = self.band_pending\n"),
 }
 
 

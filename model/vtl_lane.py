@@ -71,6 +71,7 @@ class Lane:
     def __init__(self):
         self.enable = 0
         self.band_pending = 0
+        self.band_active = 0
         self.first_sample = False
         self.applied = {"code epoch": 0, "first sample": 0, "tick": 0}
         self.reset_datapath()
@@ -90,7 +91,6 @@ class Lane:
         self.carr_rate_pending = 0
         self.seq_active = 0
         self.seq_pending = 0
-        self.band_active = 0
 
     @staticmethod
     def stored_code_rate(rate):
@@ -105,7 +105,8 @@ class Lane:
         control is (enable, band) when a lane-control transfer is delivered in
         this clock, rate is (code, carrier, seq) for a lane-rate transfer.
         lane_reset holds the datapath and the pending rates in reset through
-        the clock, while enable and band_pending keep their own reset.
+        the clock. Enable and both band registers take only the chip reset, so
+        the lane comes out of a lane reset on the band it worked on.
         Returns the dump record (ten words) when this clock is a code epoch of
         an enabled lane, else None.
         """
