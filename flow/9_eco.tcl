@@ -122,6 +122,15 @@ proc group_range {names} {
 # is downsized one step at a time, as long as no sink on it falls out of the late side.
 set low [expr {$median - $window}]
 set high [expr {$median + $window}]
+
+# Hold the latest sink under the insertion target as well
+# The target is 1.5 ns on OpenRCX at the slow corner, which reads up to 56 ps later than this
+# extraction, and a sink's late arrival lies up to 15 ps after its mean.
+set insertion_cap 1.42
+if {$high > $insertion_cap} {
+    set high $insertion_cap
+    set low [expr {min($low, $high - 2.0 * $window)}]
+}
 set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set late_sinks {}
 set early_leaves {}
@@ -135,8 +144,9 @@ dict for {name arrival} $arrivals {
         }
     }
 }
-puts "eco: [llength $late_sinks] sinks over [expr {round($window * 1000)}] ps behind the median,\
-    [llength $early_leaves] leaf buffers with sinks as far ahead"
+puts "eco: window [format %.3f $low] to [format %.3f $high] ns, [llength $late_sinks] sinks after it,\
+    [llength $early_leaves] leaf buffers with sinks before it"
+set delay_step 0.10
 set resizes {}
 foreach item [lsort -real -decreasing -index 0 $late_sinks] {
     set name [lindex $item 1]
@@ -178,9 +188,13 @@ foreach leaf $early_leaves {
             break
         }
     }
+    # A delay buffer before one sink adds about 0.1 ns, so it goes only where that stays in the window
     foreach name $names {
-        if {[dict exists $sink_pins $name] && [sink_arrival [dict get $sink_pins $name]] < $low} {
-            lappend delay_pins [dict get $sink_pins $name]
+        if {[dict exists $sink_pins $name]} {
+            set arrival [sink_arrival [dict get $sink_pins $name]]
+            if {$arrival < $low && $arrival + $delay_step <= $high} {
+                lappend delay_pins [dict get $sink_pins $name]
+            }
         }
     }
 }
