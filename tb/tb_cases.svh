@@ -509,7 +509,7 @@
             m_start[1] = 1'b1;
             m_start_code[1] = player_code[1];
             m_start_carr[1] = player_carr[1];
-            m_start_band[1] = lane_band[1];
+            m_band_pending[1] = lane_band[1];
             model_run_to_epoch(1, player_code[1], player_carr[1], go + 80000, found);
             if (found && model_power(m_dump[1][2], m_dump[1][3]) == meas_lane[after][1][2] &&
                 m_count[1] == meas_lane[after][1][7][15:8]) resumed++;
@@ -651,6 +651,64 @@
     expect_read(REG_HOST_CODE_RATE, 32'd0, {"HOST_CODE_RATE after ", what});
   endtask
 
+  // Move lane 1 from L2 to L1 with a LANE_BAND write in mid-epoch, far from its code epochs and
+  // from the ticks. The band is held pending with the rates, so the record that closes at the
+  // lane's next code epoch still carries L2 and was integrated on L2, and the later ones carry L1.
+  task automatic check_band_write(input longint start, input int first_slot);
+    longint code_in_epoch;
+    longint band_in_epoch;
+    longint target;
+    longint band_write;
+    longint record_sample;
+    int last_epoch;
+    int after;
+    int checked;
+    bit expected;
+
+    // Pick a point halfway along the longer stretch between the tick and the code epoch
+    code_in_epoch = longint'(model_sample_in_epoch(m_dump_sample[1]));
+    band_in_epoch = code_in_epoch >= 8000 ? code_in_epoch / 2 : (code_in_epoch + SAMPLES_PER_EPOCH) / 2;
+    target = next_tick(sample_index) - SAMPLES_PER_EPOCH + band_in_epoch;
+    if (target < sample_index + 2 * frame_samples()) target += SAMPLES_PER_EPOCH;
+
+    // Write the band and let the model take it a few samples after the 64th edge
+    wait_sample(target - 3 - frame_samples());
+    spi_write(REG_LANE_BAND, 32'h0000_0AAA & ~32'h2);
+    band_write = edge64_sample;
+    m_band_write_sample[1] = band_write + 8;
+    m_band_write_value[1] = 1'b0;
+    $display("RESETS lane 1 moved to L1 at sample %0d, sample %0d of epoch %0d, its code epochs at sample %0d",
+             band_write, model_sample_in_epoch(band_write), model_epoch_of(band_write), code_in_epoch);
+
+    // Collect up to the epoch of the second record after the write
+    last_epoch = model_epoch_of(band_write) + (band_in_epoch < code_in_epoch ? 1 : 2);
+    for (int c = 0; c < 4 && meas_epoch[meas_count - 1] < last_epoch; c++) collect_cycle(n_lanes, 1'b0);
+
+    // Every record since the lane reset against the model, which replays the write
+    m_band_write_near[1] = 1'b0;
+    check_lane(1, start, 1'b0, first_slot, meas_count - 1, 1'b0, checked);
+    check(!m_band_write_near[1],
+          $sformatf("lane 1 applied pending values within %0d samples of the band write at sample %0d", BAND_WRITE_WINDOW,
+                    band_write));
+
+    // L2 up to the first record after the write, L1 from the next one on
+    after = 0;
+    for (int s = first_slot; s < meas_count; s++) begin
+      record_sample = m_epoch_zero + longint'(meas_epoch[s]) * SAMPLES_PER_EPOCH + longint'(meas_lane[s][1][3][15:0]);
+      expected = 1'b1;
+      if (record_sample > band_write) begin
+        expected = (after == 0);
+        after++;
+      end
+      check(meas_lane[s][1][3][31] == expected,
+            $sformatf("lane 1 record of epoch %0d (sample %0d) carries band %0d, expected %0d with the band write at sample %0d",
+                      meas_epoch[s], record_sample, meas_lane[s][1][3][31], expected, band_write));
+    end
+    check(after >= 2, $sformatf("only %0d records of lane 1 collected after the band write", after));
+    $display("RESETS lane 1: %0d records since the lane reset compared with the model, %0d of them after the band write",
+             checked, after);
+  endtask
+
   // Each reset alone and together, in mid-traffic and in each cycle of a transfer between clocks
   task automatic run_resets();
     logic [63:0] rx;
@@ -664,7 +722,7 @@
     int cut;
     int landing;
     int before_slot;
-    watchdog_ns = 22.0e6;
+    watchdog_ns = 28.0e6;
     power_up_and_mark();
 
     // Chip reset in each core cycle of a host rate transfer, then a transfer in the first frame
@@ -765,6 +823,10 @@
       check(meas_lane[s][0][7][31:16] != 16'(meas_epoch[s]) && meas_skip[s][0],
             $sformatf("lane 0, disabled during the lane reset, was used in epoch %0d", meas_epoch[s]));
     end
+
+    // Lane 1 worked on L2 through the lane reset, then takes a band change while enabled
+    check(lane_band[1], "lane 1 is not on L2 for the lane reset");
+    if (start >= 0) check_band_write(start, start_slot);
 
     // Filter reset requested while a lane reset is held and a filter cycle still runs
     wait_status(ST_BUSY, 1'b1, 400, "cycle for the filter reset during a lane reset");

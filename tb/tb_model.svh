@@ -107,7 +107,7 @@
   bit          m_start [MAX_LANES];
   logic [31:0] m_start_code [MAX_LANES];
   logic [31:0] m_start_carr [MAX_LANES];
-  bit          m_start_band [MAX_LANES];
+  bit          m_band_pending [MAX_LANES];
   bit          m_epoch_seen [MAX_LANES];
   bit          m_applied [MAX_LANES];
   logic [7:0]  m_count [MAX_LANES];
@@ -116,6 +116,13 @@
   longint      m_dump_sample [MAX_LANES];
   logic [31:0] m_dump_phase [MAX_LANES];
   bit          m_dump_band [MAX_LANES];
+
+  // LANE_BAND write that a run makes to an enabled lane, replayed by the model at its delivery
+  // sample. The delivery is known only to a few samples, so an apply near it is flagged.
+  localparam int BAND_WRITE_WINDOW = 64;
+  longint      m_band_write_sample [MAX_LANES] = '{default: -1};
+  bit          m_band_write_value [MAX_LANES];
+  bit          m_band_write_near [MAX_LANES];
 
   function automatic logic [31:0] clamp_code(input logic [31:0] rate);
     if (rate < CODE_RATE_MIN) return CODE_RATE_MIN;
@@ -130,7 +137,10 @@
   endfunction
 
   // Clear a lane as the chip or lane reset does, to start at the given sample
-  // with the given pending rates when it is enabled there
+  // with the given pending rates when it is enabled there. A lane enabled at the
+  // start comes from the chip reset, which clears its active band. A lane that
+  // leaves a lane reset enabled keeps the band it worked on, which the runs hold
+  // at its LANE_BAND bit.
   function automatic void model_reset(input int lane, input longint start_sample, input bit band,
                                       input bit enable_start, input logic [31:0] start_code,
                                       input logic [31:0] start_carr);
@@ -141,8 +151,8 @@
     for (int k = 0; k < 6; k++) m_acc[lane][k] = 0;
     m_code_rate[lane] = CODE_RATE_NOMINAL;
     m_carr_rate[lane] = '0;
-    m_band[lane] = 1'b0;
-    m_start_band[lane] = band;
+    m_band[lane] = enable_start ? 1'b0 : band;
+    m_band_pending[lane] = band;
     m_start[lane] = enable_start;
     m_start_code[lane] = start_code;
     m_start_carr[lane] = start_carr;
@@ -179,6 +189,7 @@
     logic [32:0] code_sum;
     bit epoch_now;
     bit tick;
+    bit apply;
     int cos_lut [8];
     int sin_lut [8];
     longint t;
@@ -225,16 +236,23 @@
       m_epoch_next[lane] = code_sum[32] && (m_halfchip[lane] == 1021);
       if (code_sum[32]) m_halfchip[lane] = (m_halfchip[lane] == 1021) ? 0 : m_halfchip[lane] + 1;
 
-      // Apply the pending rates
+      // Apply the pending rates and band
+      apply = m_start[lane] || epoch_now || (tick && !m_epoch_seen[lane]);
       if (m_start[lane]) begin
         m_code_rate[lane] = clamp_code(m_start_code[lane]);
         m_carr_rate[lane] = m_start_carr[lane];
-        m_band[lane] = m_start_band[lane];
-      end else if ((epoch_now || (tick && !m_epoch_seen[lane])) && !m_applied[lane]) begin
+      end else if (apply && !m_applied[lane]) begin
         m_code_rate[lane] = clamp_code(next_code);
         m_carr_rate[lane] = next_carr;
-        m_band[lane] = m_start_band[lane];
         m_applied[lane] = 1'b1;
+      end
+      if (apply) m_band[lane] = m_band_pending[lane];
+
+      // Take a band write at the end of its delivery clock, after that clock's apply
+      if (m_band_write_sample[lane] >= 0) begin
+        if (apply && t >= m_band_write_sample[lane] - BAND_WRITE_WINDOW &&
+            t <= m_band_write_sample[lane] + BAND_WRITE_WINDOW) m_band_write_near[lane] = 1'b1;
+        if (t == m_band_write_sample[lane]) m_band_pending[lane] = m_band_write_value[lane];
       end
       if (epoch_now) m_epoch_seen[lane] = 1'b1;
       else if (tick || m_start[lane]) m_epoch_seen[lane] = 1'b0;
