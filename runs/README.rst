@@ -111,3 +111,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 158
      - 0 router markers; DRC 0
      - 1,154,300
+   * - Whole sign-off with every bench run passing (12)
+     - GDS, whole sign-off
+     - +0.529
+     - 0
+     - +0.092
+     - 74
+     - 0 router markers; DRC 0
+     - 1,154,600
