@@ -108,3 +108,17 @@ density = true                # the chip is filled: the kit's density rules in e
 [[goal]]
 figure = "bench_filter_cycles"
 max = 70000
+
+# Outline at RTL freeze: a square core of 1,530.7 um at 56% utilization of the
+# synthesized cells and macros, inside the 56-pad ring, gives a die of 2,291 um
+# a side. The outline does not grow after RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 5249000
+
+# Square core, within one row height
+[[goal]]
+figure = "core_side_difference_um"
+value = "core_width_um - core_height_um"
+min = -3.78
+max = 3.78
