@@ -377,7 +377,10 @@ phase step after the sample that follows the code epoch sample is the first to
 use them. Where a lane had no code epoch during
 the whole previous filter epoch, it applies them at the first sample of the
 filter epoch, so that no rate can stop a lane for good. A second transfer before
-the pending rates are applied replaces them whole.
+the pending rates are applied replaces them whole. While the lanes are in reset
+nothing is applied, neither rates nor a band, and an epoch tick that falls inside
+the reset counts as no tick. The first tick after the release applies the pending
+rates and band of a lane that has had no code epoch since the release.
 
 The sequencer's transfers take priority over the host's. A transfer to a
 disabled lane is held pending and applied when the lane is enabled.
@@ -417,6 +420,16 @@ h x 128 + n x 10 to h x 128 + n x 10 + 9, where h is bit 0 of the record's filte
 epoch count. The dump buffer is not addressable by the host; the sequencer copies
 what the host needs into ``u_mem_meas`` as the sequencer document describes.
 
+The dump writer keeps, for each half, a mask of the lanes whose record it has
+written since the epoch tick that opened the half's epoch. That tick clears the
+mask of the half that the new epoch fills, and the chip reset, a lane reset and
+a memory BIST run clear both masks. The half ready carries the mask of the
+closing half, and the sequencer uses a lane's record only when its bit is set.
+A word that was not written in the closing epoch is therefore never taken as a
+record, whatever the buffer held before: random contents after power-up, a
+record from before a lane reset or a BIST run, or a record 65,536 epochs old
+whose tag matches again.
+
 Epoch timer, interrupt and PPS
 ------------------------------
 
@@ -451,7 +464,8 @@ by the sequencer to the cycle of the last rate write. The specification's limit
 is 70,000 at every lane count from 8 to 12.
 
 A lane gets no update, and its LANE_SKIP bit is set, when it is disabled, when
-its record in the half does not carry epoch e, when its early-plus-late power
+its record was not written in epoch e (its bit of the half ready's mask is
+clear), when its record does not carry epoch e, when its early-plus-late power
 is zero, or when the reciprocal of its innovation variance is flagged. Its
 frequency update is skipped, without setting LANE_SKIP, when its code-epoch
 count is not exactly one above that of the previous prompt.
@@ -468,8 +482,12 @@ Measurements
 ``u_mem_meas`` is double-buffered. Half 0 is words 0 to 127 and half 1 words 128
 to 255. Each half holds the filter epoch, the state after the updates and, for
 every lane, its residuals, discriminators, prompt power, the rate words sent and
-the dump tag, at the word offsets of the sequencer document. A filter cycle writes only the half that is not published, and publishes
-it at its end through MEAS_PUB, in one core cycle. A published half is not
+the dump tag, at the word offsets of the sequencer document. A filter cycle
+writes every word of the half that is not published, and publishes it at its
+end through MEAS_PUB, in one core cycle. The words of a lane that is disabled,
+at or above N_LANES, or without a matching record are written with the values
+that the sequencer document gives for that case, so a published half holds no
+word from before its cycle. A published half is not
 written again until the next filter cycle after the one that replaces it, one
 filter epoch later at the earliest. To read a consistent set, read MEAS_PUB,
 read the words of its half, and read MEAS_PUB again. The set is consistent when
@@ -620,8 +638,8 @@ Colliding requests
      - the second record replaces the first in the half, and its code-epoch count
        tells the sequencer that a prompt was missed
    * - a lane has no code epoch in a filter epoch
-     - the half keeps the record of two epochs before, whose tag fails the
-       sequencer's check, so the lane is skipped
+     - the lane's bit of the half's mask stays clear, so the sequencer skips the
+       lane and does not read the record of two epochs before
    * - a rate transfer completes in the sample clock of the lane's code epoch
      - the code epoch applies the rates pending before that clock. The new rates
        are applied at the next code epoch

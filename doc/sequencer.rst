@@ -58,6 +58,7 @@ Register           Width   Use
 ``first``          1       1 after reset, cleared by ``MTS 4``
 ``half``           1       half index, captured when an event is taken
 ``epoch``          16      filter epoch, captured when an event is taken
+``written``        12      record mask of the half, captured when an event is taken
 ================== ======= ============================================================
 
 Instruction formats
@@ -173,6 +174,7 @@ Special registers
 2        lane enable mask, bits ``N_LANES`` and up forced to 0
 3        ``first``
 4        ``N_LANES``
+5        ``written``, bits ``N_LANES`` and up forced to 0
 ======== ============================================================================
 
 ======== ============================================================================
@@ -191,13 +193,14 @@ Filter cycle start
 
 ``half_toggle`` passes through a ``vtl_sync`` and an edge detector, both reset
 by ``rst_xfer_n``. Each change of the synchronized toggle is an event, and the
-event captures ``half_index`` and ``half_epoch`` at once. Those two signals are
-held by the sample domain until the next toggle, so they are stable when the
-synchronized edge arrives.
+event captures ``half_index``, ``half_epoch`` and ``half_written`` at once.
+Those signals are held by the sample domain until the next toggle, so they are
+stable when the synchronized edge arrives. Bit ``n`` of ``half_written`` is set
+when lane ``n`` wrote its record into the half during the closing epoch.
 
 An event is taken when ``busy`` is 0, ``filt_run`` is 1 and ``mbist_active``
-is 0. Taking it copies the captured index and epoch into ``half`` and
-``epoch``, raises ``busy``, clears the cycle counter and marks the cycle as
+is 0. Taking it copies the captured index, epoch and mask into ``half``,
+``epoch`` and ``written``, raises ``busy``, clears the cycle counter and marks the cycle as
 started. Any other event is dropped: one that arrives during a filter cycle
 (the cycle under way completes), and one that arrives while ``filt_run`` is 0 or
 memory BIST runs, so that a stale half is never processed later. ``WAITH``
@@ -498,10 +501,12 @@ Word (in half)  Unit      Content
 39 + 8n         integer   dump tag (dump word 6)
 =============== ========= ====================================================
 
-Words 32 + 8n to 36 + 8n and 39 + 8n are written for every enabled lane with a
-matching dump. The three dump words are copied as they were read. ``rc`` and
-``rf`` are 0.0 where they were not formed. Words 37 + 8n and 38 + 8n are
-written for every enabled lane. The other words of a lane keep older values.
+Every word of the half is written in every filter cycle. Words 24 to 31 are 0.
+For an enabled lane with a matching dump, the three dump words are copied as
+they were read, and ``rc`` and ``rf`` are 0.0 where they were not formed. For an
+enabled lane without a matching dump, words 32 + 8n to 36 + 8n and 39 + 8n are
+0. Words 37 + 8n and 38 + 8n take the rate words sent to every enabled lane.
+Every word of a lane that is disabled or at or above ``N_LANES`` is 0.
 The sample in epoch and the code phase give the host the time of the lane's
 code epoch within the filter epoch, which it needs for a pseudorange and for the
 PPS constants in ``u_mem_filt``.
@@ -541,9 +546,12 @@ The program runs the steps below once per event. ``x`` is ``u_mem_filt`` words
 3. Copy ``x`` to ``xs``. The measurement half is ``m = 1 - word 209``.
 
 4. Discriminators, for lane ``n`` = 0 to 11 in order. The lane's flags,
-   ``rc`` and ``rf`` start at 0. A lane that is not enabled is left here. A
-   lane whose tag epoch (bits 31:16) differs from ``E`` is left here too, and
-   it has no matching dump. Otherwise, with ``ip = int2fp(IP)`` and so on:
+   ``rc`` and ``rf`` start at 0. A lane that is not enabled is left here, and
+   its measurement words 32 + 8n to 39 + 8n are written 0. A lane whose bit of
+   ``written`` is clear, or whose tag epoch (bits 31:16) differs from ``E``, is
+   left here too, with words 32 + 8n to 36 + 8n and 39 + 8n written 0, and it
+   has no matching dump. The tag is read only when the bit is set. Otherwise,
+   with ``ip = int2fp(IP)`` and so on:
 
    * ``pp = fma(qp, qp, fma(ip, ip, +0))``
    * ``pE = fma(qe, qe, fma(ie, ie, +0))``, ``pL = fma(ql, ql, fma(il, il,
@@ -586,7 +594,8 @@ The program runs the steps below once per event. ``x`` is ``u_mem_filt`` words
      reciprocal of ``S``, and ``VGAIN y``, ``VXUPD z``, ``VPUPD`` follow. The
      update counts as applied.
 
-6. Measurement words 0, 1 and 2 to 23 are written. ``lane_skip`` is set to the
+6. Measurement words 0, 1 and 2 to 23 are written, and words 24 to 31 are
+   written 0. ``lane_skip`` is set to the
    lanes below ``N_LANES`` that had no code update applied. A frequency update
    needs a code residual, so a lane with a frequency update always has its
    code update formed, and a lane whose frequency update alone is skipped is
@@ -666,6 +675,7 @@ Port                                       Dir   Function
 ``lane_enable[11:0]``                      in    ``LANE_EN``
 ``half_toggle``                            in    half-ready toggle from the dump writer
 ``half_index``, ``half_epoch[15:0]``       in    held by the dump writer with the toggle
+``half_written[11:0]``                     in    record mask of the half, held with the toggle
 ``b_men``, ``b_ren``, ``b_addr[7:0]``      out   dump buffer port B, from registers
 ``b_dout[31:0]``                           in    dump buffer port B read data, captured at once
 ``seq_req``, ``seq_sel[1:0]``, ``seq_we``  out   request to the host bridge (0 chan, 1 filt, 2 meas)
