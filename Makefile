@@ -20,6 +20,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 STAMPS := $(LAYOUT_DIR)/stamps
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 UTILIZATION := $(shell awk '$$1 == "set" && $$2 == "utilization" {print $$3}' flow/settings.tcl)
+CORE_SIDE := $(shell awk '$$1 == "set" && $$2 == "core_side" {print $$3}' flow/settings.tcl)
 
 # Run a stage only when the content of its inputs or its command line has changed.
 # $(1) stage name, $(2) input files, $(3) output that must exist, $(4) command.
@@ -39,7 +40,7 @@ endef
 settings_part = awk '/^\# (Design|Floorplan|Macros|Power grid|Placement)$$/ {keep = ($$0 == "\# Design" || $$0 == "\# $(1)")} keep' flow/settings.tcl > $(LAYOUT_DIR)/settings_$(2).tcl
 
 LAYOUT_ENV = FLOW_RESULTS=$(LAYOUT_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) \
-	CORE_SIDE_FILE=$(LAYOUT_DIR)/core_side.txt ROUTE_FINISH_HOOK=$(ROUTE_FINISH_HOOK)
+	ROUTE_FINISH_HOOK=$(ROUTE_FINISH_HOOK)
 
 .PHONY: synth floorplan place picture check-floorplan early clean-layout
 
@@ -52,13 +53,12 @@ synth:
 
 floorplan: synth
 	@mkdir -p $(LAYOUT_DIR)
-	python3 scripts/core_size.py $(SYNTH_DIR)/cell_usage.txt --utilization $(UTILIZATION) \
-	    --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-	    > $(LAYOUT_DIR)/core_side.txt
+	python3 scripts/core_size.py $(SYNTH_DIR)/cell_usage.txt --utilization $(UTILIZATION) --side $(CORE_SIDE) \
+	    --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 	@$(call settings_part,Floorplan,floorplan)
 	@$(call settings_part,Macros,macros)
 	@$(call settings_part,Power grid,pdn)
-	$(call stage,floorplan,$(STAMPS)/synth.sha $(LAYOUT_DIR)/core_side.txt flow/1_floorplan.tcl flow/scan_swap.tcl $(LAYOUT_DIR)/settings_floorplan.tcl,\
+	$(call stage,floorplan,$(STAMPS)/synth.sha flow/1_floorplan.tcl flow/scan_swap.tcl $(LAYOUT_DIR)/settings_floorplan.tcl,\
 	    $(LAYOUT_DIR)/1_floorplan.odb,$(LAYOUT_ENV) $(PNR) flow/1_floorplan.tcl > $(LAYOUT_DIR)/1_floorplan.log 2>&1)
 	$(call stage,macros,$(STAMPS)/floorplan.sha flow/2_macros.tcl $(LAYOUT_DIR)/settings_macros.tcl,\
 	    $(LAYOUT_DIR)/2_macros.odb,$(LAYOUT_ENV) $(PNR) flow/2_macros.tcl > $(LAYOUT_DIR)/2_macros.log 2>&1)

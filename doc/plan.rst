@@ -353,9 +353,18 @@ kept in the netlist. Swapping each register for a scan flop (``sg13g2_sdfrbpq_1`
 63.50 um2 in place of ``sg13g2_dfrbpq_1`` at 48.99 um2) adds 149,000 um2. The
 core side is the square root of (cells + macros) / 0.56. The die adds 255 um a
 side: 180 um of pads and 75 um for the core power ring and the pad connections.
-The seal ring lies outside the die. At 8 lanes the current estimate is a core
-of about 1,654 um and a die of about 2,164 um. The final figure is fixed from
-the netlist at RTL freeze.
+The seal ring lies outside the die.
+
+The core side was fixed at RTL freeze from that netlist at 8 lanes: 864,303 um2
+of standard cells with the scan flops swapped in and 442,686 um2 of macros give
+a side of 1,527.7 um at 56%. Whole rows of 3.78 um and sites of 0.48 um round it
+to a core of 1,530.72 x 1,530.90 um (405 rows), and the die of 2,291 um follows.
+The flow settings hold the side as a committed figure (``core_side``, 1,530.7
+um), which no later synthesis changes, and the locked limits hold the die area
+and the square core as goals. Scan stitching, the clock trees, the spare cells and
+timing repair add cells after the core is sized, so the utilization rises above
+56%: the final layout of the whole sign-off at RTL freeze was at 68.2%. The
+floorplan stage prints the share that each new netlist fills of the frozen core.
 
 Pads
 ~~~~

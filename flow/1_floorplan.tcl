@@ -15,7 +15,6 @@ read_verilog $netlist
 link_design $design_top
 
 # Size the core as a square of whole rows
-set core_side [string trim [read [open $core_side_file]]]
 set rows [expr {int(ceil($core_side / $row_height))}]
 set sites [expr {int(round($rows * $row_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]

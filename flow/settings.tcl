@@ -25,7 +25,8 @@ set slow_libs [list \
 set rc_script $platform/setRC.tcl
 
 # Floorplan
-set core_side_file $::env(CORE_SIDE_FILE)
+# Hold the core side that RTL freeze fixed; later cells raise the utilization instead
+set core_side 1530.7
 set utilization 0.56
 set site CoreSite
 set site_width 0.48

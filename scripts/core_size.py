@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="macro LEF, for the outline of each macro")
     parser.add_argument("--pads", default="sg13g2_IOPad", help="name prefix of pad cells, left out of the core")
     parser.add_argument("--utilization", type=float, default=0.56)
+    parser.add_argument("--side", type=float, help="frozen core side in um: report the utilization it gives")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -54,7 +55,14 @@ def main():
     side = math.sqrt((cells + macros) / args.utilization)
     print(f"core_size: cells {cells:.0f} um2, macros {macros:.0f} um2, "
           f"{args.utilization:.0%} gives a core of {side:.1f} um a side", file=sys.stderr)
-    print(f"{side:.3f}")
+    if args.side is None:
+        print(f"{side:.3f}")
+        return
+
+    # Report the frozen side, which no longer follows the netlist
+    share = (cells + macros) / args.side ** 2
+    print(f"core_size: the frozen core of {args.side:.1f} um a side is {share:.1%} filled by the synthesized "
+          f"cells and macros")
 
 
 if __name__ == "__main__":
