@@ -24,10 +24,24 @@ The core supply pads are spread over all four sides, and the I/O supply pads
 fill the positions that no signal needs, so connect every one of them. All
 signal pads are the kit's 3.3 V cells. Inputs (``sg13g2_IOPadIn``) expect
 IOVDD levels. Outputs (``sg13g2_IOPadOut16mA``) are never tristated and are
-timed into 10 pF, where they take about 4.3 ns at the slow corner. A heavier
-load slows them (about 5.1 ns into 15 pF), which eats into the budgets of
-``spi_miso``, ``pps`` and ``epoch_irq`` given in the plan, section "Port
-budgets".
+timed into 10 pF. That load lies above the pad pin's own capacitance limit of
+the kit's Liberty (2.1, 4.2 and 6.5 pF at the slow, typical and fast corners),
+but within its delay and transition tables, which reach 15 pF at every corner.
+The table below gives the edge that the board sees at 10 pF, read from those
+tables for a sharp input edge (linear between their 9 and 12 pF points).
+
+======== ============ ============ ================ ================
+Corner   Rise delay   Fall delay   Rise transition  Fall transition
+======== ============ ============ ================ ================
+slow     4.24 ns      4.05 ns      3.75 ns          3.55 ns
+typical  2.58 ns      2.25 ns      2.45 ns          2.26 ns
+fast     1.81 ns      1.49 ns      1.73 ns          1.61 ns
+======== ============ ============ ================ ================
+
+A heavier load slows the outputs (about 5.1 ns of delay and 5.4 ns of edge into
+15 pF at the slow corner), which eats into the budgets of ``spi_miso``, ``pps``
+and ``epoch_irq`` given in the plan, section "Port budgets". Beyond 15 pF the
+tables give no figure.
 
 Clocks
 ------
