@@ -313,6 +313,7 @@ module covloop_tb;
   int          elements_measured = 0;
   int          worst_latency = 0;
   int          latency_failures = 0;
+  int          largest_exponent = 0;
 
   always @(posedge clk_filt) begin
     cycle <= cycle + 1;
@@ -333,7 +334,6 @@ module covloop_tb;
   int          read_cycle [ELEMENTS];
   int          write_cycle [ELEMENTS];
   logic [31:0] write_data [ELEMENTS];
-  int          stray_accesses = 0;
 
   always @(posedge clk_filt) begin
     if (pupd_active) begin
@@ -349,7 +349,6 @@ module covloop_tb;
             write_cycle[address] = cycle;
             write_data[address] = strip_din[m];
           end else if (!(m == FP0 && strip_ren[m] && !strip_wen[m] && address < STATES)) begin
-            stray_accesses++;
             fail($sformatf("cycle %0d: stray access to strip %0d (wen %b, ren %b, address %0d)",
                            cycle, m, strip_wen[m], strip_ren[m], address));
           end
@@ -387,8 +386,8 @@ module covloop_tb;
   endtask
 
   // Scalar multiply-add through the path, checked against the model
-  task automatic scalar(input logic sub, input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
-    logic [31:0] result;
+  task automatic scalar(input logic sub, input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                        output logic [31:0] result);
     logic [31:0] expected;
     run_operation(OP_FMA, {1'b0, sub}, 0, a, b, c, result);
     expected = fp_fma(a, b, c, sub);
@@ -407,8 +406,7 @@ module covloop_tb;
   endtask
 
   // Read PHt(j) back and compare
-  task automatic rdpht(input int index);
-    logic [31:0] result;
+  task automatic rdpht(input int index, output logic [31:0] result);
     run_operation(OP_RDPHT, 2'b00, index, 32'(index), 32'h0, 32'h0, result);
     if (result !== model_pht[index]) begin
       fail($sformatf("RDPHT %0d gave %h, expected %h", index, result, model_pht[index]));
@@ -500,6 +498,11 @@ module covloop_tb;
                            expected_p[t]));
           end
         end
+        if (expected_p[t][30:23] == 8'hFF) begin
+          fail($sformatf("update %0d element (%0d,%0d) is not finite in the model (%h), so the drawn values are too large",
+                         updates_done, i, j, expected_p[t]));
+        end
+        largest_exponent = int'(expected_p[t][30:23]) > largest_exponent ? int'(expected_p[t][30:23]) : largest_exponent;
         if (strip_words[1 - model_cur][t] !== expected_p[t]) begin
           fail($sformatf("update %0d bank %0d word %0d holds %h, expected %h",
                          updates_done, 1 - model_cur, t, strip_words[1 - model_cur][t], expected_p[t]));
@@ -520,32 +523,44 @@ module covloop_tb;
 
   // Code or frequency update in the order of the filter cycle, step 5
   task automatic filter_update(input logic code);
-    logic [31:0] ex;
-    logic [31:0] ey;
-    logic [31:0] ez;
+    logic [31:0] h [3];
+    logic [31:0] pht;
+    logic [31:0] innovation;
+    logic [31:0] y;
+    logic [31:0] residual;
     int          q;
+    int          columns [5];
+    int          count;
 
-    ex = draw_value(-3, 2, 1'b0);
-    ey = draw_value(-3, 2, 1'b0);
-    ez = draw_value(-3, 2, 1'b0);
-    q = 8 + int'(draw() % 14);
-    scalar(1'b1, FP_ONE, draw_value(-2, 4, 1'b0), draw_value(-2, 4, 1'b0));
-    if (code) begin
-      vpht(2'd3, ex, 0);
-      vpht(2'd2, ey, 1);
-      vpht(2'd2, ez, 2);
-      vpht(2'd0, FP_ONE, 6);
-      vpht(2'd0, FP_ONE, q);
-    end else begin
-      vpht(2'd3, ex, 3);
-      vpht(2'd2, ey, 4);
-      vpht(2'd2, ez, 5);
-      vpht(2'd0, FP_ONE, 7);
+    for (int k = 0; k < 3; k++) begin
+      h[k] = draw_value(-3, 1, 1'b0);
     end
-    rdpht(int'(draw() % STATES));
-    scalar(1'b0, ex, model_pht[0], draw_value(0, 4, 1'b1));
-    vgain(draw_value(-4, 3, 1'b1));
-    vxupd(draw_value(-2, 4, 1'b0));
+    q = 8 + int'(draw() % 14);
+    count = code ? 5 : 4;
+    columns = code ? '{0, 1, 2, 6, q} : '{3, 4, 5, 7, 0};
+
+    // Innovation variance weight and PHt
+    scalar(1'b0, draw_value(0, 2, 1'b1), FP_ONE, 32'h0, innovation);
+    for (int k = 0; k < count; k++) begin
+      vpht(k == 0 ? 2'd3 : (k < 3 ? 2'd2 : 2'd0), k < 3 ? h[k] : FP_ONE, columns[k]);
+    end
+
+    // S = R*w + H*PHt, as the sequencer forms it
+    for (int k = 0; k < count; k++) begin
+      rdpht(columns[k], pht);
+      scalar(k < 3, k < 3 ? h[k] : FP_ONE, pht, innovation, innovation);
+    end
+
+    // Reciprocal of S from a power-of-two seed and four Newton-Raphson steps
+    y = {innovation[31], 8'(253 - int'(innovation[30:23])), 23'd0};
+    for (int step = 0; step < 4; step++) begin
+      logic [31:0] error;
+      scalar(1'b1, innovation, y, FP_ONE, error);
+      scalar(1'b0, y, error, y, y);
+    end
+
+    vgain(y);
+    vxupd(draw_value(-4, 4, 1'b0));
     vpupd();
   endtask
 
@@ -650,8 +665,14 @@ module covloop_tb;
     $display("covloop: VINIT wrote both banks at cycle %0d", cycle);
 
     // Give P a full random content, as after earlier filter cycles, and fill x
+    // Off-diagonal elements stay below 1/64 of the smallest diagonal element, so P is
+    // positive definite and the updates keep it bounded.
+    for (int i = 0; i < STATES; i++) begin
+      for (int j = i; j < STATES; j++) begin
+        model_p[tri_address(i, j)] = i == j ? draw_value(4, 3, 1'b1) : draw_value(-8, 5, 1'b0);
+      end
+    end
     for (int t = 0; t < ELEMENTS; t++) begin
-      model_p[t] = draw_value(-4, 8, 1'b0);
       strip_words[COV0][t] = model_p[t];
       strip_words[COV1][t] = draw();
     end
@@ -668,6 +689,7 @@ module covloop_tb;
 
     $display("covloop: worst read-to-write latency %0d cycles over %0d elements in %0d updates",
              worst_latency, elements_measured, updates_done);
+    $display("covloop: largest updated element below 2^%0d", largest_exponent - 126);
     if (elements_measured != ELEMENTS * updates) begin
       fail($sformatf("%0d elements measured, expected %0d", elements_measured, ELEMENTS * updates));
     end
