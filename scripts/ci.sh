@@ -53,9 +53,9 @@ check bist_fault_self_test make --no-print-directory bist-fault-self-test
 check lanes make --no-print-directory lanes-test
 check lanes_self_test make --no-print-directory lanes-self-test
 
-# Lock, design description and the bench with its mutants
+# Lock, design description and the bench with its coverage and mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
-  signoff/vtl_chip.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_bench
+  signoff/vtl_chip.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench
 
 # Flow through global placement and scan stitching
 check flow_place make scan
