@@ -94,6 +94,7 @@ clean-layout:
 -include tests/scan/scan.mk
 -include tests/bist_fault/bist_fault.mk
 -include tests/lanes/lanes.mk
+-include tests/covloop/covloop.mk
 
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
 .PHONY: signoff

@@ -49,6 +49,10 @@ check unit_tests bash tests/unit/run.sh
 check bist_fault make --no-print-directory bist-fault-test
 check bist_fault_self_test make --no-print-directory bist-fault-self-test
 
+# Covariance loop latency at the strip pins, and the test's own failure on a tighter bound
+check covloop make --no-print-directory covloop-test
+check covloop_self_test make --no-print-directory covloop-self-test
+
 # Filter cycle at the lane-count range, and the test's own failure on bad logs
 check lanes make --no-print-directory lanes-test
 check lanes_self_test make --no-print-directory lanes-self-test
