@@ -211,14 +211,15 @@ def tick_scenario():
 
 
 def reset_scenario():
-    """Two lane resets of an L2 lane in mid-epoch, each followed by a tick with no code epoch."""
+    """Four lane resets of an L2 lane, two in mid-epoch, one across a tick and one that ends on a tick,
+    each followed by a tick with no code epoch."""
     satellites = [
         Satellite(slot=4, doppler_l1=-2700.0, cn0_db=50.0, phase_l1=0.2, phase_l2=-0.6),
         Satellite(slot=-1, doppler_l1=1900.0, cn0_db=47.0, code_offset=300.2),
     ]
     target = satellites[0]
     target.code_offset = aligned_offset(target, 2, 0.1)
-    scenario = Scenario("reset", satellites, 5 * SAMPLES_PER_EPOCH + 3000, 12000, 0x4000, 14)
+    scenario = Scenario("reset", satellites, 9 * SAMPLES_PER_EPOCH, 12000, 0x4000, 14)
     code = signal.code_rate_word(target)
     carrier = signal.carrier_rate_word(target, 1)
     scenario.rate(0, code, carrier, 21)
@@ -242,6 +243,28 @@ def reset_scenario():
     scenario.rate(second + 50, code - 300, signal.carrier_rate_word(target, 0) - 300, 25)
     if any(switch <= clock < second for clock in code_epochs(scenario)):
         raise RuntimeError("a code epoch applies the band change before the second reset")
+
+    # a tick inside the third reset applies nothing, so L2 waits for the first tick after the release
+    third = ticks[3] - 5
+    switch = third - 40
+    scenario.control(switch, 1, 1)
+    scenario.lane_reset(third, 300)
+    scenario.rate(third + 400, code + 200, carrier + 200, 26)
+
+    # the fourth reset ends so that a tick falls in the first clock after the release and applies L1
+    fourth = ticks[5] - 300
+    switch = fourth - 40
+    scenario.control(switch, 1, 0)
+    scenario.lane_reset(fourth, 300)
+
+    epochs = code_epochs(scenario)
+    for start, end, tick in ((third - 40, third + 300, ticks[4]), (fourth - 40, ticks[5], ticks[5])):
+        if any(start <= clock < end for clock in epochs):
+            raise RuntimeError(f"a code epoch applies the band change before the tick at clock {tick}")
+        if not any(tick <= clock for clock in epochs):
+            raise RuntimeError(f"no record follows the tick at clock {tick}")
+        if any(end <= clock < tick for clock in epochs):
+            raise RuntimeError(f"a code epoch comes before the tick at clock {tick}")
     return scenario
 
 

@@ -67,6 +67,22 @@ CHANGES = {
         "            self.reset_datapath()\n",
         "            self.reset_datapath()\n"
         "            self.band_active = self.band_pending\n"),
+    "tick inside a lane reset applies the band": (
+        "            self.reset_datapath()\n",
+        "            self.reset_datapath()\n"
+        "            if tick and self.enable:\n"
+        "                self.band_active = self.band_pending\n"),
+    "first tick after a lane reset ignored": (
+        "            self.reset_datapath()\n",
+        "            self.reset_datapath()\n"
+        "            self.epoch_seen = True\n"),
+    "tick in the first clock after a lane reset ignored": (
+        "        elif self.enable:\n"
+        "            record = self.process(sample_bits, tick, filter_epoch, sample_in_epoch)\n",
+        "        elif self.enable:\n"
+        "            released = getattr(self, 'reset_before', False)\n"
+        "            record = self.process(sample_bits, tick and not released, filter_epoch, sample_in_epoch)\n"
+        "        self.reset_before = lane_reset\n"),
     "band change of an enabled lane applied on delivery": (
         "            self.band_pending = int(bool(band))\n",
         "            self.band_pending = int(bool(band))\n"

@@ -105,7 +105,8 @@ class Lane:
         control is (enable, band) when a lane-control transfer is delivered in
         this clock, rate is (code, carrier, seq) for a lane-rate transfer.
         lane_reset holds the datapath and the pending rates in reset through
-        the clock. Enable and both band registers take only the chip reset, so
+        the clock. Nothing is applied in such a clock, so a tick in it counts
+        as no tick. Enable and both band registers take only the chip reset, so
         the lane comes out of a lane reset on the band it worked on.
         Returns the dump record (ten words) when this clock is a code epoch of
         an enabled lane, else None.

@@ -139,9 +139,10 @@ module vtl_lane
     .gated_clk(clk_active)
   );
 
-  // Apply pending values
+  // Apply pending values. While the lane reset is asserted nothing is applied, so a tick inside
+  // it counts as no tick and the band, which the reset does not clear, stays as it was.
   assign restart = code_epoch || start;
-  assign apply = restart || (epoch_tick && !epoch_seen);
+  assign apply = rst_lane_n && (restart || (epoch_tick && !epoch_seen));
 
   always_ff @(posedge clk_active or negedge rst_lane_n) begin
     if (!rst_lane_n) begin
