@@ -50,6 +50,7 @@ class Case:
         self.freq_noise = 0.25
         self.dump_kind = ["nominal"] * 12
         self.stale = set()
+        self.unwritten = set()
 
 
 # Host setup of the memories
@@ -124,11 +125,12 @@ def write_dumps(sequencer, case, cycle, epoch, sent):
         sequencer.dump[base + 7] = (rng.getrandbits(1) << 31) | (1 << 30) | rng.randrange(35000)
         sequencer.dump[base + 8] = rng.randrange(1 << 27)
         sequencer.dump[base + 9] = rng.getrandbits(32)
-    return half
+    written = 0xFFF & ~sum(1 << lane for lane in case.unwritten)
+    return half, written
 
 
 # Reference inputs from the memories as they stand
-def snapshot(sequencer, half, epoch):
+def snapshot(sequencer, half, epoch, written):
     filt = sequencer.filt
     chan = sequencer.chan
     lanes = []
@@ -158,7 +160,7 @@ def snapshot(sequencer, half, epoch):
         freq_noise=value(filt[198]), pps_scale=value(filt[200]), pps_base=value(filt[201]),
         pps_epoch=filt[202], seq=filt[208], published=filt[209], init_request=filt[255],
         first=sequencer.first, lanes=lanes, lane_enable=sequencer.lane_enable,
-        n_lanes=sequencer.n_lanes, half=half, epoch=epoch, dumps=dumps)
+        n_lanes=sequencer.n_lanes, half=half, epoch=epoch, dumps=dumps, written=written)
 
 
 class Comparison:
@@ -320,9 +322,9 @@ def run_case(case, rom, comparison):
     sent = {}
     epoch = 0x0100
     for cycle in range(1, case.cycles + 1):
-        half = write_dumps(sequencer, case, cycle, epoch, sent)
-        reference = kalman.filter_cycle(snapshot(sequencer, half, epoch))
-        sequencer.events.append((half, epoch))
+        half, written = write_dumps(sequencer, case, cycle, epoch, sent)
+        reference = kalman.filter_cycle(snapshot(sequencer, half, epoch, written))
+        sequencer.events.append((half, epoch, written))
         sequencer.transfers = []
         start = sequencer.cycles
         misses_before = len(comparison.misses)

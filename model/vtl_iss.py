@@ -96,6 +96,7 @@ class Sequencer:
         self.first = 1
         self.half = 0
         self.epoch = 0
+        self.written = 0
         self.chan = [0] * 256
         self.filt = [0] * 256
         self.meas = [0] * 256
@@ -105,6 +106,7 @@ class Sequencer:
         self.pht = [0] * STATES
         self.cur = 0
         self.lane_enable = 0
+        # half-ready events, each (half, epoch, record mask)
         self.events = []
         self.transfers = []
         self.lane_skip = 0
@@ -278,13 +280,14 @@ class Sequencer:
         elif opcode == 0x30:
             if not self.events:
                 return False
-            self.half, self.epoch = self.events.pop(0)
+            self.half, self.epoch, self.written = self.events.pop(0)
             self.busy = 1
             self.cycle_start = self.cycles
         elif opcode == 0x31:
             source = imm & 0xF
-            values = {0: self.half, 1: self.epoch, 2: self.lane_enable & ((1 << self.n_lanes) - 1),
-                      3: self.first, 4: self.n_lanes}
+            lanes = (1 << self.n_lanes) - 1
+            values = {0: self.half, 1: self.epoch, 2: self.lane_enable & lanes,
+                      3: self.first, 4: self.n_lanes, 5: self.written & lanes}
             if source not in values:
                 raise IssError(f"MFS source {source} at {self.pc:#05x} is not defined")
             self.set_reg(rd, values[source])

@@ -56,6 +56,7 @@ class FilterInputs:
     half: int
     epoch: int
     dumps: list                 # per lane: IE, QE, IP, QP, IL, QL, tag, status, code phase
+    written: int                # record mask of the half
 
 
 def reciprocal_flagged(value):
@@ -88,6 +89,7 @@ def filter_cycle(inputs):
     seq = inputs.seq
     published = inputs.published
     enabled = inputs.lane_enable & ((1 << inputs.n_lanes) - 1)
+    written = inputs.written & ((1 << inputs.n_lanes) - 1)
     out = {"lanes": [{} for lane in range(LANES)], "transfers": [], "notes": []}
 
     # initialize
@@ -121,6 +123,8 @@ def filter_cycle(inputs):
     for n in range(LANES):
         report = out["lanes"][n]
         if not (enabled >> n) & 1:
+            continue
+        if not (written >> n) & 1:
             continue
         ie, qe, ip, qp, il, ql, tag, status, code_phase = inputs.dumps[n]
         if (tag >> 16) & 0xFFFF != inputs.epoch:
@@ -284,6 +288,7 @@ def filter_cycle(inputs):
         out["transfers"].append((n, seq, code & 0xFFFFFFFF, carrier & 0xFFFFFFFF))
 
     out["epoch"] = inputs.epoch
+    out["enabled"] = enabled
     out["seq"] = seq
     out["half_written"] = half_written
     out["published"] = half_written

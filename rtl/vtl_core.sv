@@ -181,6 +181,7 @@ module vtl_core
   logic half_toggle;
   logic half_index;
   logic [15:0] half_epoch;
+  logic [N_LANES-1:0] half_written;
 
   vtl_dump_writer #(
     .N_LANES (N_LANES)
@@ -204,7 +205,8 @@ module vtl_core
     .a_din        (dump_a_din),
     .half_toggle  (half_toggle),
     .half_index   (half_index),
-    .half_epoch   (half_epoch)
+    .half_epoch   (half_epoch),
+    .half_written (half_written)
   );
 
   // Rate transfer between core and sample clocks
@@ -479,6 +481,7 @@ module vtl_core
     .half_toggle    (half_toggle),
     .half_index     (half_index),
     .half_epoch     (half_epoch),
+    .half_written   (12'(half_written)),
     .b_men          (dump_b_men),
     .b_ren          (dump_b_ren),
     .b_addr         (dump_b_addr),

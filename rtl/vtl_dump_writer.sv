@@ -28,7 +28,8 @@ module vtl_dump_writer
 
   output logic                     half_toggle,
   output logic                     half_index,
-  output logic [15:0]              half_epoch
+  output logic [15:0]              half_epoch,
+  output logic [N_LANES-1:0]       half_written
 );
 
   localparam int LANE_BITS = 4;
@@ -46,6 +47,8 @@ module vtl_dump_writer
   logic                 word_half;
   logic                 last_word;
   logic                 issue;
+
+  logic [N_LANES-1:0]   written_mask [2];
 
   logic                 armed;
   logic                 closing_half;
@@ -98,6 +101,20 @@ module vtl_dump_writer
     end
   end
 
+  // Mark each lane whose record ends in a half, and clear the half that the new epoch fills at
+  // its tick. A record that ends in the tick clock belongs to an older epoch, so the clear wins.
+  for (genvar h = 0; h < 2; h++) begin : g_mask
+    always_ff @(posedge clk_smp or negedge rst_queue_n) begin
+      if (!rst_queue_n) begin
+        written_mask[h] <= '0;
+      end else if (epoch_tick && epoch_count[0] == 1'(h)) begin
+        written_mask[h] <= '0;
+      end else if (word_half == 1'(h)) begin
+        written_mask[h] <= written_mask[h] | dump_ack;
+      end
+    end
+  end
+
   // Register port A at the macro pins, where every access is a write
   assign a_wen = a_men;
 
@@ -136,6 +153,7 @@ module vtl_dump_writer
       half_toggle <= 1'b0;
       half_index <= 1'b0;
       half_epoch <= '0;
+      half_written <= '0;
     end else begin
       if (epoch_tick) begin
         armed <= 1'b1;
@@ -146,6 +164,7 @@ module vtl_dump_writer
         half_toggle <= !half_toggle;
         half_index <= closing_half;
         half_epoch <= epoch_count - 16'd1;
+        half_written <= written_mask[closing_half];
       end
     end
   end

@@ -17,6 +17,7 @@ module vtl_sequencer #(
   input  logic        half_toggle,
   input  logic        half_index,
   input  logic [15:0] half_epoch,
+  input  logic [11:0] half_written,
 
   // Dump buffer port B
   output logic        b_men,
@@ -151,6 +152,7 @@ module vtl_sequencer #(
   logic        first;
   logic        half_sel;
   logic [15:0] epoch_sel;
+  logic [11:0] written_sel;
 
   // Instruction fields
   logic [5:0]  opcode;
@@ -259,9 +261,13 @@ module vtl_sequencer #(
   logic [31:0] key_b;
   logic        a_lower;
   logic [31:0] special_value;
+  logic [11:0] lane_mask;
   logic [11:0] enabled_lanes;
+  logic [11:0] written_lanes;
 
-  assign enabled_lanes = lane_enable & 12'((1 << N_LANES) - 1);
+  assign lane_mask = 12'((1 << N_LANES) - 1);
+  assign enabled_lanes = lane_enable & lane_mask;
+  assign written_lanes = written_sel & lane_mask;
   assign extract_mask = immediate[9:5] == 5'd0 ? 32'hFFFFFFFF : ~(32'hFFFFFFFF << immediate[9:5]);
   assign key_a = operand_a[31] ? ~operand_a : operand_a | 32'h80000000;
   assign key_b = operand_b[31] ? ~operand_b : operand_b | 32'h80000000;
@@ -274,6 +280,7 @@ module vtl_sequencer #(
       4'd2: special_value = {20'd0, enabled_lanes};
       4'd3: special_value = {31'd0, first};
       4'd4: special_value = 32'(N_LANES);
+      4'd5: special_value = {20'd0, written_lanes};
       default: special_value = '0;
     endcase
   end
@@ -390,12 +397,14 @@ module vtl_sequencer #(
       started <= 1'b0;
       half_sel <= 1'b0;
       epoch_sel <= '0;
+      written_sel <= '0;
     end else begin
       if (event_accept) begin
         busy <= 1'b1;
         started <= 1'b1;
         half_sel <= half_index;
         epoch_sel <= half_epoch;
+        written_sel <= half_written;
       end
       if (state == WAIT_EVENT && started) begin
         started <= 1'b0;
