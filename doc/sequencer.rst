@@ -266,8 +266,8 @@ datapath waits or because another unit reads them at any time:
 
 * the program counter, the instruction register, the engine state, ``F`` and
   ``first``,
-* the half-ready synchronizer and its edge detector, ``busy``, ``half`` and
-  ``epoch``,
+* the half-ready synchronizer and its edge detector, ``busy``, ``half``,
+  ``epoch`` and ``written``,
 * the request registers to the host bridge and to the dump buffer's port B,
 * ``cov_start``, ``cov_op``, ``cov_fn``, ``cov_index`` and ``xfer_valid``,
 * the status outputs that the host bridge reads (``filter_cycles``,
@@ -727,30 +727,33 @@ Port                                              Dir   Function
 Cycle estimate
 --------------
 
-The figures below come from a simulation of ``vtl_sequencer`` and
+The figures below come from a Verilator simulation of ``vtl_sequencer`` and
 ``vtl_cov_path`` with behavioral memories and a rate-transfer model that
 completes a transfer 18 cycles after it accepts it, running the ROM of this
-document at ``N_LANES`` = 12 with every lane enabled, a matching dump in every
-lane and both updates applied in every lane (the fourth to sixth filter cycles
-after the initialization). They are counted from the cycle in which the event
-is taken.
+document at ``N_LANES`` = 12 with every lane enabled, every bit of
+``half_written`` set, a matching dump in every lane and both updates applied in
+every lane (the fourth to sixth filter cycles after the initialization). They
+are counted from the cycle in which the event is taken. That harness is not
+kept in the repository. The whole-chip test ``tests/lanes/run.sh`` measures the
+same figure through the chip's ports, 21,656 cycles at 8 lanes and 30,913 at 12
+with the ROM of this document.
 
 =================================================== ==============
 Step                                                Core cycles
 =================================================== ==============
 Start, copy of the state, selection of the halves   276
-Discriminators and residuals, 12 lanes              6,787
+Discriminators and residuals, 12 lanes              6,886
 24 updates                                          18,715
-Report of the state and the lane flags              313
+Report of the state and the lane flags              329
 Propagation of the state and the covariance         1,399
 PPS phase and rates, 12 lanes                       3,381
-``filter_cycles``, against 70,000                   30,875
+``filter_cycles``, against 70,000                   30,990
 =================================================== ==============
 
 One update takes about 780 cycles, of which 516 are vector operations (five
 ``VPHT``, ``VGAIN``, ``VXUPD`` and ``VPUPD`` for a code update) and the rest
-scalar work. The same run at ``N_LANES`` = 8 gives 21,551 cycles, so a lane
-costs about 2,330 cycles in all and the cycle stays under 70,000 at every lane
+scalar work. The same run at ``N_LANES`` = 8 gives 21,710 cycles, so a lane
+costs about 2,320 cycles in all and the cycle stays under 70,000 at every lane
 count from 8 to 12. Every cycle that a rate transfer takes beyond the 18 of the
 model adds 13 cycles (12 lanes and the PPS phase). The first cycle after a reset
 or an initialization request adds about 700 cycles for the initialization.

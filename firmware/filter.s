@@ -52,6 +52,7 @@
 .equ M_EPOCH    0
 .equ M_MASK     1
 .equ M_X        2
+.equ M_SPARE    24
 .equ M_LANE     32
 
 ; special registers
@@ -60,6 +61,7 @@
 .equ S_ENABLE   2
 .equ S_FIRST    3
 .equ S_LANES    4
+.equ S_WRITTEN  5
 .equ T_SKIP     0
 .equ T_PUBLISH  1
 .equ T_CYCLES   2
@@ -149,10 +151,16 @@ disc_lane:
         st      r0, filt, LANE, RF
         isrl    r1, EN, LANE
         iandi   r1, r1, 1
-        beq     r1, r0, disc_next
+        beq     r1, r0, disc_off
+
+; read the tag only of a record written in the closing epoch
+        mfs     r1, S_WRITTEN
+        isrl    r1, r1, LANE
+        iandi   r1, r1, 1
+        beq     r1, r0, disc_none
         ld      r5, dump, LB, TAG
         iext    r1, r5, 16, 16
-        bne     r1, EP, disc_next
+        bne     r1, EP, disc_none
 
 ; prompt power
         ld      r1, dump, LB, 2
@@ -286,8 +294,23 @@ disc_next:
         iaddi   LM, LM, 8
         iori    r1, r0, LANES
         bne     LANE, r1, disc_lane
+        br      updates
+
+; clear the words of a disabled lane, or the dump words of a lane without a matching dump
+disc_off:
+        st      r0, meas, LM, 5
+        st      r0, meas, LM, 6
+disc_none:
+        st      r0, meas, LM, 0
+        st      r0, meas, LM, 1
+        st      r0, meas, LM, 2
+        st      r0, meas, LM, 3
+        st      r0, meas, LM, 4
+        st      r0, meas, LM, 7
+        br      disc_next
 
 ; scalar updates, code then frequency for every lane
+updates:
         iori    LANE, r0, 0
         iori    CB, r0, 0
         iori    CODEOK, r0, 0
@@ -453,6 +476,14 @@ report_state:
         iaddi   r2, r2, 1
         iaddi   r4, r4, 1
         bne     r2, r3, report_state
+        st      r0, meas, MB, M_SPARE
+        st      r0, meas, MB, M_SPARE+1
+        st      r0, meas, MB, M_SPARE+2
+        st      r0, meas, MB, M_SPARE+3
+        st      r0, meas, MB, M_SPARE+4
+        st      r0, meas, MB, M_SPARE+5
+        st      r0, meas, MB, M_SPARE+6
+        st      r0, meas, MB, M_SPARE+7
         iori    r1, r0, 1
         mfs     r2, S_LANES
         isll    r1, r1, r2

@@ -41,6 +41,7 @@ class Case:
     def __init__(self, name, seed, cycles=4, n_lanes=10, enable=None):
         self.name = name
         self.rng = random.Random(seed)
+        self.old_words = random.Random(seed + 1000)
         self.cycles = cycles
         self.n_lanes = n_lanes
         self.enable = (1 << n_lanes) - 1 if enable is None else enable
@@ -213,6 +214,10 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
     comparison.exact(where, "transfer order", [(index, seq) for index, seq, first, second in transfers],
                      [(index, seq) for index, seq, first, second in reference["transfers"]])
 
+    # words that the cycle clears, whatever the half held before
+    for offset in range(24, 32):
+        comparison.exact(where, f"spare word[{offset}]", meas[base + offset], 0)
+
     # per-lane words
     for n in range(12):
         lane_ref = reference["lanes"][n]
@@ -232,6 +237,10 @@ def compare_cycle(comparison, where, sequencer, reference, transfers):
                 comparison.close(where, f"range rate[{n}]", value(chan[cb + 17 + 3 * entry]),
                                  lane_after.entries[entry][2], lane_ref["rate_magnitude"], factor)
         mb = base + 32 + 8 * n
+        if not (reference["enabled"] >> n) & 1:
+            comparison.exact(where, f"disabled lane words[{n}]", meas[mb:mb + 8], [0] * 8)
+        elif not lane_ref.get("matched"):
+            comparison.exact(where, f"unmatched lane words[{n}]", meas[mb:mb + 5] + [meas[mb + 7]], [0] * 6)
         if lane_ref.get("matched"):
             comparison.close(where, f"code residual[{n}]", value(meas[mb]), lane_ref["rc"],
                              lane_ref["rc_magnitude"], FACTOR_RESIDUAL)
@@ -311,6 +320,15 @@ def build_cases():
     case = Case("twelve lanes, one disabled, one stale", 7, n_lanes=12, enable=0xFFF & ~(1 << 4))
     case.stale = {9}
     cases.append(case)
+
+    # records whose tag matches but that were not written in the closing epoch
+    case = Case("twelve lanes, two records not written", 9, n_lanes=12)
+    case.unwritten = {0, 6}
+    cases.append(case)
+
+    case = Case("eight lanes, all twelve enable bits set", 10, n_lanes=8, enable=0xFFF)
+    case.unwritten = {3, 9}
+    cases.append(case)
     return cases
 
 
@@ -325,6 +343,9 @@ def run_case(case, rom, comparison):
         half, written = write_dumps(sequencer, case, cycle, epoch, sent)
         reference = kalman.filter_cycle(snapshot(sequencer, half, epoch, written))
         sequencer.events.append((half, epoch, written))
+
+        # fill the measurements with old words, which the cycle must replace in its half
+        sequencer.meas = [case.old_words.getrandbits(32) for word in range(256)]
         sequencer.transfers = []
         start = sequencer.cycles
         misses_before = len(comparison.misses)

@@ -208,7 +208,7 @@ class Assembler:
             if mnemonic == "mfs":
                 self.count(operands, 2, mnemonic, line_number)
                 return (word | self.register(operands[0], line_number) << 21
-                        | self.ranged(operands[1], 0, 4, line_number))
+                        | self.ranged(operands[1], 0, 5, line_number))
             self.count(operands, 2, mnemonic, line_number)
             return (word | self.register(operands[1], line_number) << 16
                     | self.ranged(operands[0], 0, 4, line_number))
