@@ -17,6 +17,18 @@ MEMORIES = {
 }
 EPSILON = 0.01
 
+# Covariance logic in the band between the strip pairs
+# At least 90% of the module's named cells lie in the band. No strip pin net is longer than
+# 500 um, which one repeater carries within the 1.0 ns that a read capture keeps before wire,
+# and no register lies over 150 um beyond the least reach that its own pins allow.
+BAND_MODULE = "u_core.u_cov_path."
+STRIPS = ("u_mem_cov0", "u_mem_cov1", "u_mem_fp0", "u_mem_fp1")
+BAND_SHARE = 0.90
+PIN_NET_LIMIT = 500.0
+PIN_NET_EXCESS = 150.0
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|inv)")
+REGISTER = re.compile(r"^sg13g2_(s?df|sdf|dl)")
+
 
 def read_settings(path):
     """The plain 'set name value' lines of a Tcl settings file, with variables substituted."""
@@ -48,8 +60,8 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Sizes and classes of macros and cells, and the rectangles of their signal pins."""
-    sizes, pins, kinds = {}, {}, {}
+    """Sizes and classes of macros and cells, the rectangles of their signal pins, and the pins' directions."""
+    sizes, pins, kinds, directions = {}, {}, {}, {}
     for path in paths:
         macro = pin = None
         obstruction = False
@@ -72,13 +84,15 @@ def read_lef(paths):
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                directions[(macro, pin)] = words[1]
             elif words[0] == "USE" and pin and words[1] != "SIGNAL":
                 pin = None
             elif words[0] == "RECT" and pin:
                 pins[macro].setdefault(pin, []).append(tuple(map(float, words[1:5])))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return sizes, pins, kinds
+    return sizes, pins, kinds, directions
 
 
 def unescape(name):
@@ -120,7 +134,7 @@ def read_def(path):
         if len(words) < 2 or words[0] != "-":
             continue
         name = unescape(words[1])
-        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
+        design["nets"][name] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
         design["routes"][name] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", entry))
     design["special"] = {}
     for entry in section("SPECIALNETS").split(";"):
@@ -202,7 +216,7 @@ def gap_between(a, b):
 class Checker:
     def __init__(self, design, settings, lef, utilization, margin):
         self.design, self.settings, self.utilization, self.margin = design, settings, utilization, margin
-        self.sizes, self.pins, self.kinds = lef
+        self.sizes, self.pins, self.kinds, self.directions = lef
         self.results = {}
         self.pad_centres = {}
 
@@ -386,8 +400,134 @@ class Checker:
         routed = sum(1 for layers in self.design["routes"].values() if layers)
         self.record("layers", problems, f"signals on {low} to {high}, {routed} nets routed")
 
+    def band(self):
+        """The box between the covariance pair and the F*P pair, or None when a strip is missing."""
+        found = self.memories()
+        if any(len(found.get(name, [])) != 1 for name in STRIPS):
+            return None
+        cov0, cov1, fp0, fp1 = (box_of(found[name][0][1], self.sizes) for name in STRIPS)
+        return (min(cov0[0], fp0[0]), max(fp0[3], fp1[3]), max(cov1[2], fp1[2]), min(cov0[1], cov1[1]))
+
+    def check_band(self):
+        band = self.band()
+        if band is None:
+            return self.record("band", ["the four strip macros are not all placed"], "no band")
+        cells = [(name, part) for name, part in self.placed().items()
+                 if name.startswith(BAND_MODULE) and self.kinds.get(part["master"]) == "CORE"]
+        if not cells:
+            return self.record("band", [f"no placed cell named {BAND_MODULE}*"], "no cells")
+        outside = []
+        for name, part in cells:
+            box = box_of(part, self.sizes)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            if not (band[0] <= x <= band[2] and band[1] <= y <= band[3]):
+                outside.append((name, x, y))
+        share = 1.0 - len(outside) / len(cells)
+        problems = []
+        if share < BAND_SHARE:
+            problems.append(f"{share:.1%} of the {BAND_MODULE}* cells lie in the band, under {BAND_SHARE:.0%}")
+            problems += [f"{name} at ({x:.1f}, {y:.1f})" for name, x, y in outside[:5]]
+        self.record("band", problems, f"{len(cells) - len(outside)} of {len(cells)} {BAND_MODULE}* cells ({share:.1%}) "
+                    f"in the band x {band[0]:.1f} to {band[2]:.1f}, y {band[1]:.1f} to {band[3]:.1f}")
+
+    def pin_point(self, instance, pin):
+        part = self.design["components"][instance]
+        rects = self.pins.get(part["master"], {}).get(pin)
+        if not rects:
+            box = box_of(part, self.sizes)
+            return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        x = sum((r[0] + r[2]) / 2 for r in rects) / len(rects)
+        y = sum((r[1] + r[3]) / 2 for r in rects) / len(rects)
+        return transform((x, y), part, self.sizes)
+
+    def check_pin_nets(self):
+        found = self.memories()
+        if any(len(found.get(name, [])) != 1 for name in STRIPS):
+            return self.record("pin_nets", ["the four strip macros are not all placed"], "no strips")
+        net_of, driver, pins_of = {}, {}, {}
+        for net, terms in self.design["nets"].items():
+            for instance, pin in terms:
+                net_of[(instance, pin)] = net
+                pins_of.setdefault(instance, []).append(pin)
+                part = self.design["components"].get(instance)
+                if part and self.directions.get((part["master"], pin)) == "OUTPUT":
+                    driver[net] = (instance, pin)
+
+        def master(instance):
+            return self.design["components"][instance]["master"]
+
+        def inputs(instance):
+            return [pin for pin in pins_of[instance] if self.directions.get((master(instance), pin)) == "INPUT"]
+
+        def outputs(instance):
+            return [pin for pin in pins_of[instance] if self.directions.get((master(instance), pin)) == "OUTPUT"]
+
+        # Follow buffers, delay cells and inverters from a macro pin to the registers at its other end
+        def registers(instance, pin):
+            ends, other = [], 0
+            if self.directions.get((master(instance), pin)) == "OUTPUT":
+                pending, seen = [net_of[(instance, pin)]], set()
+                while pending:
+                    net = pending.pop()
+                    seen.add(net)
+                    for load, load_pin in self.design["nets"][net]:
+                        if load == instance or load not in self.design["components"]:
+                            continue
+                        if self.directions.get((master(load), load_pin)) != "INPUT":
+                            continue
+                        if PASS_THROUGH.match(master(load)):
+                            pending += [net_of[(load, out)] for out in outputs(load) if net_of[(load, out)] not in seen]
+                        elif REGISTER.match(master(load)):
+                            ends.append((load, load_pin))
+                        else:
+                            other += 1
+                return ends, other
+            net = net_of.get((instance, pin))
+            for _ in range(64):
+                if net not in driver:
+                    return ends, 1
+                source, source_pin = driver[net]
+                if REGISTER.match(master(source)):
+                    return [(source, source_pin)], 0
+                if not PASS_THROUGH.match(master(source)):
+                    return ends, 1
+                net = net_of.get((source, inputs(source)[0])) if inputs(source) else None
+            return ends, 1
+
+        # Measure each register's longest pin net, and how far that exceeds the least it could be
+        reach, other = {}, 0
+        for memory in STRIPS:
+            name, part = found[memory][0]
+            for pin in self.pins.get(part["master"], {}):
+                if "CLK" in pin or (name, pin) not in net_of:
+                    continue
+                ends, unmatched = registers(name, pin)
+                other += unmatched
+                for register, register_pin in ends:
+                    reach.setdefault(register, []).append((self.pin_point(name, pin), self.pin_point(register, register_pin), f"{memory}/{pin}"))
+        if not reach:
+            return self.record("pin_nets", ["no strip macro pin reaches a register"], "nothing measured")
+        figures = []
+        for register, nets in reach.items():
+            xs = [pin[0] for pin, _, _ in nets]
+            ys = [pin[1] for pin, _, _ in nets]
+            least = (max(xs) - min(xs) + max(ys) - min(ys)) / 2
+            length, pin = max((abs(p[0] - r[0]) + abs(p[1] - r[1]), label) for p, r, label in nets)
+            figures.append((length, length - least, pin, register))
+        problems = [f"{pin} to {register}: {length:.1f} um, over {PIN_NET_LIMIT:g}"
+                    for length, _, pin, register in sorted(figures, reverse=True) if length > PIN_NET_LIMIT]
+        problems += [f"{pin} to {register}: {excess:.1f} um beyond its least reach, over {PIN_NET_EXCESS:g}"
+                     for _, excess, pin, register in sorted(figures, key=lambda item: -item[1]) if excess > PIN_NET_EXCESS]
+        length, _, pin, register = max(figures)
+        _, excess, excess_pin, excess_register = max(figures, key=lambda item: item[1])
+        nets = sum(len(item) for item in reach.values())
+        self.record("pin_nets", problems, f"{nets} strip pin nets to {len(reach)} registers, longest {length:.1f} um "
+                    f"({pin} to {register}), largest excess {excess:.1f} um ({excess_pin} to {excess_register}), "
+                    f"{other} pins with logic or a tie in front")
+
     def run(self):
-        for check in (self.check_core, self.check_utilization, self.check_pads, self.check_macros, self.check_keepouts, self.check_layers):
+        for check in (self.check_core, self.check_utilization, self.check_pads, self.check_macros, self.check_keepouts, self.check_layers,
+                      self.check_band, self.check_pin_nets):
             check()
         return [name for name, problems in self.results.items() if problems]
 
@@ -428,8 +568,22 @@ def self_test(design, settings, lef, args):
     def wide_core(copied, _settings):
         copied["rows"] = [(x, y, width * 1.3) for x, y, width in copied["rows"]]
 
+    def band_cells_out(copied, _settings):
+        for name, part in copied["components"].items():
+            if name.startswith(BAND_MODULE) and part["placed"]:
+                part["y"] -= 600.0
+
+    def capture_far(copied, _settings):
+        memory = next(name for name, part in copied["components"].items() if "u_mem_cov0." in name and lef[2].get(part["master"]) == "BLOCK")
+        for terms in copied["nets"].values():
+            if (memory, "A_DOUT[0]") in terms:
+                for name, _pin in terms:
+                    if name != memory:
+                        copied["components"][name]["x"] += 400.0
+
     cases = [("macros", turn_memory), ("pads", swap_pads), ("pads", turn_pad), ("macros", move_clock_pad),
-             ("keepouts", cell_in_halo), ("layers", high_layers), ("core", wide_core)]
+             ("keepouts", cell_in_halo), ("layers", high_layers), ("core", wide_core),
+             ("band", band_cells_out), ("pin_nets", capture_far)]
     passed = failed = 0
     for rule, damage in cases:
         copied, changed = copy.deepcopy(design), dict(settings)
@@ -443,6 +597,20 @@ def self_test(design, settings, lef, args):
         else:
             failed += 1
             print(f"check_floorplan: case {damage.__name__} NOT caught by {rule}")
+
+    # Check the hand-written case of a scattered covariance path
+    case = Path(__file__).resolve().parent.parent / "tests" / "cases" / "cov_band_scattered.def"
+    print(f"check_floorplan: case {case.name}")
+    checker = Checker(read_def(case), dict(settings), lef, args.utilization, args.margin)
+    checker.check_band()
+    checker.check_pin_nets()
+    for rule in ("band", "pin_nets"):
+        if checker.results.get(rule):
+            passed += 1
+            print(f"check_floorplan: case {case.name} caught by {rule}")
+        else:
+            failed += 1
+            print(f"check_floorplan: case {case.name} NOT caught by {rule}")
     print(f"self-test: {passed} passed, {failed} failed")
     return failed == 0
 
