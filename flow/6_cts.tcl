@@ -12,7 +12,7 @@ set fast_libs [string map {
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
-read_db $results/5_scan.odb
+read_db $results/5_reset.odb
 read_sdc -mode func $sdc_func
 define_scene func_slow -mode func -liberty $slow_libs
 define_scene func_fast -mode func -liberty $fast_libs
@@ -205,6 +205,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Report the reset trees behind the clock trees
+source [file join [file dirname [info script]] reset_report.tcl]
+report_resets cts [reset_roots rst_n *.u_rst_sync_*.u_bypass.*] \
+    {func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast}
 
 write_db $results/6_cts.odb
 write_def $results/6_cts.def

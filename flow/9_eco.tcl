@@ -38,6 +38,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -scenes func_slow -digits 3
+source [file join [file dirname [info script]] reset_report.tcl]
+set roots [reset_roots rst_n *.u_rst_sync_*.u_bypass.*]
+set scenes {func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast}
+report_resets route $roots $scenes
 
 # Read where each core tree sink lies against the median arrival
 # On this tool's extraction the sinks arrive about 35 ps earlier than on OpenRCX, which
@@ -269,3 +273,4 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -scenes func_slow -digits 3
+report_resets final $roots $scenes

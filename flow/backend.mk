@@ -9,15 +9,20 @@ FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_GDS := $(LAYOUT_DIR)/$(TOP).gds
 CHECKLIST_DIR := $(LAYOUT_DIR)/checklist
 
-.PHONY: scan cts spares route eco gds checklist checklist-self-test
+.PHONY: scan resets cts spares route eco gds checklist checklist-self-test
 
 scan: place
 	$(call stage,scan,$(STAMPS)/place.sha flow/5_scan.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
 	    $(LAYOUT_DIR)/5_scan.odb,$(LAYOUT_ENV) $(PNR) flow/5_scan.tcl > $(LAYOUT_DIR)/5_scan.log 2>&1 && grep "^scan:" $(LAYOUT_DIR)/5_scan.log)
 
-cts: scan
-	$(call stage,cts,$(STAMPS)/scan.sha flow/6_cts.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
-	    $(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_ENV) $(PNR) flow/6_cts.tcl > $(LAYOUT_DIR)/6_cts.log 2>&1 && grep "^cts:\|^worst\|^tns" $(LAYOUT_DIR)/6_cts.log)
+# Reset nets as planned buffer trees, kept from the repairs of later stages
+resets: scan
+	$(call stage,resets,$(STAMPS)/scan.sha flow/5_reset.tcl flow/reset_report.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
+	    $(LAYOUT_DIR)/5_reset.odb,$(LAYOUT_ENV) $(PNR) flow/5_reset.tcl > $(LAYOUT_DIR)/5_reset.log 2>&1 && grep "^reset:" $(LAYOUT_DIR)/5_reset.log)
+
+cts: resets
+	$(call stage,cts,$(STAMPS)/resets.sha flow/6_cts.tcl flow/reset_report.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
+	    $(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_ENV) $(PNR) flow/6_cts.tcl > $(LAYOUT_DIR)/6_cts.log 2>&1 && grep "^cts:\|^reset:\|^worst\|^tns" $(LAYOUT_DIR)/6_cts.log)
 	$(call stage,picture_cts,$(STAMPS)/cts.sha flow/picture.tcl,$(LAYOUT_DIR)/6_cts.png,\
 	    $(MAKE) --no-print-directory picture PICTURE_STAGE=6_cts)
 
@@ -31,8 +36,8 @@ route: spares
 
 # The ECO's database is the final layout, under the name that sign-off reads
 eco: route
-	$(call stage,eco,$(STAMPS)/route.sha flow/9_eco.tcl flow/decap_fill.tcl $(ROUTE_FINISH_HOOK) $(BACKEND_SETTINGS) $(SDC_MODES),\
-	    $(FINAL_DEF),$(LAYOUT_ENV) $(PNR) flow/9_eco.tcl > $(LAYOUT_DIR)/9_eco.log 2>&1 && grep "^eco:\|^decap:\|^worst\|^tns" $(LAYOUT_DIR)/9_eco.log \
+	$(call stage,eco,$(STAMPS)/route.sha flow/9_eco.tcl flow/decap_fill.tcl flow/reset_report.tcl $(ROUTE_FINISH_HOOK) $(BACKEND_SETTINGS) $(SDC_MODES),\
+	    $(FINAL_DEF),$(LAYOUT_ENV) $(PNR) flow/9_eco.tcl > $(LAYOUT_DIR)/9_eco.log 2>&1 && grep "^eco:\|^reset:\|^decap:\|^worst\|^tns" $(LAYOUT_DIR)/9_eco.log \
 	    && cp $(LAYOUT_DIR)/9_eco.def $(FINAL_DEF) && cp $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/6_final.odb)
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=9_eco
 
