@@ -102,8 +102,8 @@ reason = "request and acknowledge toggles of the half-ready, rate-transfer and S
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_dump_writer.half_index", "u_core.u_dump_writer.half_epoch"]
-to = ["u_core.u_sequencer.half_sel", "u_core.u_sequencer.epoch_sel"]
+from = ["u_core.u_dump_writer.half_index", "u_core.u_dump_writer.half_epoch", "u_core.u_dump_writer.half_written"]
+to = ["u_core.u_sequencer.half_sel", "u_core.u_sequencer.epoch_sel", "u_core.u_sequencer.written_sel"]
 reason = "loaded with half_toggle and held until its next change, an epoch later; the sequencer captures them on a change of the synchronized toggle"
 
 [[crossing]]
