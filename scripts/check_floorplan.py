@@ -27,7 +27,7 @@ BAND_SHARE = 0.90
 PIN_NET_LIMIT = 500.0
 PIN_NET_EXCESS = 150.0
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|inv)")
-REGISTER = re.compile(r"^sg13g2_(s?df|sdf|dl)")
+REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 
 
 def read_settings(path):
