@@ -9,7 +9,7 @@ FINAL_DEF := $(LAYOUT_DIR)/6_final.def
 FINAL_GDS := $(LAYOUT_DIR)/$(TOP).gds
 CHECKLIST_DIR := $(LAYOUT_DIR)/checklist
 
-.PHONY: scan resets cts spares route eco gds checklist checklist-self-test
+.PHONY: scan resets cts spares route eco gds band-picture checklist checklist-self-test
 
 scan: place
 	$(call stage,scan,$(STAMPS)/place.sha flow/5_scan.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
@@ -40,6 +40,15 @@ eco: route
 	    $(FINAL_DEF),$(LAYOUT_ENV) $(PNR) flow/9_eco.tcl > $(LAYOUT_DIR)/9_eco.log 2>&1 && grep "^eco:\|^reset:\|^decap:\|^worst\|^tns" $(LAYOUT_DIR)/9_eco.log \
 	    && cp $(LAYOUT_DIR)/9_eco.def $(FINAL_DEF) && cp $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/6_final.odb)
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=9_eco
+
+# Draw the placed strip block with the covariance path's registers marked
+# Marking needs OpenROAD's GUI, here offscreen, which writes an image only to a full path.
+band-picture: place
+	rm -f runs/vtl_chip_cov_band.png
+	PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(abspath runs/vtl_chip_cov_band.png) PICTURE_HIGHLIGHT='u_core.u_cov_path.*' \
+	    $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(LAYOUT_DIR)/band_picture.log 2>&1
+	@grep "^picture:" $(LAYOUT_DIR)/band_picture.log
+	@test -s runs/vtl_chip_cov_band.png
 
 gds: eco
 	$(call stage,gds,$(STAMPS)/eco.sha scripts/gds_merge.py scripts/fill.py,$(FINAL_GDS),\
