@@ -57,6 +57,7 @@ module vtl_chip_tb;
   `include "tb_kalman.svh"
   `include "tb_runs.svh"
   `include "tb_cases.svh"
+  `include "tb_probes.svh"
 
   // Select the run
   initial begin
@@ -70,6 +71,7 @@ module vtl_chip_tb;
       "dr2": run_dr2();
       "dr5": run_dr5();
       "review": run_review();
+      "probes": run_probes();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
