@@ -455,6 +455,33 @@ Each 80 um channel of the column gives 380 horizontal tracks on Metal3 and
 Metal5 for the 186 pins of the macro below it, because the macro above blocks
 Metal1 to Metal4. The macros leave Metal5 free except for the power straps.
 
+The covariance logic is held in the band during global placement by a region
+over it. The region takes every ``u_cov_path`` register, every other register
+at a strip pin, and every gate whose output reaches only those registers and the
+strips. After global placement each register at a strip pin is moved to the
+middle of the pins that it serves, and the region is removed, because the
+legalizer keeps every other cell out of a region even when it is inclusive. The
+clock, scan-enable, reset and hold buffers of the later stages can then be placed
+beside their loads.
+
+The floorplan check (``make check-floorplan``) holds the placed layout to three
+rules:
+
+* At least 90% of the ``u_cov_path`` registers lie in the band.
+* No net from a strip pin to its register is longer than 500 um. The multiply-add
+  result register writes the same bit into all four strips, whose pins lie
+  497 um apart across a pair and 400 um apart across the band, so its net can be
+  no shorter than about 449 um. A 500 um net costs about 0.3 ns with one
+  repeater at the slow corner, against the 1.0 ns that a read capture keeps
+  before wire.
+* No register lies more than 150 um beyond the least reach that its own pins
+  allow, which adds about 26 fF and under 0.05 ns.
+
+The flat netlist names only the registers, so the gates of the covariance path
+are placed by the region but not counted by the check. The picture
+``runs/vtl_chip_cov_band.png`` shows the placed strip block with these registers
+marked (``make band-picture``).
+
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -513,6 +540,49 @@ enters at mid-east through its test mux and covers about 130 registers.
 Clock gates (``vtl_clkgate``, test enable from ``test_mode`` or ``scan_en``)
 stop the filter datapath between filter cycles, each disabled lane, and the
 BIST engines outside the ``mbist`` mode.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The chip reset and each synchronized reset are built as buffer trees in a
+stage of their own after scan stitching. Their roots are the core side of the
+``rst_n`` pad and the test bypass multiplexer of every reset synchronizer. The
+sinks are grouped in clusters of at most eight neighbours, and each level
+above drives at most eight buffers from the middle of them, so every register
+lies the same number of levels from its root. A ``sg13g2_buf_16`` beside the
+multiplexer or pad drives the top level, ``sg13g2_buf_16`` cells drive the
+inner levels and ``sg13g2_buf_8`` cells the leaves. The trees' nets and buffers
+are kept from later repairs.
+
+Left free, those repairs strung the reset nets into chains of up to 25 buffers.
+Timing-driven global placement and the slew repairs of later stages time only
+the ``func`` mode, where the resets leave the synchronizers with slack to spare,
+so cheap chains satisfied them. In ``shift`` the ``rst_n`` pad reaches every
+register through the bypasses under a limit of one core period, which is timed
+as a recovery check and was first met only after the clock tree stage. In
+``func`` and ``mbist`` each reset is timed for recovery and removal against its
+own domain's clock. The reset stage, the clock tree stage and the ECO report
+the worst of both in every mode and corner.
+
+=========================================== ======= ======== ======
+Root                                        Sinks   Buffers  Levels
+=========================================== ======= ======== ======
+``rst_n`` pad                               17      4        2
+``u_rst_sync_lane``                         4,864   697      5
+``u_rst_sync_core``                         1,292   187      4
+``u_rst_sync_filt``                         852     124      4
+``u_rst_sync_smp``                          130     21       3
+``u_rst_sync_spi``                          46      7        2
+``u_rst_sync_xfer_core``                    10      3        2
+``u_rst_sync_xfer_smp``, ``u_rst_sync_dump`` 5, 2    1, 1     1
+=========================================== ======= ======== ======
+
+The table is from the clock tree stage of the layout of the current netlist. On
+the layout before the trees, the final database held 1,412 buffers on the reset
+nets, and the worst ``shift`` reset arrival was 5.81 ns (recovery slack 1.08 ns
+at the slow corner). With the trees the final layout of the same netlist held
+1,043 buffers, with an arrival of 2.20 ns and a recovery slack of 4.70 ns. The
+removal slack in ``func`` went from 0.855 to 0.780 ns at the slow corner.
 
 Timing margins
 --------------
