@@ -564,18 +564,18 @@ as a recovery check and was first met only after the clock tree stage. In
 own domain's clock. The reset stage, the clock tree stage and the ECO report
 the worst of both in every mode and corner.
 
-=========================================== ======= ======== ======
-Root                                        Sinks   Buffers  Levels
-=========================================== ======= ======== ======
-``rst_n`` pad                               17      4        2
-``u_rst_sync_lane``                         4,864   697      5
-``u_rst_sync_core``                         1,292   187      4
-``u_rst_sync_filt``                         852     124      4
-``u_rst_sync_smp``                          130     21       3
-``u_rst_sync_spi``                          46      7        2
-``u_rst_sync_xfer_core``                    10      3        2
-``u_rst_sync_xfer_smp``, ``u_rst_sync_dump`` 5, 2    1, 1     1
-=========================================== ======= ======== ======
+============================================== ======= ======== ======
+Root                                           Sinks   Buffers  Levels
+============================================== ======= ======== ======
+``rst_n`` pad                                  17      4        2
+``u_rst_sync_lane``                            4,864   697      5
+``u_rst_sync_core``                            1,292   187      4
+``u_rst_sync_filt``                            852     124      4
+``u_rst_sync_smp``                             130     21       3
+``u_rst_sync_spi``                             46      7        2
+``u_rst_sync_xfer_core``                       10      3        2
+``u_rst_sync_xfer_smp``, ``u_rst_sync_dump``   5, 2    1, 1     1
+============================================== ======= ======== ======
 
 The table is from the clock tree stage of the layout of the current netlist. On
 the layout before the trees, the final database held 1,412 buffers on the reset
