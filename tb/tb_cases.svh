@@ -534,7 +534,8 @@
     watchdog_ns = 8.0e6;
     power_up_and_mark();
 
-    // BIST leaves every word of every macro zero, so every dump record has a tag of epoch 0
+    // BIST clears the record masks and leaves every word of every macro zero, so every word of
+    // the dump buffer carries a tag of epoch 0
     mbist_en = 1'b1;
     wait (mbist_done === 1'b1);
     mbist_en = 1'b0;
@@ -563,9 +564,10 @@
     check(skip == 32'((1 << n_lanes) - 1) && n_lanes >= 8,
           $sformatf("LANE_SKIP %h after a cycle with lanes 0 to 3 on zero records and the others disabled", skip));
     for (int n = 0; n < 4; n++) begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (k == 5 || k == 6) continue;
         spi_read(WIN_MEAS + 10'((data[0] ? 128 : 0) + 32 + 8 * n + k), data);
-        check(data == 32'd0, $sformatf("lane %0d measurement word %0d is %h for a zero record", n, k, data));
+        check(data == 32'd0, $sformatf("lane %0d measurement word %0d is %h with no record written", n, k, data));
         spi_read(REG_MEAS_PUB, data);
       end
     end
@@ -709,6 +711,135 @@
              checked, after);
   endtask
 
+  // First sample at or after a sample index that lies at a given sample of its epoch
+  function automatic longint next_at(input longint after, input longint in_epoch);
+    longint target;
+    target = next_tick(after) - SAMPLES_PER_EPOCH + in_epoch;
+    if (target < after) target += SAMPLES_PER_EPOCH;
+    return target;
+  endfunction
+
+  // Read the half that the cycle of epoch 0 published after power-up, with every lane disabled.
+  // Nothing had been written to u_mem_meas before that cycle.
+  task automatic check_first_half();
+    logic [31:0] published;
+    logic [31:0] again;
+    logic [31:0] skip;
+    spi_read_known(REG_MEAS_PUB, published, "MEAS_PUB after power-up");
+    spi_read_known(REG_LANE_SKIP, skip, "LANE_SKIP after power-up");
+    check(published == 32'h0000_0002, $sformatf("MEAS_PUB %h after power-up, expected half 0 of epoch 0", published));
+    for (int i = 0; i < 128; i++) spi_read_known(WIN_MEAS + 10'(i), half_words[i], "half 0 after power-up");
+    spi_read_known(REG_MEAS_PUB, again, "MEAS_PUB after power-up");
+    check(again == published, $sformatf("MEAS_PUB changed while half 0 was read: %h then %h", published, again));
+    for (int i = 0; i < 22; i++) begin
+      check(half_words[2 + i] == filt_word[i],
+            $sformatf("half 0 after power-up: state word %0d is %h, the host wrote %h", 2 + i, half_words[2 + i], filt_word[i]));
+    end
+    check_whole_half(0, skip, 32'd0, 1'b1, "half 0 after power-up");
+  endtask
+
+  // A lane reset after every lane wrote its record of an epoch, released before the tick, leaves
+  // records tagged with that epoch in the half. The cycle of the epoch must use none of them.
+  task automatic check_record_mask();
+    longint code_in_epoch;
+    longint target;
+    longint release_done;
+    int slot;
+    slot = meas_count - 1;
+    if (!meas_lane[slot][0][3][30]) begin
+      collect_cycle(n_lanes, 1'b0);
+      slot = meas_count - 1;
+    end
+
+    // Place the reset after the last record of the next epoch
+    code_in_epoch = 0;
+    for (int n = 0; n < n_lanes; n++) begin
+      check(meas_lane[slot][n][3][30] && int'(meas_lane[slot][n][7][31:16]) == meas_epoch[slot],
+            $sformatf("record mask: lane %0d has no record in epoch %0d before the lane reset", n, meas_epoch[slot]));
+      if (longint'(meas_lane[slot][n][3][15:0]) > code_in_epoch) code_in_epoch = longint'(meas_lane[slot][n][3][15:0]);
+    end
+    target = next_at(sample_index + frame_samples() + 20, code_in_epoch + 10 * n_lanes + 40);
+    check(model_sample_in_epoch(target) + 2000 < SAMPLES_PER_EPOCH,
+          $sformatf("record mask: code epochs at sample %0d leave no room for a lane reset before the tick", code_in_epoch));
+    wait_sample(target - frame_samples());
+    host_reset(CTRL_LANE_RST, CTRL_IRQ_EN | CTRL_FILT_RUN);
+    release_done = sample_index;
+    $display("MASK records written from sample %0d of epoch %0d, lane reset at sample %0d, released by sample %0d",
+             code_in_epoch, model_epoch_of(target), model_sample_in_epoch(target), model_sample_in_epoch(release_done));
+    check(model_epoch_of(release_done) == model_epoch_of(target), "record mask: the lane reset ended after the tick");
+
+    // The cycle of that epoch skips every lane, then the restarted lanes dump again
+    read_whole_half = 1'b1;
+    collect_cycle(n_lanes, 1'b0);
+    slot = meas_count - 1;
+    check(meas_epoch[slot] == model_epoch_of(target),
+          $sformatf("record mask: cycle of epoch %0d collected, the lane reset was in epoch %0d", meas_epoch[slot],
+                    model_epoch_of(target)));
+    for (int n = 0; n < n_lanes; n++) begin
+      check(meas_lane[slot][n][3] == 32'd0 && meas_lane[slot][n][7] == 32'd0 && meas_skip[slot][n],
+            $sformatf("record mask: lane %0d used in epoch %0d the record that it wrote before the lane reset (dump word 7 %h, tag %h, LANE_SKIP %h)",
+                      n, meas_epoch[slot], meas_lane[slot][n][3], meas_lane[slot][n][7], meas_skip[slot]));
+    end
+    collect_cycle(n_lanes, 1'b0);
+    read_whole_half = 1'b0;
+    slot = meas_count - 1;
+    for (int n = 0; n < n_lanes; n++) begin
+      check(meas_lane[slot][n][3][30] && int'(meas_lane[slot][n][7][31:16]) == meas_epoch[slot],
+            $sformatf("record mask: lane %0d has no record in epoch %0d, the first after the lane reset", n, meas_epoch[slot]));
+    end
+  endtask
+
+  // Lanes leave a lane reset that was held across a tick on the band that they worked on, and the
+  // first tick after the release applies the band pending since before the reset. Lane 1 had L2
+  // pending and worked on L1, so its first record after the release integrates L1 up to that tick.
+  task automatic check_band_across_tick(input longint release_write, input int first_slot);
+    longint start;
+    int checked;
+    int records;
+    bit kept_band_power;
+    bit applied_band_power;
+    logic [31:0] tag;
+    m_band_write_sample[1] = -1;
+    m_kept_band[1] = 1'b0;
+    m_kept_band_set[1] = 1'b1;
+    for (int n = 0; n < n_lanes; n++) begin
+      seq0_code[n] = CODE_RATE_NOMINAL;
+      seq0_carr[n] = 32'd0;
+    end
+
+    // Start from lane 2, whose band did not change, then run lane 1 from the same sample
+    find_start_in(2, release_write + 4, 40, first_slot, 1'b0, start);
+    if (start < 0) begin
+      m_kept_band_set[1] = 1'b0;
+      return;
+    end
+    check_lane(1, start, 1'b0, start_slot, meas_count - 1, 1'b0, checked);
+    records = 0;
+    for (int s = start_slot; s < meas_count; s++) begin
+      check(meas_lane[s][1][3][31] == 1'b1,
+            $sformatf("band: lane 1 record of epoch %0d after the lane reset carries band %0d, the pending L2 applies at the first tick after the release",
+                      meas_epoch[s], meas_lane[s][1][3][31]));
+      records++;
+    end
+
+    // Compare the first record with both readings of a tick inside the reset
+    tag = meas_lane[start_slot][1][7];
+    model_first_record(1, start, 1'b0, seq0_code[1], seq0_carr[1], tag);
+    kept_band_power = model_power(m_dump[1][2], m_dump[1][3]) == meas_lane[start_slot][1][2];
+    m_kept_band[1] = 1'b1;
+    model_first_record(1, start, 1'b0, seq0_code[1], seq0_carr[1], tag);
+    applied_band_power = model_power(m_dump[1][2], m_dump[1][3]) == meas_lane[start_slot][1][2];
+    m_kept_band_set[1] = 1'b0;
+    check(!applied_band_power || kept_band_power,
+          $sformatf("band: lane 1's record of epoch %0d was integrated on L2 from the release, so the tick inside the lane reset applied the pending band",
+                    meas_epoch[start_slot]));
+    check(kept_band_power,
+          $sformatf("band: lane 1's record of epoch %0d does not match L1 kept up to the first tick after the release",
+                    meas_epoch[start_slot]));
+    $display("RESETS lane 1: %0d records after the lane reset across a tick compared with the model, first on L1 up to the tick: %0d, on L2 from the release: %0d",
+             records, kept_band_power, applied_band_power);
+  endtask
+
   // Each reset alone and together, in mid-traffic and in each cycle of a transfer between clocks
   task automatic run_resets();
     logic [63:0] rx;
@@ -722,7 +853,10 @@
     int cut;
     int landing;
     int before_slot;
-    watchdog_ns = 28.0e6;
+    longint code_in_epoch;
+    longint now_in_epoch;
+    longint band_write;
+    watchdog_ns = 34.0e6;
     power_up_and_mark();
 
     // Chip reset in each core cycle of a host rate transfer, then a transfer in the first frame
@@ -757,15 +891,19 @@
     end
     $display("RESETS chip resets in rate transfers and write frames done at %0d ns", $time);
 
-    // Lanes tracking with the filter running
+    // Lanes tracking with the filter running, enabled late in an epoch so that a lane reset
+    // fits between their code epochs and the next tick
     setup_player(0.12, 35000.0);
+    check_first_half();
     for (int n = 0; n < n_lanes; n++) host_rates(n, lane_host_code[n], lane_host_carr[n]);
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
+    wait_sample(next_at(sample_index + frame_samples() + 3, 30000) - frame_samples() - 3);
     setup_constellation(MAX_LANES, 0.12, sample_index + frame_samples() + 3, 1'b1);
     spi_write(REG_LANE_EN, 32'((1 << n_lanes) - 1));
     enable_sample = edge64_sample;
     snapshot_host_words();
     collect_cycle(n_lanes, 1'b0);
+    check_record_mask();
 
     // Lane reset in mid-cycle: a rate start is ignored, a lane enable is kept for its end
     landing = $urandom_range(0, 60);
@@ -801,7 +939,9 @@
     expect_read(REG_FILT_CYCLES, 32'd0, "FILT_CYCLES after a filter reset");
     check_host_words("a filter reset in mid-cycle");
     before_slot = meas_count;
+    read_whole_half = 1'b1;
     for (int c = 0; c < 2; c++) collect_cycle(n_lanes, 1'b0);
+    read_whole_half = 1'b0;
     check(meas_count == before_slot + 2 && meas_epoch[before_slot + 1] == meas_epoch[before_slot] + 1,
           "the filter did not restart on consecutive epochs after its reset");
 
@@ -828,10 +968,22 @@
     check(lane_band[1], "lane 1 is not on L2 for the lane reset");
     if (start >= 0) check_band_write(start, start_slot);
 
-    // Filter reset requested while a lane reset is held and a filter cycle still runs
+    // Filter reset requested while a lane reset is held and a filter cycle still runs. Lane 1,
+    // on L1 since the band write, first gets L2 pending clear of its code epoch, and the lane
+    // reset is held across the next tick.
+    code_in_epoch = longint'(meas_lane[meas_count - 1][1][3][15:0]);
     wait_status(ST_BUSY, 1'b1, 400, "cycle for the filter reset during a lane reset");
+    now_in_epoch = longint'(model_sample_in_epoch(sample_index));
+    if (code_in_epoch + 4 >= now_in_epoch && code_in_epoch <= now_in_epoch + 3 * frame_samples() + 100) begin
+      wait_sample(next_tick(sample_index) - SAMPLES_PER_EPOCH + code_in_epoch + 20);
+    end
+    spi_write(REG_LANE_BAND, 32'h0000_0AAA);
+    band_write = edge64_sample;
     $display("RESETS filter reset joining a lane reset during the cycle of epoch %0d, at %0d ns",
              model_epoch_of(sample_index) - 1, $time);
+    $display("RESETS lane 1 moved back to L2 at sample %0d of epoch %0d, its code epochs at sample %0d",
+             model_sample_in_epoch(band_write), model_epoch_of(band_write), code_in_epoch);
+    read_status(data);
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN | CTRL_LANE_RST);
     read_status(data);
     check(data[ST_LANE_RST] && !data[ST_FILT_RST] && data[ST_BUSY],
@@ -842,16 +994,23 @@
           $sformatf("STATUS %h with the filter reset joining the lane reset", data));
     spi_read(WIN_FILT + 10'd64, data);
     check(data == 32'd0, $sformatf("memory window read %h during the joined filter reset, expected 0", data));
+    tick = next_tick(sample_index);
+    wait_sample(tick + 200);
     spi_write(REG_CTRL, CTRL_IRQ_EN | CTRL_FILT_RUN);
+    release_write = edge64_sample;
     wait_status(ST_LANE_RST, 1'b0, 20, "lane reset release after the joined filter reset");
     wait_status(ST_FILT_RST, 1'b0, 20, "filter reset release after joining a lane reset");
+    $display("RESETS lane and filter resets held across the tick at sample %0d, released at %0d", tick, release_write);
     expect_read(REG_MEAS_PUB, 32'd0, "MEAS_PUB after the filter reset joined a lane reset");
     expect_read(REG_FILT_CYCLES, 32'd0, "FILT_CYCLES after the filter reset joined a lane reset");
     check_host_words("a filter reset joining a lane reset");
     before_slot = meas_count;
+    read_whole_half = 1'b1;
     for (int c = 0; c < 2; c++) collect_cycle(n_lanes, 1'b0);
+    read_whole_half = 1'b0;
     check(meas_count == before_slot + 2 && meas_epoch[before_slot + 1] == meas_epoch[before_slot] + 1,
           "the filter did not run on consecutive epochs after a filter reset joined a lane reset");
+    check_band_across_tick(release_write, before_slot);
 
     // Both host resets at their minimum length, landing near the half ready after a tick
     for (int i = 0; i < 3; i++) begin
@@ -863,8 +1022,10 @@
       wait_status(ST_LANE_RST, 1'b0, 20, "lane reset release near the half ready");
       wait_status(ST_FILT_RST, 1'b0, 20, "filter reset release near the half ready");
       before_slot = meas_count;
+      read_whole_half = 1'b1;
       collect_cycle(n_lanes, 1'b0);
       collect_cycle(n_lanes, 1'b0);
+      read_whole_half = 1'b0;
       check(meas_epoch[before_slot + 1] == meas_epoch[before_slot] + 1,
             $sformatf("epochs %0d then %0d published after a reset %0d samples after the tick",
                       meas_epoch[before_slot], meas_epoch[before_slot + 1], landing));

@@ -136,10 +136,16 @@
   longint m_epoch_zero = 0;
   bit     epoch_aligned = 1'b0;
 
+  // LANE_EN as last written, for the words that a filter cycle must give a disabled lane
+  logic [31:0] lane_en_written = '0;
+  realtime     lane_en_time = 0;
+
   task automatic chip_reset(input real length_ns);
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
+    lane_en_written = '0;
+    lane_en_time = $realtime;
     reset_release_sample = sample_index;
     m_epoch_zero = sample_index + 2;
     epoch_aligned = 1'b0;

@@ -43,6 +43,13 @@
   realtime     meas_busy_max [MAX_EPOCHS];
   bit          meas_busy_seen [MAX_EPOCHS];
   bit          meas_state_read [MAX_EPOCHS];
+  logic [31:0] meas_lane_en [MAX_EPOCHS];
+  bit          meas_lane_en_known [MAX_EPOCHS];
+
+  // Read the whole published half in the cycles that a run marks, after power-up and resets
+  bit          read_whole_half = 1'b0;
+  logic [31:0] half_words [128];
+  logic [9:0]  head_address [4] = '{REG_FILT_CYCLES, REG_LANE_SKIP, REG_MEAS_PUB, WIN_FILT + 10'd208};
 
   // Rates the sequencer sent, by lane and sequence number
   logic [31:0] seq_code [MAX_LANES][256];
@@ -134,13 +141,15 @@
     logic [31:0] status;
     logic [31:0] published;
     logic [31:0] again;
-    logic [31:0] word;
     realtime last_idle;
     realtime first_busy;
     realtime last_busy;
     realtime first_idle;
     bit idle_seen;
     bit busy_seen;
+    logic [31:0] head_words [4];
+    int offsets [128];
+    int count;
     int slot;
     int half_base;
     int reads;
@@ -195,25 +204,45 @@
       start_state_after_cycle = 1'b0;
     end
 
+    // The lane enables of the cycle are known when LANE_EN was last written before it began
+    meas_lane_en[slot] = lane_en_written;
+    meas_lane_en_known[slot] = lane_en_time < first_busy - (idle_seen ? 10.0 * sclk_period : 0.6e6);
+
     // Read the publication, then the published half, then the publication again
-    spi_read(REG_FILT_CYCLES, meas_cycles[slot]);
-    spi_read(REG_LANE_SKIP, meas_skip[slot]);
-    spi_read(REG_MEAS_PUB, published);
+    for (int i = 0; i < 4; i++) spi_read_known(head_address[i], head_words[i], "register after a filter cycle");
+    meas_cycles[slot] = head_words[0];
+    meas_skip[slot] = head_words[1];
+    published = head_words[2];
+    meas_seq[slot] = int'(head_words[3]);
     if (!published[1]) fail("MEAS_PUB not valid after a filter cycle");
     half_base = published[0] ? 128 : 0;
     meas_epoch[slot] = int'(published[31:16]);
     meas_half[slot] = int'(published[0]);
     check(status[31:16] == published[31:16],
           $sformatf("STATUS epoch %0d differs from MEAS_PUB epoch %0d", status[31:16], published[31:16]));
-    spi_read(WIN_FILT + 10'd208, word);
-    meas_seq[slot] = int'(word);
-    spi_read(WIN_MEAS + 10'(half_base), word);
-    check(word == 32'(meas_epoch[slot]),
-          $sformatf("measurement epoch word %0d differs from MEAS_PUB epoch %0d", word, meas_epoch[slot]));
-    spi_read(WIN_MEAS + 10'(half_base + 1), meas_applied[slot]);
+    if (read_whole_half) begin
+      lanes_to_read = MAX_LANES;
+      read_state = 1'b1;
+    end
+    count = 0;
+    for (int i = 0; i < 128; i++) begin
+      if (read_whole_half || i < 2 || (i >= 2 && i < 24 && read_state) || (i >= 32 && i < 32 + 8 * lanes_to_read)) begin
+        offsets[count++] = i;
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      spi_read_known(WIN_MEAS + 10'(half_base + offsets[i]), half_words[offsets[i]], "published half");
+    end
+    spi_read_known(REG_MEAS_PUB, again, "MEAS_PUB");
+    check(again == published, $sformatf("MEAS_PUB changed while its half was read: %h then %h", published, again));
+
+    // Take the words apart
+    check(half_words[0] == 32'(meas_epoch[slot]),
+          $sformatf("measurement epoch word %0d differs from MEAS_PUB epoch %0d", half_words[0], meas_epoch[slot]));
+    meas_applied[slot] = half_words[1];
     for (int n = 0; n < lanes_to_read; n++) begin
-      for (int k = 0; k < 8; k++) spi_read(WIN_MEAS + 10'(half_base + 32 + 8 * n + k), meas_lane[slot][n][k]);
-      if (meas_seq[slot] >= 0 && meas_seq[slot] < 256) begin
+      for (int k = 0; k < 8; k++) meas_lane[slot][n][k] = half_words[32 + 8 * n + k];
+      if (n < n_lanes && meas_seq[slot] >= 0 && meas_seq[slot] < 256) begin
         seq_code[n][meas_seq[slot]] = meas_lane[slot][n][5];
         seq_carr[n][meas_seq[slot]] = meas_lane[slot][n][6];
         seq_known[n][meas_seq[slot]] = 1'b1;
@@ -221,13 +250,103 @@
     end
     meas_state_read[slot] = read_state;
     if (read_state) begin
-      for (int i = 0; i < 22; i++) spi_read(WIN_MEAS + 10'(half_base + 2 + i), meas_state[slot][i]);
+      for (int i = 0; i < 22; i++) meas_state[slot][i] = half_words[2 + i];
     end
-    spi_read(REG_MEAS_PUB, again);
-    check(again == published, $sformatf("MEAS_PUB changed while its half was read: %h then %h", published, again));
     meas_count++;
     $display("CYCLE %0d epoch %0d half %0d seq %0d cycles %0d skip %h", slot, meas_epoch[slot], meas_half[slot],
              meas_seq[slot], meas_cycles[slot], meas_skip[slot]);
+    if (read_whole_half) begin
+      check_whole_half(meas_epoch[slot], meas_skip[slot], meas_lane_en[slot], meas_lane_en_known[slot],
+                       $sformatf("half %0d of epoch %0d", meas_half[slot], meas_epoch[slot]));
+    end
+  endtask
+
+  // Judge a whole half in a process of its own, like the models, so that runs stay short to compile
+  int          half_calls = 0;
+  int          half_served = 0;
+  int          half_epoch;
+  logic [31:0] half_skip;
+  logic [31:0] half_enable;
+  bit          half_enable_known;
+  string       half_what;
+
+  always @(half_calls) begin
+    if (half_calls > 0) check_half(half_words, half_epoch, half_skip, half_enable, half_enable_known, half_what);
+    half_served = half_calls;
+  end
+
+  task automatic check_whole_half(input int epoch, input logic [31:0] skip, input logic [31:0] lane_enable,
+                                  input bit enable_known, input string what);
+    half_epoch = epoch;
+    half_skip = skip;
+    half_enable = lane_enable;
+    half_enable_known = enable_known;
+    half_what = what;
+    #0.001;
+    half_calls++;
+    wait (half_served == half_calls);
+  endtask
+
+  // Check every word of a published half against the measurement layout of the sequencer
+  // document: words 24 to 31 are 0, a lane at or above N_LANES or disabled has eight zero
+  // words, and an enabled lane has either a record of the epoch or zero dump words
+  task automatic check_half(input logic [31:0] words [128], input int epoch, input logic [31:0] skip,
+                            input logic [31:0] lane_enable, input bit enable_known, input string what);
+    logic [31:0] lane_words [8];
+    logic [31:0] lanes;
+    string reason;
+    int zero_lanes;
+    int record_lanes;
+    bit record;
+    bit zero_dump;
+    lanes = 32'((1 << n_lanes) - 1);
+    zero_lanes = 0;
+    record_lanes = 0;
+
+    // Epoch, updates applied and LANE_SKIP
+    check(words[0] == 32'(epoch), $sformatf("%s: word 0 is %h, not the epoch", what, words[0]));
+    check((words[1] & ~(32'h0FFF_0FFF & {lanes[15:0], lanes[15:0]})) == 32'd0,
+          $sformatf("%s: word 1 is %h, with bits set outside the updates of lanes below N_LANES", what, words[1]));
+    check(skip == (lanes & ~{20'd0, words[1][11:0]}),
+          $sformatf("%s: LANE_SKIP %h does not mark exactly the lanes without a code update (word 1 %h)", what, skip,
+                    words[1]));
+    for (int i = 24; i < 32; i++) begin
+      if (words[i] != 32'd0) begin
+        fail($sformatf("%s: word %0d is %h, not 0", what, i, words[i]));
+        break;
+      end
+    end
+
+    // Lane words
+    for (int n = 0; n < MAX_LANES; n++) begin
+      for (int k = 0; k < 8; k++) lane_words[k] = words[32 + 8 * n + k];
+      zero_dump = (lane_words[0] | lane_words[1] | lane_words[2] | lane_words[3] | lane_words[4] | lane_words[7]) == 32'd0;
+      if (n >= n_lanes || (enable_known && !lane_enable[n])) begin
+        reason = n >= n_lanes ? "at or above N_LANES" : "disabled";
+        check(zero_dump && (lane_words[5] | lane_words[6]) == 32'd0,
+              $sformatf("%s: lane %0d, %s, holds words %0d to %0d %h %h %h %h %h %h %h %h, not 0", what, n, reason, 32 + 8 * n,
+                        39 + 8 * n, lane_words[0], lane_words[1], lane_words[2], lane_words[3], lane_words[4],
+                        lane_words[5], lane_words[6], lane_words[7]));
+        zero_lanes++;
+        continue;
+      end
+      if (!enable_known) continue;
+      record = lane_words[3][30];
+      if (record) begin
+        check(lane_words[3][29:16] == 14'd0 && int'(lane_words[7][31:16]) == epoch,
+              $sformatf("%s: lane %0d holds dump word 7 %h and tag %h, not a record of epoch %0d", what, n, lane_words[3],
+                        lane_words[7], epoch));
+        record_lanes++;
+      end else begin
+        check(zero_dump, $sformatf("%s: lane %0d has no record, yet words %0d to %0d and %0d are %h %h %h %h %h and %h",
+                                   what, n, 32 + 8 * n, 36 + 8 * n, 39 + 8 * n, lane_words[0], lane_words[1],
+                                   lane_words[2], lane_words[3], lane_words[4], lane_words[7]));
+        check(skip[n] && !words[1][n] && !words[1][16 + n],
+              $sformatf("%s: lane %0d has no record, yet was updated (word 1 %h, LANE_SKIP %h)", what, n, words[1], skip));
+      end
+    end
+    reason = enable_known ? "" : ", lane enables changed near the cycle";
+    $display("HALF %s: all 128 words read, %0d lanes with a record, %0d lanes zero%s", what, record_lanes, zero_lanes, reason);
   endtask
 
   // Check the cycle count against the limit and the busy window seen in STATUS

@@ -61,6 +61,16 @@
     logic [63:0] rx;
     spi_frame({1'b1, 5'd0, address, 16'h0000, data}, 64, rx);
     if (spi_check_miso && rx != 64'd0) fail($sformatf("MISO not 0 in a write of 0x%03h", address));
+    if (address == REG_LANE_EN) begin
+      lane_en_written = data & 32'h0000_0FFF;
+      lane_en_time = edge64_time;
+    end
+  endtask
+
+  // Read a word that the bench judges, which must have no unknown bit
+  task automatic spi_read_known(input logic [9:0] address, output logic [31:0] data, input string what);
+    spi_read(address, data);
+    if ($isunknown(data)) fail($sformatf("%s: 0x%03h read %h, which has unknown bits", what, address, data));
   endtask
 
   task automatic expect_read(input logic [9:0] address, input logic [31:0] expected, input string what);

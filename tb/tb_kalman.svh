@@ -16,6 +16,7 @@
   logic [31:0] k_code [MAX_LANES];
   logic [31:0] k_carr [MAX_LANES];
   logic [1:0]  k_flags [MAX_LANES];
+  bit          k_used [MAX_LANES];
   logic [31:0] k_x_updated [22];
   logic [31:0] k_applied;
   logic [31:0] k_skip;
@@ -163,13 +164,18 @@
     k_xs = k_x;
     enabled = lane_enable & 32'((1 << n_lanes) - 1);
 
-    // Discriminators and residuals
+    // Discriminators and residuals. A lane's record is used only where the lane model wrote one
+    // in the epoch, which is what the dump writer's mask of the half records.
     for (int n = 0; n < MAX_LANES; n++) begin
       k_flags[n] = 2'b00;
       k_rc[n] = 32'd0;
       k_rf[n] = 32'd0;
+      k_pp[n] = 32'd0;
+      k_code[n] = 32'd0;
+      k_carr[n] = 32'd0;
       tag = meas_lane[slot][n][7];
-      if (!enabled[n] || int'(tag[31:16]) != meas_epoch[slot] || !record_known[slot][n]) continue;
+      k_used[n] = enabled[n] && record_known[slot][n] && int'(tag[31:16]) == meas_epoch[slot];
+      if (!k_used[n]) continue;
       for (int k = 0; k < 6; k++) values[k] = fp32::from_int(record_iq[slot][n][k]);
       k_pp[n] = fp32::fma(values[3], values[3], fp32::fma(values[2], values[2], 32'd0));
       power_early = fp32::fma(values[1], values[1], fp32::fma(values[0], values[0], 32'd0));
@@ -295,15 +301,20 @@
       check(meas_skip[s] == k_skip, $sformatf("epoch %0d: LANE_SKIP %h, filter model %h", meas_epoch[s], meas_skip[s], k_skip));
       check(meas_half[s] == k_pub, $sformatf("epoch %0d: published half %0d, filter model %0d", meas_epoch[s], meas_half[s], k_pub));
       for (int n = 0; n < n_lanes; n++) begin
-        if (!lane_enable[n]) continue;
         check(meas_lane[s][n][5] == k_code[n] && meas_lane[s][n][6] == k_carr[n],
               $sformatf("lane %0d epoch %0d: rate words %h %h, filter model %h %h", n, meas_epoch[s],
                         meas_lane[s][n][5], meas_lane[s][n][6], k_code[n], k_carr[n]));
         compared++;
-        if (int'(meas_lane[s][n][7][31:16]) != meas_epoch[s] || !record_known[s][n]) continue;
         check(meas_lane[s][n][0] == k_rc[n] && meas_lane[s][n][1] == k_rf[n] && meas_lane[s][n][2] == k_pp[n],
               $sformatf("lane %0d epoch %0d: residuals %h %h and power %h, filter model %h %h %h", n, meas_epoch[s],
                         meas_lane[s][n][0], meas_lane[s][n][1], meas_lane[s][n][2], k_rc[n], k_rf[n], k_pp[n]));
+        compared++;
+
+        // A lane without a record used has zero dump words
+        if (k_used[n]) continue;
+        check((meas_lane[s][n][3] | meas_lane[s][n][4] | meas_lane[s][n][7]) == 32'd0,
+              $sformatf("lane %0d epoch %0d: no record used, yet dump words %h %h and tag %h", n, meas_epoch[s],
+                        meas_lane[s][n][3], meas_lane[s][n][4], meas_lane[s][n][7]));
         compared++;
       end
       if (meas_state_read[s]) begin

@@ -136,11 +136,16 @@
     return int'(signed'(low));
   endfunction
 
+  // Band that a lane worked on when a lane reset began, where a run had a band change pending
+  bit          m_kept_band [MAX_LANES];
+  bit          m_kept_band_set [MAX_LANES];
+
   // Clear a lane as the chip or lane reset does, to start at the given sample
   // with the given pending rates when it is enabled there. A lane enabled at the
   // start comes from the chip reset, which clears its active band. A lane that
-  // leaves a lane reset enabled keeps the band it worked on, which the runs hold
-  // at its LANE_BAND bit.
+  // leaves a lane reset enabled keeps the band it worked on, which is its LANE_BAND
+  // bit unless a run set a kept band. The model starts at the release, so a tick
+  // inside the reset applies nothing, and the first tick after it applies the band.
   function automatic void model_reset(input int lane, input longint start_sample, input bit band,
                                       input bit enable_start, input logic [31:0] start_code,
                                       input logic [31:0] start_carr);
@@ -151,7 +156,7 @@
     for (int k = 0; k < 6; k++) m_acc[lane][k] = 0;
     m_code_rate[lane] = CODE_RATE_NOMINAL;
     m_carr_rate[lane] = '0;
-    m_band[lane] = enable_start ? 1'b0 : band;
+    m_band[lane] = enable_start ? 1'b0 : (m_kept_band_set[lane] ? m_kept_band[lane] : band);
     m_band_pending[lane] = band;
     m_start[lane] = enable_start;
     m_start_code[lane] = start_code;
