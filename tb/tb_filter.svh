@@ -365,3 +365,33 @@
       end
     end
   endtask
+
+  // Print the window of steady tracking for the power figures: the epochs whose records every
+  // lane had used in their own cycle, where the cycle of the epoch before, which runs inside the
+  // epoch, used every lane as well. Its ends are the ticks as epoch_irq rises.
+  task automatic report_track_window(input logic [31:0] lanes);
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    for (int s = 1; s < meas_count; s++) begin
+      if ((meas_skip[s] & lanes) == 32'd0 && (meas_skip[s - 1] & lanes) == 32'd0 && meas_epoch[s] == meas_epoch[s - 1] + 1) begin
+        if (first < 0) first = meas_epoch[s];
+        last = meas_epoch[s];
+      end else if (first >= 0) begin
+        break;
+      end
+    end
+    if (first < 0) begin
+      fail("no epoch in which every lane was used by two filter cycles in a row");
+      return;
+    end
+    if (!tick_time.exists(first) || !tick_time.exists(last + 1)) begin
+      fail($sformatf("epoch_irq was not seen at the ticks that open epochs %0d and %0d", first, last + 1));
+      return;
+    end
+    $display("TRACK every lane used in the cycles of epochs %0d to %0d, ticks at %.1f and %.1f ns", first - 1, last,
+             tick_time[first], tick_time[last + 1]);
+    $display("FIGURE track_start_ns %0d", longint'(tick_time[first]));
+    $display("FIGURE track_end_ns %0d", longint'(tick_time[last + 1]));
+  endtask

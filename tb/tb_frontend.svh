@@ -20,6 +20,7 @@
   longint       pps_high_samples = 0;
   longint       pps_width_last = 0;
   bit           irq_seen_high = 1'b0;
+  realtime      tick_time [int];
   bit           pps_seen_high = 1'b0;
 
   int          band_mode [2] = '{BAND_SIGNAL, BAND_SIGNAL};
@@ -119,6 +120,7 @@
     if (epoch_irq === 1'b1 && !irq_seen_high) begin
       irq_rise_sample = sample_index;
       irq_rise_count++;
+      tick_time[model_epoch_of(sample_index)] = $realtime;
     end
     irq_seen_high = (epoch_irq === 1'b1);
     if (pps === 1'b1) begin

@@ -370,6 +370,7 @@
     for (int s = 2; s < meas_count; s++) begin
       check((meas_skip[s] & 32'((1 << n_lanes) - 1)) == 32'd0, $sformatf("lanes skipped in epoch %0d: %h", meas_epoch[s], meas_skip[s]));
     end
+    report_track_window(32'((1 << n_lanes) - 1));
 
     // Carrier rates move toward the truth of the synthetic signal
     first_error_sum = 0.0;
