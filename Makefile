@@ -95,6 +95,7 @@ clean-layout:
 -include tests/bist_fault/bist_fault.mk
 -include tests/lanes/lanes.mk
 -include tests/covloop/covloop.mk
+-include tests/fourstate/fourstate.mk
 
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
 .PHONY: signoff

@@ -53,6 +53,10 @@ check bist_fault_self_test make --no-print-directory bist-fault-self-test
 check covloop make --no-print-directory covloop-test
 check covloop_self_test make --no-print-directory covloop-self-test
 
+# Testbench runs in four states, and the test's own failure on bad runs
+check four_state make --no-print-directory four-state-test
+check four_state_self_test make --no-print-directory four-state-self-test
+
 # Filter cycle at the lane-count range, and the test's own failure on bad logs
 check lanes make --no-print-directory lanes-test
 check lanes_self_test make --no-print-directory lanes-self-test

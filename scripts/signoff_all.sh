@@ -49,8 +49,9 @@ check scan_shift make --no-print-directory scan-sim LAYOUT_DIR="$layout"
 check reset_unknowns python3 scripts/reset_xcheck.py --netlist "$layout/9_eco.v" --work build/signoff/xcheck
 check bist_final env BIST_WORK=build/signoff/bist bash scripts/bist_netlist_sim.sh "$layout/9_eco.v"
 
-# Hold the lane-count range, the BIST failure reports and the covariance loop latency
-for runner in tests/lanes/run.sh tests/bist_fault/run.sh tests/covloop/run.sh; do
+# Hold the lane-count range, the BIST failure reports, the covariance loop latency and the
+# testbench's four-state runs
+for runner in tests/lanes/run.sh tests/bist_fault/run.sh tests/covloop/run.sh tests/fourstate/run.sh; do
   if [ -f "$runner" ]; then
     check "$(dirname "$runner" | xargs basename)" bash "$runner"
   else

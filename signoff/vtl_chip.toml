@@ -123,10 +123,13 @@ scheme = "qualified"
 from = ["u_core.u_rate_xfer.held_index", "u_core.u_rate_xfer.xfer_seq", "u_core.u_rate_xfer.xfer_word0", "u_core.u_rate_xfer.xfer_word1"]
 reason = "loaded with request_toggle and held until the acknowledge returns; the sample side takes them, through the lane-control enables and the pending-rate clock gates, only in the clock in which the synchronized request toggle differs from request_seen"
 
-# Power over the filter's run with every lane tracking
+# Power over the workload's filter cycles with every lane tracking, which the run brackets
+# with its own figures, so that set-up and acquisition do not dilute the peak
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "track_start_ns"
+to_ns = "track_end_ns"
 
 # Tester budgets for the scan pads in shift mode
 [[timing.port]]
