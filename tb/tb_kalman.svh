@@ -26,7 +26,7 @@
 
   // Records that the lane model gave for each collected cycle
   int          record_iq [MAX_EPOCHS][MAX_LANES][6];
-  bit          record_known [MAX_EPOCHS][MAX_LANES];
+  bit          record_known [MAX_EPOCHS][MAX_LANES] = '{default: '{default: 1'b0}};
 
   function automatic int tri_index(input int i, input int j);
     int row;

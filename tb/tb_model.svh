@@ -138,7 +138,7 @@
 
   // Band that a lane worked on when a lane reset began, where a run had a band change pending
   bit          m_kept_band [MAX_LANES];
-  bit          m_kept_band_set [MAX_LANES];
+  bit          m_kept_band_set [MAX_LANES] = '{default: 1'b0};
 
   // Clear a lane as the chip or lane reset does, to start at the given sample
   // with the given pending rates when it is enabled there. A lane enabled at the
