@@ -78,7 +78,8 @@
    "+test=dr1",
    "+test=dr2",
    "+test=dr5",
-   "+test=review +seed=3"
+   "+test=review +seed=3",
+   "+test=probes"
   ]
  },
  "spec": "doc/plan.rst",
