@@ -142,6 +142,49 @@ foreach iterm $test_inputs {
     puts "cts: [$mux getName]/A1 on [$best getName], [expr {$best_distance / $dbu}] um away"
 }
 
+# Measure the half perimeter of a net
+proc span {net} {
+    set x1 1e12
+    set y1 1e12
+    set x2 -1e12
+    set y2 -1e12
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set x1 [expr {min($x1, $x)}]
+        set y1 [expr {min($y1, $y)}]
+        set x2 [expr {max($x2, $x)}]
+        set y2 [expr {max($y2, $y)}]
+    }
+    return [expr {($x2 - $x1) + ($y2 - $y1)}]
+}
+
+# Route the nets above the leaves that span 200 um or more twice as wide and twice as far apart
+# The builder's own rule doubles the spacing of the top levels only, and the branch nets below
+# them ran 300 to 1,200 um at minimum spacing. OpenRCX's rules hold one width a layer, so the
+# checklist sees the spacing (less coupling) but not the lower resistance of the wider wire.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+set pending [list $core_root]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[$net getFirstOutput] ne "NULL" && ![string match clknet_leaf_* [$net getName]]
+            && [span $net] >= 200 * $dbu} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|slgcp)} [$master getName]]} {
+            set output [expr {[string match sg13g2_slgcp* [$master getName]] ? "GCLK" : "X"}]
+            lappend pending [[[$iterm getInst] findITerm $output] getNet]
+        }
+    }
+}
+puts "cts: $trunk_nets clk_core tree nets of 200 um or more routed with the clock_trunk rule"
+
 # Stop on any clock mux with an open input
 foreach inst [$block getInsts] {
     if {![string match sg13g2_mux2* [[$inst getMaster] getName]]} {
