@@ -193,12 +193,11 @@ foreach leaf $early_leaves {
         }
     }
     # A delay buffer before one sink adds about 0.1 ns, so it goes only where that stays in the window
-    foreach name $names {
-        if {[dict exists $sink_pins $name]} {
-            set arrival [sink_arrival [dict get $sink_pins $name]]
-            if {$arrival < $low && $arrival + $delay_step <= $high} {
-                lappend delay_pins [dict get $sink_pins $name]
-            }
+    set name [lindex $names 0]
+    if {[llength $names] == 1 && [dict exists $sink_pins $name]} {
+        set arrival [sink_arrival [dict get $sink_pins $name]]
+        if {$arrival < $low && $arrival + $delay_step <= $high} {
+            lappend delay_pins [dict get $sink_pins $name]
         }
     }
 }
@@ -206,12 +205,11 @@ foreach resize $resizes {
     puts "eco: resize clock buffer $resize"
 }
 
-# Leave a spread that many sinks share to the tree, since a buffer for each would cost more than it mends
-set outlier_limit [expr {max(20, [dict size $arrivals] / 100)}]
-if {[llength $delay_pins] > $outlier_limit} {
-    puts "eco: [llength $delay_pins] sinks still early, over $outlier_limit, so none gets a delay buffer"
-    set delay_pins {}
-}
+# Give a delay buffer only to an early sink alone on its leaf buffer
+# A spread that the sinks of one leaf share stays with the tree. Delay buffers before each of
+# eight early sinks on one leaf made them the latest sinks, at 1.488 ns on OpenRCX. The scan lockup
+# latch, alone on a leaf, stayed 150 ps before the median with that leaf at sg13g2_buf_1.
+puts "eco: [llength $delay_pins] early sinks alone on their leaf buffers get a delay buffer"
 set ordered [lsort -real [lmap pin [dict values $sink_pins] {sink_arrival $pin}]]
 puts "eco: clk_core sinks from [format %.3f [lindex $ordered 0]] to [format %.3f [lindex $ordered end]] ns after resizing,\
     [llength $delay_pins] early sinks left for delay buffers"
