@@ -530,6 +530,30 @@ at the slow corner (``sg13g2_buf_8`` into 0.15 pF takes 0.22 ns) and 0.13 to
 0.22 ns in the input pad, the estimate is about 1.3 to 1.5 ns, close to the
 target. The tree is measured on the first clock tree run.
 
+On the layout, a root ``sg13g2_buf_16`` sits next to the pad, because the
+pad's core-side output slows quickly with load (0.13 ns into 24 fF, 0.21 ns
+into 96 fF). From the root a trunk of about 1.3 mm on Metal4 and Metal5 reaches
+the centre of the tree and feeds the branch buffers and the filter datapath's
+clock gate. Five levels of ``sg13g2_buf_16`` and ``sg13g2_buf_8`` lie below,
+with at most eight sinks on a leaf. Every tree net above the leaves that spans
+200 um or more is routed with twice the width and spacing. The checklist's
+extraction holds one width per layer, so it sees the lower coupling of those
+nets but not their lower resistance.
+
+The latest sinks are the BIST engines, the host bridge's capture registers and
+the macro clock pins in the south-east of the core, and the sequencer's register
+file comes next. In the layout run that introduced the wide nets, the latest
+sink's 1.47 ns were 0.126 ns in the input pad, 0.138 ns in the root buffer,
+75 ps of trunk wire and 0.16 to 0.23 ns in each of the five levels below.
+
+The routed ECO pulls outlying sinks into a window of 45 ps about the median,
+capped at 1.42 ns on the router's own extraction, which reads 35 to 56 ps
+earlier than the checklist's. It resizes the tree buffers above late sinks and
+the leaf buffers of early ones, and puts a delay buffer only before an early
+sink that is alone on its leaf, such as a scan lockup latch. A spread that the
+sinks of one leaf share is left to the tree. The checklist's figures of the
+signed-off layout are in the README's table.
+
 ``clk_smp`` enters at mid-west through its test mux and covers the lanes (611
 registers each), the epoch timer, the dump writer, the sample end of the rate
 transfer and port A of ``u_mem_dump``, about 5,100 sinks at 8 lanes. The
