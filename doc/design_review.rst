@@ -233,7 +233,26 @@ layout runs and the other documents.
   without first quiescing the sequencer's memories. It was found by reasoning. The reset
   controller now returns to its quiesce state for a request that joins during the hold, its
   assertions fail a run that breaks the order, and the testbench's resets run drives the case.
-* After power-up the dump buffer holds random words. Before a lane's first dump, a stale word
-  whose tag carries the current filter epoch (about 1 in 65,536) would be taken as that lane's
-  record. This was found by reasoning and is not tested, and in four-state simulation the unknown
-  words stall the sequencer at its first tag test.
+* After power-up the dump buffer holds random words, and before a lane's first dump a stale word
+  whose tag carried the current filter epoch would have been taken as that lane's record. The
+  same held for a record written before a lane reset or a BIST run, and for one 65,536 epochs
+  old. It was found by reasoning. The dump writer now keeps a mask of the records written in
+  each half's epoch and hands it over with the half ready, and the sequencer reads a lane's tag
+  only when its bit is set. The resets run's record-mask case fails on the RTL before the change
+  and passes on it. The 65,536-epoch case is not simulated.
+* A tick that fell inside a lane reset applied a lane's pending band. It was found by reading
+  the RTL. The lanes now apply nothing while in reset, as the interface document states. The
+  resets run holds a lane reset across a tick with a band change pending, and fails on the RTL
+  before the change.
+* A published measurement half left the words of disabled lanes unwritten, so the host read
+  random words after power-up and the resets run failed four-state. The sequencer now writes
+  every word of the half in its cycle. The resets run reads every word of each published half
+  against the sequencer document, and ``tests/fourstate/run.sh`` runs the resets and workload
+  runs four-state in the event simulator.
+* Placement and the slew repairs strung the reset nets into chains of up to 25 buffers,
+  because only the ``func`` mode, where the resets have slack, was timed there. The reset nets
+  are now built as planned trees in a stage of their own (plan, "Reset distribution").
+* The placer left 17% of the covariance path's registers outside the band between the strip
+  pairs, with strip pin nets up to 1,103 um. A region now holds them during global placement,
+  and the floorplan check holds the band share and the pin nets (plan, "Strip block and
+  band").
