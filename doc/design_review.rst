@@ -130,7 +130,8 @@ First review
        and the strip block about 638 um high.
      - Placement density map of the band in the run record and global route
        with no overflow there.
-     - tested: band cell density 58.4% at placement, routed with no marker
+     - tested: band cell density 67.7% at placement with the covariance path held in the band
+       (99.9% of its registers), routed with no marker
 
 Second review
 -------------
@@ -220,7 +221,7 @@ layout runs and the other documents.
 
 * The standard cells come to about 870,000 um2 at eight lanes (run *First placement at full
   size*), against the first estimate of 800,000 um2 at ten, so the core is 1,531 um a side.
-* The filter cycle takes 21,497 core cycles at eight lanes in the testbench's workload run,
+* The filter cycle takes 21,655 core cycles at eight lanes in the testbench's workload run,
   about 1.2 times the first per-lane estimate, because the engine does not overlap its
   instructions. It stays well within the 70,000-cycle limit.
 * The kit's fast SRAM Liberty is characterized at -55 C, the standard cells' fast corner at

@@ -119,3 +119,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 74
      - 0 router markers; DRC 0
      - 1,154,600
+   * - Whole sign-off on the frozen outline (13)
+     - GDS, whole sign-off
+     - +0.656
+     - 0
+     - +0.091
+     - 167
+     - 0 router markers; DRC 0
+     - 1,173,400
