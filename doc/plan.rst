@@ -505,10 +505,16 @@ the TopMetal1 stripes. Signals use Metal1 to Metal5 only.
 
 The static drop limit is 2% per rail at 1.25 times the peak workload's power
 (all lanes tracking, the filter running every epoch). Drop is linear in
-current, so the limit is 1.6% at the workload's own power, with the pads as the
-only sources. The stripe widths and pitch are set by the power grid script and
+current, so the limit is 1.6% at the peak power, with the pads as the only
+sources. The stripe widths and pitch are set by the power grid script and
 checked by the static analysis of the sign-off on the activity of the workload
-run. No power figure exists yet.
+run. The peak is taken over a window of that run, not over the whole of it,
+because the set-up and acquisition epochs at its start draw less. The run
+prints the window as the figures ``track_start_ns`` and ``track_end_ns``: the
+epoch whose records and whose preceding filter cycle used every lane, with a
+filter cycle running inside it. In the whole sign-off on the frozen outline the
+window gave 30.2 mW (26.1 mW over the whole run) and a drop of 0.215% on VSS,
+which is 0.269% at 1.25 times that power, against the 2% limit.
 
 Clock structure
 ---------------
