@@ -4,7 +4,11 @@
   localparam int PROBE_RATE_LANE = 7;
   localparam int PROBE_STALL_CYCLES = 20000;
 
-  bit probe_paused = 1'b0;
+  bit     probe_paused = 1'b0;
+  longint probe_edges = 0;
+
+  // Count fe_clk edges as the design sees them, including one that a release may give at once
+  always @(posedge fe_clk) probe_edges++;
 
   // Stop fe_clk low after a falling edge. Every sample-clock register holds, so a transfer that has
   // reached the sample side waits, and the next edges after the release are counted exactly.
@@ -53,18 +57,20 @@
   // starts from half-chip 0 and writes no record for a whole code period.
   task automatic probe_lane_epoch(output longint reenable_tick);
     longint wrap;
+    longint first;
 
     // Enable the lane with the sample clock stopped, so that its first sample is the fourth edge
     pause_sample_clock();
     spi_write(REG_LANE_EN, 32'(1 << PROBE_LANE));
     core_cycles(60);
+    first = probe_edges;
     resume_sample_clock();
     wrap = samples_to_wrap(CODE_RATE_NOMINAL);
     $display("PROBES lane %0d enabled at sample %0d, its code epoch flag rises after sample %0d",
              PROBE_LANE, sample_index, wrap);
 
     // Stop the clock so that the disable lands in the lane's last edge before the epoch sample
-    repeat (int'(wrap)) @(posedge fe_clk);
+    wait (probe_edges >= first + wrap);
     pause_sample_clock();
     spi_write(REG_LANE_EN, 32'd0);
     core_cycles(60);
@@ -130,25 +136,24 @@
     wait_status(ST_BUSY, 1'b0, 20, "end of the held filter cycle");
   endtask
 
-  // Lane 6 had no code epoch in the filter epoch that it was enabled in
+  // Lane 6 had no code epoch in the filter epoch that it was enabled in, so its measurement words
+  // 32 + 8n to 36 + 8n and its tag word are written 0
   task automatic check_probe_half(input int epoch);
     logic [31:0] published;
     logic [31:0] skip;
     logic [31:0] data;
-    int base;
+    int address;
     spi_read(REG_MEAS_PUB, published);
     check(published[1] == 1'b1 && int'(published[31:16]) == epoch,
           $sformatf("MEAS_PUB %h, expected epoch %0d published", published, epoch));
     spi_read(REG_LANE_SKIP, skip);
     check(skip[PROBE_LANE] == 1'b1, $sformatf("LANE_SKIP %h: lane %0d got an update with no code epoch", skip, PROBE_LANE));
-
-    // Words 32 + 8n to 36 + 8n and the tag are 0 for a lane without a matching record
-    base = 128 * int'(published[0]) + 32 + 8 * PROBE_LANE;
     for (int word = 0; word < 8; word++) begin
       if (word == 5 || word == 6) continue;
-      spi_read(WIN_MEAS + 10'(base + word), data);
-      check(data == 32'd0, $sformatf("lane %0d measurement word %0d is %h in epoch %0d, expected 0 with no record",
-                                     PROBE_LANE, 32 + 8 * PROBE_LANE + word, data, epoch));
+      address = 32 + 8 * PROBE_LANE + word;
+      spi_read(WIN_MEAS + 10'(128 * int'(published[0]) + address), data);
+      check(data == 32'd0, $sformatf("lane %0d measurement word %0d is %h in epoch %0d, in which the lane had no code epoch",
+                                     PROBE_LANE, address, data, epoch));
     end
   endtask
 
