@@ -9,9 +9,12 @@ its measurement half. The layout holds the covariance path in the band between t
 and builds the reset nets as planned trees. The core side is now the fixed figure of RTL freeze,
 and the power window covers only the filter cycles with every lane tracking.
 
-The run started from an empty ``build/`` in a fresh clone of commit 7a3baf6. ``make gds``
-took 4.4 minutes from synthesis to the filled GDS on four threads, and ``make signoff
-SIGNOFF_ARGS=--record`` then took 39 minutes on eight threads.
+The layout was built from an empty ``build/`` in a fresh clone of commit 7a3baf6: ``make gds``
+took 4.4 minutes from synthesis to the filled GDS on four threads. The clone was then brought
+to commit 3598fbf, which adds only the bench's probes run and documents, so every stage stayed
+up to date, and ``make signoff SIGNOFF_ARGS=--record`` took 46 minutes on eight threads. A
+whole run at 7a3baf6 before it gave the same figures except 23 of 30 mutants and 35.6 s
+of bench runs.
 
 .. code-block:: text
 
@@ -24,7 +27,7 @@ SIGNOFF_ARGS=--record`` then took 39 minutes on eight threads.
    OPEN  routing      5 of 6 items passed
            fail top_layer: 30 nets above Metal5: clk_core on TopMetal2 at 938.000 2186.000 um, ...
    OPEN  mutants      1 of 2 items passed
-           fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
    figures: bench_filter_cycles=21655 synth_cells=48875 die_area_um2=5.2487e+06
             setup_slack_ns=0.655507 hold_slack_ns=0.090574 power_mw=30.2255
             core_side_difference_um=-0.18
@@ -99,13 +102,13 @@ included, was 26.1 mW in the previous run.
      - 27
    * - Bench runs, time of all runs
      - 8 runs, 26 s
-     - 9 runs, 35.6 s
+     - 9 runs, 36.0 s
    * - Coverage, lines and branches
      - 98.1%, 97.4%
      - 98.1%, 97.5%
    * - Mutants caught (all, control)
      - 22 of 30, 17 of 20
-     - 23 of 30, 17 of 20
+     - 24 of 30, 17 of 20
    * - Filter cycle, 8 lanes (bench)
      - 21,499
      - 21,655
@@ -145,8 +148,10 @@ band figures are from ``scripts/check_floorplan.py`` on ``4_place.def`` and ``6_
 this run. Global routing now overflows by 167 (mostly by the south-east memory column), and
 detailed routing ends with no marker.
 
-Two items stay open, so the chip is not signed off. The benches catch 23 of 30 drawn mutants
-against 26; the seven survivors and what each needs are in ``signoff/pending``. The routing
+Two items stay open, so the chip is not signed off. The benches catch 24 of 30 drawn mutants
+against 26. The probes run caught the inverted lane-control flag and lane 6's unreset
+code-epoch flag. The six survivors, with the input each would need and why none is given or
+built, are in ``signoff/pending``. The routing
 check still counts the bond pads of the 30 signal pads, which are the chip's ports on
 TopMetal2, as nets above Metal5. It was tried again with signoff 1.6d and gave the same result.
 It stays a tool row, and ``scripts/check_signal_layers.py`` finds every routed signal wire on
