@@ -54,7 +54,8 @@ gds: eco
 	$(call stage,gds,$(STAMPS)/eco.sha scripts/gds_merge.py scripts/fill.py,$(FINAL_GDS),\
 	    python3 scripts/gds_merge.py $(FINAL_DEF) $(FINAL_GDS) --top $(TOP) --work $(LAYOUT_DIR)/gds_work > $(LAYOUT_DIR)/gds.log 2>&1 && cat $(LAYOUT_DIR)/gds.log)
 
-# Measure the checklist figures on the final DEF and GDS; every script runs, and any miss fails
+# Measure the checklist figures on the final DEF and GDS, and match the GDS's instances to the DEF's;
+# every script runs, and any miss fails
 checklist: gds
 	@mkdir -p $(CHECKLIST_DIR)
 	@status=0; \
@@ -62,10 +63,11 @@ checklist: gds
 	python3 scripts/check_spares.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_chains.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_seal_ring.py $(FINAL_GDS) --top $(TOP) || status=1; \
+	python3 scripts/check_gds_instances.py $(FINAL_DEF) $(FINAL_GDS) --top $(TOP) || status=1; \
 	python3 scripts/check_clocks.py $(FINAL_DEF) --jobs $(THREADS) --log-dir $(CHECKLIST_DIR)/clocks || status=1; \
 	exit $$status
 
-# See each checklist script fail on a bad input
+# See each checklist script fail on a bad input; the GDS instance check alters copies of the final layout
 checklist-self-test:
 	@status=0; \
 	for run in "check_decap.py tests/cases/decap_open_gap.def" "check_spares.py tests/cases/spares_far.def" \
@@ -75,5 +77,7 @@ checklist-self-test:
 	    else echo "self-test: $$run ended with $$code on its bad input, not with the miss of 1"; status=1; fi; \
 	done; \
 	python3 scripts/check_seal_ring.py --self-test || status=1; \
+	python3 scripts/check_gds_instances.py $(FINAL_DEF) $(FINAL_GDS) --top $(TOP) --self-test \
+	    --work $(CHECKLIST_DIR)/gds_instances || status=1; \
 	python3 scripts/check_clocks.py --self-test --log-dir $(CHECKLIST_DIR)/self_test || status=1; \
 	exit $$status
