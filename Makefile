@@ -90,6 +90,7 @@ clean-layout:
 
 # Stages from scan stitching on, and the equivalence checks
 -include flow/backend.mk
+-include flow/pinout.mk
 -include tools/equiv.mk
 -include tests/scan/scan.mk
 -include tests/bist_fault/bist_fault.mk

@@ -18,6 +18,7 @@ reusing its views.
 
    plan
    interface
+   pinout
    sequencer
    design_review
    integration
