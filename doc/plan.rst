@@ -786,3 +786,53 @@ Checklist figures
      - project script
    * - filter cycles at 8, 10 and 12 lanes
      - testbench workload run, and a project test at 8 and 12 lanes
+
+Every checklist figure must hold for the final GDS. Four of them are read from
+the final DEF, which names the cells and nets that they need, and they hold for
+the GDS because the same ``make checklist`` run matches the GDS to the DEF.
+That check finds every DEF component exactly once in the GDS top cell, with the
+same cell, location and orientation, and every via of the DEF's wiring at its
+location. Beside them the GDS may hold only what the merge adds: one
+``sealring`` cell at the origin, and the fill cells (``fill_metal2_1000`` and
+the like, and ``fill_activ_gatpoly``), which must draw on the fill datatype
+alone. The check compares cell names and places, not the drawing inside a cell
+or the wires between vias. Those are held to the database by the sign-off
+command, whose DRC and LVS compare the GDS with it before they run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Reads
+     - How it holds for the GDS
+   * - no antenna violations
+     - DEF
+     - the GDS holds the DEF's wiring and vias, and DRC holds the fill apart
+       from every wire
+   * - fill density in every window
+     - GDS
+     - measured on it
+   * - decap in every row gap that fits ``sg13g2_decap_4``
+     - DEF
+     - every decap and filler cell is matched, and the fill cells hold fill
+       shapes only
+   * - spare-cell groups within 200 um of any core point
+     - DEF
+     - every spare cell is matched, and LVS holds their tied inputs
+   * - seal ring in place
+     - GDS
+     - measured on it
+   * - scan chain balance
+     - DEF
+     - every scan flop and lockup latch is matched, and LVS holds the chain
+       wiring
+   * - DRC and LVS clean
+     - GDS, and the database for LVS
+     - measured on it
+
+On the final layout (``make gds``, then ``make checklist``) the check matched
+141,588 of 141,588 components and 542,108 of 542,108 vias, and found one seal
+ring and 1,234,966 fill references of 19 fill cells beside them. Its self-test
+in ``make checklist-self-test`` fails a copy of the DEF with one cell moved by a
+site and a bond pad removed, and a copy of the GDS with a macro turned, a via
+removed, an unnamed cell added and a metal shape in a fill cell.
