@@ -1,34 +1,340 @@
 Integration notes
 =================
 
-Lherzolite-VTL sits on the receiver board between the RF front end, which
-feeds it samples on a forwarded clock, and a host processor, which reaches it
-over SPI. It needs a free-running 140 MHz core clock and its two supplies, and
-it drives a 1PPS output and an epoch interrupt back to the host. The pinout
-(side and order of every pad) is in the plan, section "Pads". What each port
-and register does is in *Lherzolite-VTL interface*.
+Lherzolite-VTL sits on the receiver board between the RF front end, which sends
+2-bit samples of L1 and L2 on its own 35 MHz forwarded clock, and a host
+processor, which configures the chip and reads its measurements over a 10 MHz
+SPI slave. The chip needs a free-running 140 MHz core clock, a 1.2 V core
+supply and a 3.3 V I/O supply, and it drives a 1PPS output and an epoch
+interrupt back to the host. It is one flat IHP SG13G2 die of 2,291 um a side
+with 56 pads.
+
+The position and bond-pad coordinates of every pad are in *Pinout*, and what
+each port and register does is in *Lherzolite-VTL interface*. These notes give
+what you need to place the chip on a board or to use its views, with the
+figures of its last sign-off run.
+
+The chip is not signed off. Unless a table names another source, every measured
+figure below comes from the last whole run, *Whole sign-off on the frozen
+outline* in the run records. The items that keep it open are listed at the end.
 
 Supplies and pads
 -----------------
 
-======== ======= ============ ================================================
-Supply   Pads    Nominal      Corners the chip is timed at
-======== ======= ============ ================================================
-VDD      6       1.2 V        1.08 V (slow, 125 C), 1.32 V (fast, -40 C)
-VSS      6       0 V
-IOVDD    7       3.3 V        3.0 V (slow), 3.6 V (fast)
-IOVSS    7       0 V
-======== ======= ============ ================================================
+Each side holds 14 pads. The core supply pads are spread over all four sides,
+and I/O supply pads fill the positions that no signal or core supply needs.
 
-The core supply pads are spread over all four sides, and the I/O supply pads
-fill the positions that no signal needs, so connect every one of them. All
-signal pads are the kit's 3.3 V cells. Inputs (``sg13g2_IOPadIn``) expect
-IOVDD levels. Outputs (``sg13g2_IOPadOut16mA``) are never tristated and are
-timed into 10 pF. That load lies above the pad pin's own capacitance limit of
-the kit's Liberty (2.1, 4.2 and 6.5 pF at the slow, typical and fast corners),
-but within its delay and transition tables, which reach 15 pF at every corner.
-The table below gives the edge that the board sees at 10 pF, read from those
-tables for a sharp input edge (linear between their 9 and 12 pF points).
+======= =========================================================== ===== ===== ======= =======
+Side    Signal pads                                                 VDD   VSS   IOVDD   IOVSS
+======= =========================================================== ===== ===== ======= =======
+North   ``clk_core``, ``rst_n``                                     2     2     4       4
+West    ``fe_clk``, ``fe_l1_i[1:0]``, ``fe_l1_q[1:0]``,             2     2     1       0
+        ``fe_l2_i[1:0]``, ``fe_l2_q[1:0]``
+East    ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,     1     1     2       2
+        ``pps``, ``epoch_irq``, ``mbist_done``, ``mbist_fail``
+South   ``test_mode``, ``scan_en``, ``mbist_en``, ``scan_in[3:0]``, 1     1     0       1
+        ``scan_out[3:0]``
+Total   30                                                          6     6     7       7
+======= =========================================================== ===== ===== ======= =======
+
+======== ========= ================= ================ ==================
+Supply   Nominal   Slow (125 C)      Typical (25 C)   Fast (-40 C)
+======== ========= ================= ================ ==================
+VDD      1.2 V     1.08 V            1.20 V           1.32 V
+IOVDD    3.3 V     3.0 V             3.3 V            3.6 V
+======== ========= ================= ================ ==================
+
+The chip is timed at these three corners. The pad ring carries all four rails
+round the die, so the west side takes its IOVSS and the south side its IOVDD
+from the neighbouring sides. Connect every supply pad, because the static drop
+below assumes all six VDD and all six VSS pads as sources.
+
+Inputs are the kit's ``sg13g2_IOPadIn`` cells and expect IOVDD levels. Outputs
+are ``sg13g2_IOPadOut16mA`` cells, which are never tristated. Tie
+``test_mode``, ``scan_en`` and ``mbist_en`` low on a board that does not use
+the test modes.
+
+Power and static drop
+---------------------
+
+Power and drop are judged over one filter epoch of the testbench's workload run
+at eight lanes, in which every lane tracks and the filter runs its cycle. The
+run prints that window as the figures ``track_start_ns`` and ``track_end_ns``
+(3,999,920 and 4,999,800 ns, the epoch from 4.000 to 5.000 ms). Power is taken
+in the ``func`` mode at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit (specification)
+     - Run
+   * - Power over the tracking epoch (estimate)
+     - 30.23 mW
+     -
+     - Whole sign-off on the frozen outline
+   * - Of which the clock network
+     - 9.89 mW
+     -
+     - Whole sign-off on the frozen outline
+   * - Of which the eight SRAM macros (estimate)
+     - 0.23 mW
+     -
+     - Whole sign-off on the frozen outline
+   * - Of which the pad cells
+     - 0.10 mW
+     -
+     - Whole sign-off on the frozen outline
+   * - Power over the whole workload run, set-up included (estimate)
+     - 26.1 mW
+     -
+     - Whole sign-off with every bench run passing
+   * - Static drop on VDD at the tracking epoch's power (estimate)
+     - 0.156% (1.87 mV)
+     - 1.6%
+     - Whole sign-off on the frozen outline
+   * - Static drop on VSS at the tracking epoch's power (estimate)
+     - 0.215% (2.58 mV)
+     - 1.6%
+     - Whole sign-off on the frozen outline
+   * - Static drop on VSS at 1.25 times the tracking epoch's power (estimate)
+     - 0.269%
+     - 2%
+     - Whole sign-off on the frozen outline
+
+Both power figures and the drop are estimates, because the macros' share rests
+on the kit's SRAM Liberty (see SRAM models below) and because the activity comes
+from a simulation without cell delays, which leaves glitch power out. The drop
+analysis is static and takes the VDD and VSS pads as ideal sources at their
+TopMetal2 pins. It leaves out the package, the bond wires, the pads' own
+current and the I/O rails. No IOVDD current and no dynamic drop have been
+computed.
+
+Clocks
+------
+
+The three functional clocks are mutually asynchronous, and every crossing
+between them passes a synchronizer or a handshake with held data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Pad
+     - Frequency
+     - Setup uncertainty
+     - Hold uncertainty
+     - Source
+   * - ``clk_core``
+     - ``clk_core``, north
+     - 140 MHz (7.1428 ns)
+     - 0.2 ns
+     - 0.05 ns
+     - board oscillator
+   * - ``clk_smp``
+     - ``fe_clk``, west
+     - 35 MHz (28.5714 ns)
+     - 0.9 ns
+     - 0.05 ns
+     - RF front end, forwarded with the samples
+   * - ``clk_spi``
+     - ``spi_sclk``, east
+     - 10 MHz at most (100 ns)
+     - 3.0 ns
+     - 0.05 ns
+     - host, SPI mode 0, idle low
+   * - ``clk_scan`` (``shift`` mode)
+     - ``clk_core``, north
+     - 20 MHz (50 ns)
+     - 0.2 ns
+     - 0.05 ns
+     - tester
+
+Every clock is constrained with a 50% duty cycle, and the sign-off's
+pulse-width check passed with 2.51 ns to spare on ``clk_core`` at the slow
+corner. No other duty cycle was timed. The specification gives no separate
+jitter figure, so the setup uncertainty is the whole allowance for the board
+clock's jitter and for margin. The clock pads are timed for board edges of
+0.3 ns between 20 and 80%, and every other input for 0.5 ns. Slower edges were
+not timed.
+
+Because the host changes ``spi_mosi`` and ``spi_cs_n`` up to 45 ns after the
+falling SCLK edge, the low phase of ``spi_sclk`` must last at least 50 ns.
+
+``clk_core`` must run whenever the chip is powered, including during the chip
+reset. ``fe_clk`` must run during the chip reset and whenever the lanes or the
+epoch timer are expected to work. If it stops, the epoch timer and the lanes
+stop with it, no filter cycle starts, and a host reset completes without the
+sample domain after 255 core cycles. ``spi_sclk`` runs only inside a frame.
+
+Port delays count from each clock's edge at its pad, so the insertion delay of
+the clock tree is inside the chip's budget. The table gives the trees as the
+checklist measured them on the final layout, for reference.
+
+========================== ============= ============= =============
+Clock tree insertion       Slow          Typical       Fast
+========================== ============= ============= =============
+``clk_core``               1.476 ns      1.016 ns      0.757 ns
+``clk_smp``                2.054 ns      1.330 ns      0.905 ns
+``clk_spi``                0.967 ns      0.625 ns      0.428 ns
+``clk_scan`` (``shift``)   3.073 ns      2.022 ns      1.407 ns
+========================== ============= ============= =============
+
+Reset sequence
+--------------
+
+The chip has no power-on reset of its own. Hold ``rst_n`` low while the
+supplies ramp and until ``clk_core`` and ``fe_clk`` run, and then for at least
+60 ns more with both clocks running. For functional use, ``test_mode``,
+``scan_en`` and ``mbist_en`` must be low during the reset and ``spi_cs_n`` must
+be high. The SPI frame logic is released by the fall of ``spi_cs_n``, which is
+timed against ``spi_sclk``, and not by the rise of ``rst_n``, so keep
+``spi_cs_n`` high while ``rst_n`` rises.
+
+After ``rst_n`` rises, give ``clk_core`` and ``fe_clk`` at least four periods
+before you use the chip. An SPI frame may start at once, because the frame
+logic takes its first request at the 16th SCLK edge. A rise of ``mbist_en``
+while the reset is released starts a BIST run, so keep it low unless you want
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Minimum length
+     - Clocks needed
+   * - chip
+     - ``rst_n`` low
+     - 60 ns
+     - ``clk_core`` and ``fe_clk`` running
+   * - lane
+     - CTRL.LANE_RST written 1, then 0
+     - one register write
+     - ``clk_core``, and ``fe_clk`` or the 255-cycle time-out
+   * - filter
+     - CTRL.FILT_RST written 1, then 0
+     - one register write
+     - ``clk_core``, and ``fe_clk`` or the 255-cycle time-out
+   * - SPI frame
+     - ``spi_cs_n`` high
+     - 100 ns
+     - none
+
+A host reset holds its logic in reset for at least 16 sample clocks and for as
+long as its CTRL bit is 1. STATUS[0] or STATUS[1] stays high until the release
+is complete, so poll it before you use the lanes or the filter again. What each
+reset clears and keeps is in *Lherzolite-VTL interface*, section "Resets".
+
+Change ``test_mode`` and ``scan_en`` only while ``rst_n`` is low, and apply a
+chip reset after you leave the scan shift mode.
+
+Port timing
+-----------
+
+The port budgets below are the specification's, as the SDC of each mode and the
+sign-off limits give them. Every output is timed into 10 pF. The slack is the
+worst over the port group, read from the sign-off's timing reports, with the
+corner at which it occurs. The ``mbist`` mode gives the same figures as
+``func``.
+
+.. list-table:: Functional and memory BIST modes
+   :header-rows: 1
+
+   * - Ports
+     - Clock and edge
+     - Delay, max and min
+     - Worst setup or recovery slack
+     - Worst hold or removal slack
+   * - ``fe_l1_*``, ``fe_l2_*``
+     - ``clk_smp`` rise
+     - input 11.4 and 2.0 ns
+     - 15.93 ns (slow)
+     - 0.95 ns (slow)
+   * - ``spi_mosi``
+     - ``clk_spi`` fall
+     - input 45.0 and 0 ns
+     - 1.13 ns (slow)
+     - 49.48 ns (slow)
+   * - ``spi_cs_n``
+     - ``clk_spi`` fall
+     - input 45.0 and 0 ns, timed as recovery and removal
+     - 0.68 ns (slow)
+     - 50.38 ns (fast)
+   * - ``spi_miso``
+     - ``clk_spi`` rise
+     - output 40.0 and 0 ns
+     - 50.15 ns (slow)
+     - 2.15 ns (fast)
+   * - ``pps``, ``epoch_irq``
+     - ``clk_smp`` rise
+     - output 12.9 and 0 ns
+     - 6.92 ns (slow)
+     - 2.54 ns (fast)
+   * - ``mbist_done``, ``mbist_fail``
+     - none
+     - bounded to 7.1428 ns, hold not checked
+     - 1.32 ns (slow)
+     - not checked
+   * - ``rst_n``
+     - none
+     - bounded to 7.1428 ns, hold not checked
+     - 3.30 ns (slow)
+     - not checked
+   * - ``mbist_en``
+     - none
+     - bounded to 7.1428 ns, hold not checked
+     - 5.83 ns (slow)
+     - not checked
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - none
+     - bounded to 7.1428 ns, hold not checked
+     - 0.91 ns (slow)
+     - not checked
+
+.. list-table:: Scan shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock and edge
+     - Delay, max and min
+     - Worst setup slack
+     - Worst hold slack
+   * - ``scan_in[3:0]``
+     - ``clk_scan`` rise
+     - input 10.0 and 0 ns
+     - 36.40 ns (slow)
+     - 0.22 ns (fast)
+   * - ``scan_out[3:0]``
+     - ``clk_scan`` rise
+     - output 10.0 and 0 ns
+     - 30.87 ns (slow)
+     - 2.24 ns (fast)
+   * - every functional pad
+     - none
+     - bounded to 7.1428 ns, hold not checked
+     - 1.27 ns (slow, ``epoch_irq``)
+     - not checked
+
+The BIST status pads hold their level once a run ends, so read them at rest. In
+the functional modes ``scan_out[3:0]`` show the last flop of each chain and
+toggle with the logic, so leave them unconnected or ignore them. The sign-off
+also holds the port registers of each clock close to the tree's mean arrival.
+The worst offset was 82 ps on ``clk_smp`` against 0.857 ns, 6 ps on
+``clk_spi`` against 3 ns, and 0.805 ns on ``clk_scan`` against 1.5 ns, all at the
+slow corner.
+
+Output edges at 10 pF
+---------------------
+
+The 10 pF load lies above the pad pin's own capacitance limit in the kit's
+Liberty (2.1, 4.2 and 6.5 pF at the slow, typical and fast corners), but within
+its delay and transition tables, which reach 15 pF at every corner. The
+sign-off holds the load to that table range. The table below gives the edge
+that the board sees, read from the kit's Liberty of ``sg13g2_IOPadOut16mA`` for
+a sharp input edge (the 0.02 ns row), linear between its 9 and 12 pF points.
+These are the kit's figures, not a measurement of the layout.
 
 ======== ============ ============ ================ ================
 Corner   Rise delay   Fall delay   Rise transition  Fall transition
@@ -38,111 +344,250 @@ typical  2.58 ns      2.25 ns      2.45 ns          2.26 ns
 fast     1.81 ns      1.49 ns      1.73 ns          1.61 ns
 ======== ============ ============ ================ ================
 
-A heavier load slows the outputs (about 5.1 ns of delay and 5.4 ns of edge into
-15 pF at the slow corner), which eats into the budgets of ``spi_miso``, ``pps``
-and ``epoch_irq`` given in the plan, section "Port budgets". Beyond 15 pF the
-tables give no figure.
+A heavier load slows the outputs (about 5.1 ns of delay and 5.4 ns of edge
+into 15 pF at the slow corner) and takes slack from ``spi_miso``, ``pps`` and
+``epoch_irq``. Beyond 15 pF the tables give no figure.
 
-Clocks
-------
+Scan
+----
 
-=============== ============= ======================================================
-Pad             Frequency     Source and requirements
-=============== ============= ======================================================
-``clk_core``    140 MHz       board oscillator, asynchronous to the other clocks.
-                              It must run whenever the chip is powered and out of
-                              reset. In the scan shift mode the tester drives it at
-                              20 MHz
-``fe_clk``      35 MHz        forwarded by the RF front end with the sample bits,
-                              which are valid from 11.4 ns after its rising edge
-                              until 2 ns after the next one
-``spi_sclk``    10 MHz max    host, SPI mode 0, idle low, runs only inside a frame
-=============== ============= ======================================================
+Every flop except the spare flops sits on one of four chains, stitched by
+placement from ``scan_in[i]`` to ``scan_out[i]``. A lockup latch joins two flops
+wherever a chain passes from one clock tree to another. The layout writes the
+order of every chain to ``scan_chains.txt`` in its build folder.
 
-``fe_clk`` must run whenever the lanes or the epoch timer are expected to work.
-If it stops, the epoch timer and the lanes stop with it, no filter cycle
-starts, and a host reset completes without the sample domain after about
-255 core cycles.
+======= ======= ===============
+Chain   Flops   Lockup latches
+======= ======= ===============
+0       2,577   0
+1       2,577   1
+2       2,577   0
+3       2,577   1
+======= ======= ===============
 
-Reset sequencing
-----------------
+=============================== ===================================================
+Pin                             Value during shift
+=============================== ===================================================
+``test_mode``                   1
+``scan_en``                     1
+``mbist_en``                    0
+``spi_cs_n``                    0, because it clears the SPI frame logic in every mode
+``rst_n``                       low while you enter the mode, then high
+``clk_core``                    shift clock, 20 MHz
+``fe_clk``, ``spi_sclk``        held still (the test clock muxes take every domain
+                                to ``clk_core``)
+=============================== ===================================================
 
-Hold ``rst_n`` low for at least 60 ns with both supplies up, ``test_mode``,
-``scan_en`` and ``mbist_en`` low, and ``clk_core`` and ``fe_clk`` running.
-After ``rst_n`` rises, give both clocks at least four periods before you use
-the chip. An SPI frame may start at once, because the frame logic is reset by
-``spi_cs_n`` and takes its first request at the 16th SCLK edge.
+To shift, hold ``rst_n`` low, set the pins as above, release ``rst_n`` and
+clock ``clk_core`` at 20 MHz. Drive ``scan_in`` within 10 ns after each rising
+edge, and sample ``scan_out`` between 40 ns after a rising edge and the next
+rising edge. A chain returns its input after 2,577 clocks, so a full load takes
+about 129 us. Apply a chip reset after you leave the mode.
 
-Change ``test_mode`` and ``scan_en`` only while ``rst_n`` is low, and apply a
-chip reset after leaving the scan shift mode. The lane and filter resets are
-requested through CTRL and never corrupt the SRAMs, so they can be used in
-operation (step 9 below).
+The scan shift simulation of the final netlist passed on every chain, with
+2,833 bits compared on each. No capture mode is constrained or simulated, and
+no test patterns have been generated, so only shifting is covered.
 
-Bring-up
---------
+Memory BIST
+-----------
 
-Addresses are SPI word addresses. ``N_LANES`` is 8, so lanes 0 to 7 exist and
-LANE_EN and LANE_BAND bits 8 to 11 have no effect.
+A BIST run tests all eight SRAM macros at core speed with March C-. Start it
+with ``test_mode`` and ``scan_en`` low, ``clk_core`` at 140 MHz and ``rst_n``
+high:
 
-1. Release the chip reset as above and read ID (0x000). It must return
-   0x564C5401.
-2. If you run memory BIST, do it now, because it overwrites every word of every
-   macro. Raise ``mbist_en``, wait for ``mbist_done`` (within 20,000 core
-   cycles), and read MBIST (0x008). 0x100 means every macro and every signature
-   register passed. Lower ``mbist_en``.
-3. Load each lane record that you will use into ``u_mem_chan``: words 0 to 10
-   of lane n at 0x100 + 21n to 0x100 + 21n + 10 (slot, line-of-sight vector,
-   range rate, rate words and scales, discriminator scale, noise weight).
-4. Load ``u_mem_filt``: the initial state at 0x200 to 0x215, the process noise
-   and initial covariance diagonal at 0x240 to 0x275, and the filter constants
-   at 0x2C0 to 0x2CA. Then write 1 to 0x2FF, which makes the first filter cycle
-   initialize the covariance and the lane state.
-5. Write LANE_BAND (0x004), then LANE_EN (0x003). A newly enabled lane starts
-   on the nominal code rate and carrier rate 0, or on rates that you sent
-   before with HOST_CODE_RATE (0x010), HOST_CARR_RATE (0x011) and
-   HOST_RATE_GO (0x012). Poll STATUS[5] (0x002) before each HOST_RATE_GO.
-6. Write CTRL (0x001) = 0x19 to set FILT_RUN, PPS_EN and IRQ_EN. From the next
-   epoch on, one filter cycle runs per millisecond.
-7. On each ``epoch_irq``, read MEAS_PUB (0x005). When bit 1 is set, read the
-   words you need from the published half (0x300 + 128 x bit 0), then read
-   MEAS_PUB again. The set is consistent when both reads give the same epoch
-   (bits 31:16). A frame takes 6.4 us at 10 MHz, so one epoch allows about 150
-   words. At 8 lanes the 96 words of header and lane records take about
-   0.63 ms. The layout of a half is in *Filter sequencer*, section "Memory
-   layouts".
-8. Update the line-of-sight vectors and range rates (words 1 to 4 of each lane
-   record) while STATUS[2] is 0, between filter cycles, so that a cycle never
-   mixes old and new values of one lane. At 8 lanes a cycle takes about 0.15 ms
-   of every millisecond (an estimate from the plan, section "Cycle budget").
-   FILT_CYCLES (0x006) gives the measured length of the last cycle.
-9. To restart the lanes, write CTRL with LANE_RST set and then cleared, and wait
-   for STATUS[0] to fall. To restart the filter, do the same with FILT_RST and
-   STATUS[1]. The next filter cycle then initializes from the loaded constants.
-   Before running memory BIST in operation, clear FILT_RUN and wait for
-   STATUS[2] to fall.
+1. If the filter runs, clear CTRL.FILT_RUN and wait for STATUS[2] to fall.
+2. Raise ``mbist_en``. It is synchronized into ``clk_core``, and each rise
+   starts a new run.
+3. Wait for ``mbist_done``. The specification's bound is 20,000 core cycles.
+4. Read ``mbist_fail`` at the pad, or the MBIST register (0x08) over SPI.
+5. Lower ``mbist_en``. The result holds until the next run or chip reset.
+
+A run overwrites every word of every macro and leaves 0 in each, so load the
+memories again before functional use. During the run the filter is held in
+reset (STATUS[1] is high), a read of a memory window returns 0 and a write to
+it is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - ``mbist_done``
+     - ``mbist_fail``
+     - MBIST register
+   * - every macro and signature register good
+     - 1
+     - 0
+     - 0x100
+   * - macro k fails its March C-
+     - 1
+     - 1
+     - 0x100 with bit k set
+   * - the signature register of engine k fails its own check
+     - 1
+     - 1
+     - 0x300 with bit k set
+
+Bit k of MBIST[7:0] stands for ``u_mem_cov0``, ``u_mem_cov1``, ``u_mem_fp0``,
+``u_mem_fp1``, ``u_mem_chan``, ``u_mem_filt``, ``u_mem_meas`` and
+``u_mem_dump`` for k = 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Length of a run, from the rise of ``mbist_en`` to ``mbist_done``
+     - 5,242 core cycles (37.4 us)
+     - BIST fault test and BIST simulation of the final netlist, whole sign-off on the frozen outline
+   * - Register value with a stuck bit in macro k
+     - 0x100 with bit k set, for every k
+     - BIST fault test, whole sign-off on the frozen outline
+   * - Register value with a stuck signature bit in engine k
+     - 0x300 with bit k set, for every k
+     - BIST fault test, whole sign-off on the frozen outline
+
+Host access and the epoch interrupt
+-----------------------------------
+
+The host reaches every register and the three host memory windows with 64-bit
+SPI frames in mode 0, most significant bit first. Keep ``spi_cs_n`` high for at
+least 100 ns between frames and let it fall at least 50 ns before the first
+rising SCLK edge. A frame takes 6.4 us at 10 MHz. The frame format, the address
+map and every register are in *Lherzolite-VTL interface*, sections "SPI
+frame", "Address map" and "Registers".
+
+With CTRL.IRQ_EN set, ``epoch_irq`` is high for the first 64 sample clocks
+(1.83 us) of every 1 ms filter epoch, so take its rising edge. With CTRL.PPS_EN
+set, ``pps`` is high for 100 us once a second. A short bring-up runs as follows:
+
+1. Release the chip reset and read ID (0x00), which returns 0x564C5401.
+2. Run memory BIST now if you want it, because it clears every macro.
+3. Write the lane records and the filter constants as *Filter sequencer*,
+   section "Host setup", describes.
+4. Write LANE_BAND, then LANE_EN. With eight lanes, bits 8 to 11 have no effect.
+5. Write CTRL = 0x19 to set FILT_RUN, PPS_EN and IRQ_EN.
+6. On each ``epoch_irq``, read MEAS_PUB, then the words you need from the
+   published half, then MEAS_PUB again. The set is consistent when both reads
+   give the same epoch. One epoch leaves time for about 150 words.
+
+The measurements carry each lane's code phase at its code epoch but not its
+carrier phase, which the dump records hold and the measurement half has no
+room for at twelve lanes.
+
+SRAM models
+-----------
+
+The eight macros are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (seven) and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (one). The project uses the kit's own
+views of them and no model of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kit view
+     - Used for
+     - What it leaves out
+   * - Behavioural Verilog (the 1P core model and the ideal 2P core model)
+     - every RTL and netlist simulation, the scan, reset and BIST simulations
+     - timing, and any effect of a write and a read of one word on the two
+       ports of the 2P macro in the same moment
+   * - Liberty at the slow, typical and fast corners
+     - timing and power
+     - the fast view is characterized at -55 C, the cells' fast corner at
+       -40 C, and the power view gives one energy per access and no leakage
+   * - LEF
+     - placement, routing and the static drop
+     - the inside of the macro beyond its pins and blockages
+   * - GDS
+     - the chip's GDS
+     - DRC and LVS take it as a black box
+
+Every power and drop figure in these notes is therefore an estimate. Timing
+through the macros rests on their Liberty. The chip's worst hold slack, 0.091 ns
+at the fast corner into ``A_ADDR`` of ``u_mem_dump``, uses the -55 C view and is
+an estimate for the -40 C corner.
 
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout with the installed tools, as
-the README describes. All of them describe the final routed layout.
+``make views`` writes every view from the final layout into ``build/views/``,
+and reads each one back with a tool other than its writer. How each is written
+and checked is in the plan, section "Hand-off views". No figure in these notes
+comes from the views.
 
-============ ==================================================================
-View         Use
-============ ==================================================================
-GDS          the whole die with seal ring and metal fill, for mask making and
-             for merging into a reticle or a larger die
-LEF          outline, pad pins and blockages of the die, for placing it in a
-             package or reusing it as a hard block
-Liberty      timing of every port at the slow, typical and fast corners, with
-             the clock insertion delays, for board-level or higher-level timing
-Netlist      gate-level Verilog with the spare cells, for gate-level
-             simulation, equivalence checks, LVS and later metal-only changes
-SPEF         parasitics extracted from the routed layout, for timing the netlist
-SDC          constraints of the ``func``, ``shift`` and ``mbist`` modes: clocks,
-             port budgets, case analysis and the bounds on every crossing
-============ ==================================================================
+.. list-table::
+   :header-rows: 1
 
-Port budgets in the SDC are taken from the mean clock arrival at the port
-registers, so time the board against the Liberty view, which holds the delay
-from each clock pad to those registers.
+   * - View
+     - Contents and use
+   * - GDS
+     - the whole die with seal ring and metal fill, for mask making or for
+       merging into a larger layout
+   * - Simulation netlist
+     - gate-level Verilog with spare, scan and tie cells and without supply
+       pins or physical-only cells, for gate-level simulation and equivalence
+   * - LVS netlist
+     - gate-level Verilog with supply pins and every cell that holds devices,
+       for LVS against the GDS
+   * - LEF
+     - an abstract of the die with its bond pads as pins, for the package
+       or a higher level
+   * - Liberty, one per corner
+     - timing of every port in the ``func`` mode at the slow, typical and fast
+       corners, for board-level or higher-level timing
+   * - SPEF, one per corner
+     - the parasitics of the routed layout, for timing the netlist
+   * - SDC, one per mode
+     - the constraints of ``func``, ``shift`` and ``mbist`` as read on the final
+       layout, with propagated clocks
+   * - Pinout
+     - every pad with its side, position, cell, net and bond-pad centre, as in
+       *Pinout*
+
+Open items
+----------
+
+The first two rows keep the sign-off open. They stand with their figures in the
+sign-off's pending list (``signoff/pending``). The others were not run or lie
+outside what the sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Mutants caught by the testbench, over all modules
+     - 24 of 30 (80%) against a bar of 26 (85%). In control logic 17 of 20
+       are caught against 14, which passes. The six survivors and the input
+       each would need are in the pending list
+     - Whole sign-off on the frozen outline
+   * - Routing layer check
+     - fails on the 30 signal pads' bond pads, which lie on TopMetal2 by the
+       kit's pad design. This is a fault of the check, and the project's own
+       check finds every routed signal wire on Metal1 to Metal5
+     - Whole sign-off on the frozen outline
+   * - Scan capture
+     - no capture mode constrained or simulated, no test patterns
+     - not run
+   * - The kit's stricter antenna deck
+     - the sign-off's antenna check passes, but it skips the inputs of the bond
+       pads and output pads, whose LEF has no gate area
+     - not run
+   * - DRC and LVS inside the SRAM and pad cells
+     - taken as the kit's black boxes, and 800 markers where a bond pad meets
+       its I/O cell are not counted
+     - Whole sign-off on the frozen outline
+   * - Drop on the I/O rails, package and dynamic drop
+     - not analysed
+     - not run
+   * - Fast-corner timing of the macros
+     - the kit's fast SRAM view is at -55 C
+     - Whole sign-off on the frozen outline
+   * - Crossings inside the 2P macro
+     - not seen by the crossing check
+     - Whole sign-off on the frozen outline
+   * - A dump record 65,536 epochs old whose tag matches again
+     - not simulated
+     - not run
