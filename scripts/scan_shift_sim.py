@@ -110,7 +110,8 @@ def prepare(netlist, work, models):
     copy = os.path.join(work, "netlist.v")
     with open(copy, "w") as out:
         out.write("".join(kept))
-    log(f"{len(cells)} cells kept, {removed} physical cells dropped, copy in {copy}")
+    spares = sum(name.startswith("spare_") for name in cells)
+    log(f"{len(cells)} cells kept, {spares} of them spare cells, {removed} physical cells dropped, copy in {copy}")
 
     # List cells with an open input, which a simulation shows as X
     inputs = cell_inputs(models)
