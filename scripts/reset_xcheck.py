@@ -92,7 +92,7 @@ def cut_reset(text, pin):
 
 def main():
     parser = argparse.ArgumentParser(description="check that no chip pin is unknown after reset")
-    parser.add_argument("--netlist", default="build/synth/vtl_chip.v", help="gate-level Verilog")
+    parser.add_argument("--netlist", required=True, help="gate-level Verilog")
     parser.add_argument("--work", default="build/logic/xcheck")
     parser.add_argument("--design", default="design.json")
     arguments = parser.parse_args()
@@ -101,21 +101,26 @@ def main():
         sys.exit(f"reset_xcheck: missing {arguments.netlist}")
 
     # Copy the netlist without bond pads, which have no model
+    log(f"netlist {arguments.netlist}")
     text = open(arguments.netlist).read()
     for cell in PHYSICAL_CELLS:
-        text = re.sub(r"^\s*" + cell + r"\s[^;]*;\n", "", text, flags=re.M)
+        text, count = re.subn(r"^\s*" + cell + r"\s[^;]*;\n", "", text, flags=re.M)
+        log(f"{count} {cell} cells dropped")
+    spares = len(re.findall(r"^\s*sg13g2_\w+\s+spare_", text, re.M))
+    log(f"{spares} spare cells kept")
     netlist = os.path.join(arguments.work, "netlist.v")
     open(netlist, "w").write(text)
 
     # Stitched chains drive scan_out, which is then only checked for 0 or 1
     scan = re.search(r"^\s*sg13g2_sdf\w*\s", text, re.M) is not None
-    plusargs = ["+scan"] if scan else []
+    plusargs = ["+bist", "+scan"] if scan else ["+bist"]
     faulty = os.path.join(arguments.work, "netlist_fault.v")
     open(faulty, "w").write(cut_reset(text, FAULT_PIN))
 
+    # Follow the reset with a BIST run, so that the pins are also judged while it runs
     rtl = json.load(open(arguments.design))["files"]
     runs = [
-        ("rtl", rtl, [], True),
+        ("rtl", rtl, ["+bist"], True),
         ("netlist", [netlist], plusargs, True),
         ("netlist_fault", [faulty], plusargs, False),
     ]
@@ -126,7 +131,7 @@ def main():
         for line in [line for line in errors if "failed in" in line] or errors[:3]:
             log(f"{name}: {line}")
         if should_pass and passed:
-            log(f"{name}: PASS, every pin 0 or 1 and at its reset value")
+            log(f"{name}: PASS, every pin 0 or 1 and at its reset value, then mbist_done 1 and mbist_fail 0")
         elif should_pass:
             log(f"{name}: FAIL, see {log_path}")
             failed += 1
