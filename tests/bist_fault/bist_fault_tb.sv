@@ -17,10 +17,6 @@ module bist_fault_tb;
   localparam logic [9:0]  REG_STATUS = 10'h002;
   localparam logic [9:0]  REG_MBIST = 10'h008;
 
-  // Stuck bit of each engine's signature register, spread over the register and both values
-  localparam int         MISR_BIT [8] = '{3, 7, 11, 15, 19, 23, 27, 31};
-  localparam logic [7:0] MISR_VALUE = 8'b0101_0101;
-
   logic       clk_core = 1'b0;
   logic       rst_n = 1'b0;
   logic       fe_clk = 1'b0;
@@ -146,20 +142,19 @@ module bist_fault_tb;
   endtask
 
   // Hold one bit of the chosen engine's signature register
+  // The forces stand in bist_fault_misr_force, which the run writes with the RTL's or the
+  // netlist's names, and which answers in misr_held once it has forced the bit.
+  int misr_engine = -1;
+  int misr_held = -1;
+
+  bist_fault_misr_force misr_force ();
+
   task automatic break_signature_register(input int engine);
-    case (engine)
-      0: force dut.u_core.u_mbist_ctrl.g_sp[0].u_engine.u_misr.signature[MISR_BIT[0]] = MISR_VALUE[0];
-      1: force dut.u_core.u_mbist_ctrl.g_sp[1].u_engine.u_misr.signature[MISR_BIT[1]] = MISR_VALUE[1];
-      2: force dut.u_core.u_mbist_ctrl.g_sp[2].u_engine.u_misr.signature[MISR_BIT[2]] = MISR_VALUE[2];
-      3: force dut.u_core.u_mbist_ctrl.g_sp[3].u_engine.u_misr.signature[MISR_BIT[3]] = MISR_VALUE[3];
-      4: force dut.u_core.u_mbist_ctrl.g_sp[4].u_engine.u_misr.signature[MISR_BIT[4]] = MISR_VALUE[4];
-      5: force dut.u_core.u_mbist_ctrl.g_sp[5].u_engine.u_misr.signature[MISR_BIT[5]] = MISR_VALUE[5];
-      6: force dut.u_core.u_mbist_ctrl.g_sp[6].u_engine.u_misr.signature[MISR_BIT[6]] = MISR_VALUE[6];
-      7: force dut.u_core.u_mbist_ctrl.u_engine_dump.u_misr.signature[MISR_BIT[7]] = MISR_VALUE[7];
-      default: fail($sformatf("no engine %0d", engine));
-    endcase
-    $display("bist_fault_tb: signature register of engine %0d, bit %0d held at %b",
-             engine, MISR_BIT[engine], MISR_VALUE[engine]);
+    misr_engine = engine;
+    #1.0;
+    if (misr_held != engine) begin
+      fail($sformatf("no signature bit of engine %0d was forced", engine));
+    end
   endtask
 
   initial begin
