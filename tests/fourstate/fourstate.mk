@@ -1,6 +1,6 @@
 # Testbench runs in four states
 
-.PHONY: four-state-test four-state-self-test
+.PHONY: four-state-test four-state-self-test four-state-netlist four-state-netlist-self-test reset-xcheck
 
 # Run the resets and workload runs from unknown memories and registers
 four-state-test:
@@ -9,3 +9,20 @@ four-state-test:
 # Show that a failing, unknown or unfinished run fails the test
 four-state-self-test:
 	bash tests/fourstate/run.sh --self-test
+
+# Run the same two runs on the delivered netlist
+four-state-netlist:
+	$(call sim_netlist_check,four-state-netlist)
+	bash tests/fourstate/run.sh --netlist $(SIM_NETLIST)
+
+# Show the netlist runs failing on an unknown dump word and on an output flop left out of reset
+four-state-netlist-self-test:
+	$(call sim_netlist_check,four-state-netlist-self-test)
+	bash tests/fourstate/run.sh --netlist $(SIM_NETLIST) --self-test
+
+RESET_XCHECK_DIR ?= build/netsim/xcheck
+
+# Check every pin through reset and a BIST run on the delivered netlist, and on a copy with one reset cut
+reset-xcheck:
+	$(call sim_netlist_check,reset-xcheck)
+	python3 scripts/reset_xcheck.py --netlist $(SIM_NETLIST) --work $(RESET_XCHECK_DIR)
