@@ -44,10 +44,17 @@ fi
 check checklist make --no-print-directory checklist LAYOUT_DIR="$layout"
 check signal_layers python3 scripts/check_signal_layers.py "$layout/6_final.def"
 
-# Simulate the final netlist
+# Simulate the delivered netlist (SIM_NETLIST), each check with its own bad case
 check scan_shift make --no-print-directory scan-sim LAYOUT_DIR="$layout"
-check reset_unknowns python3 scripts/reset_xcheck.py --netlist "$layout/9_eco.v" --work build/signoff/xcheck
-check bist_final env BIST_WORK=build/signoff/bist bash scripts/bist_netlist_sim.sh "$layout/9_eco.v"
+check reset_unknowns make --no-print-directory reset-xcheck LAYOUT_DIR="$layout" RESET_XCHECK_DIR=build/signoff/xcheck
+check bist_netlist env BIST_FAULT_WORK=build/signoff/bist_fault \
+  make --no-print-directory bist-fault-netlist LAYOUT_DIR="$layout"
+check bist_netlist_self_test env BIST_FAULT_WORK=build/signoff/bist_fault_self_test \
+  make --no-print-directory bist-fault-netlist-self-test LAYOUT_DIR="$layout"
+check four_state_netlist env FOURSTATE_WORK=build/signoff/fourstate \
+  make --no-print-directory four-state-netlist LAYOUT_DIR="$layout"
+check four_state_netlist_self_test env FOURSTATE_WORK=build/signoff/fourstate_self_test \
+  make --no-print-directory four-state-netlist-self-test LAYOUT_DIR="$layout"
 
 # Hold the lane-count range, the BIST failure reports, the covariance loop latency and the
 # testbench's four-state runs
