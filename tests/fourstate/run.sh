@@ -251,7 +251,7 @@ BENCH PASS"
 
   # Run the netlist with the reset of the flop behind mbist_done tied off, and expect the unknown output
   if [ -n "$netlist" ]; then
-    python3 -c 'import sys; sys.path.insert(0, "scripts"); import reset_xcheck
+    python3 -B -c 'import sys; sys.path.insert(0, "scripts"); import reset_xcheck
 text = open(sys.argv[1]).read()
 open(sys.argv[2], "w").write(reset_xcheck.cut_reset(text, "mbist_done"))' \
       "$work/netlist.v" "$work/self_test/netlist_cut.v" > "$work/self_test/cut_reset.log" 2>&1
