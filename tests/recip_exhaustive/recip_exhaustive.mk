@@ -2,11 +2,11 @@
 
 .PHONY: recip-exhaustive recip-exhaustive-all recip-exhaustive-self-test
 
-# Sweep every mantissa of 48 exponent and sign classes with seed bit 0 inverted (about 4 minutes)
+# Sweep every mantissa of 48 exponent and sign classes with seed bit 0 inverted (about 5 minutes)
 recip-exhaustive:
 	bash tests/recip_exhaustive/run.sh
 
-# Sweep every FP32 operand (about 35 minutes on four workers)
+# Sweep every FP32 operand (about 41 minutes on four workers)
 recip-exhaustive-all:
 	bash tests/recip_exhaustive/run.sh --all
 
