@@ -97,10 +97,11 @@ clean-layout:
 -include tests/lanes/lanes.mk
 -include tests/covloop/covloop.mk
 -include tests/fourstate/fourstate.mk
+-include flow/views.mk
 
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
 .PHONY: signoff
-signoff: gds
+signoff: gds views
 	LAYOUT_DIR=$(LAYOUT_DIR) bash scripts/signoff_all.sh
 
 # Checks that CI runs on every landing
