@@ -836,3 +836,81 @@ ring and 1,234,966 fill references of 19 fill cells beside them. Its self-test
 in ``make checklist-self-test`` fails a copy of the DEF with one cell moved by a
 site and a bond pad removed, and a copy of the GDS with a macro turned, a via
 removed, an unnamed cell added and a metal shape in a fill cell.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/views`` and
+reads each one back with a tool other than its writer. ``make signoff`` builds
+them as well. The layout tool writes every view except the GDS, from the
+final database, each step a stage that reruns only when its inputs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Read back by, and checked for
+   * - ``vtl_chip.gds``
+     - the GDS stage's output, with seal ring and fill
+     - KLayout: one top cell ``vtl_chip``, outline and seal ring cell equal
+       to the die
+   * - ``vtl_chip.v``
+     - netlist for simulation, with scan, tie and spare cells, without supply
+       pins
+     - OpenROAD on the kit's LEF: links, and holds every cell of the final
+       layout except those left out
+   * - ``vtl_chip.pg.v``
+     - netlist for LVS, with supply pins
+     - OpenROAD on the kit's LEF: links, every cell as above, every supply
+       pin on a supply port of its kind
+   * - ``vtl_chip.lef``
+     - abstract of the die, whose pins are the 56 bond pads
+     - OpenROAD: die size, and a pin shape of the right port over every bond
+       pad of the final layout
+   * - ``vtl_chip_<corner>.lib``
+     - timing model of the ``func`` mode at each corner
+     - OpenSTA: ports as in the abstract, an arc for each port, and every
+       clock-to-output delay and least period falling from slow to fast
+   * - ``vtl_chip_<corner>.spef``
+     - parasitics of the routed layout
+     - OpenSTA with the simulation netlist: every net that has a load
+       annotated, and the timing of ``func``
+   * - ``vtl_chip_<mode>.sdc``
+     - constraints of ``func``, ``shift`` and ``mbist`` as read after the
+       clock trees, with propagated clocks
+     - OpenSTA with the simulation netlist: every name matched and every
+       clock propagated
+
+The simulation netlist leaves out the cells that have no function: core
+fillers, decap, antenna diodes, and the pad ring's fillers, corners and bond
+pads. The LVS netlist keeps every cell that holds devices and leaves out only
+the core fillers, which are empty in the kit's CDL, and the bond pads, which are
+metal alone. Antenna diodes and bond pads therefore appear in the SPEF but not in
+the simulation netlist, and the SPEF read-back allows exactly those names to be
+missing.
+
+Each timing model is written in a session with only its corner loaded, because
+with several corners loaded every model gets the slow corner's clock-to-output
+delays. The models are written from a copy of the constraints without driving
+cells, which the model would count into every arc. Note that the model leaves
+out every exception with ``-through`` or ``-to``, so ``mbist_done``,
+``mbist_fail`` and ``scan_out`` carry plain clock-to-output arcs instead of
+their bound of one core period. ``test_mode`` and ``scan_en`` have no arc,
+since ``func`` holds them by case analysis.
+
+The flow times every corner on one extraction with its own rules and scales
+nothing by corner, so the three SPEF files hold the same values. Sign-off
+extracts the layout again and widens the capacitance at the slow and fast
+corners, so slack that you compute on these files is not sign-off's slack.
+
+The ``make views`` run on the current final layout wrote and read back all 13
+views in 89 s from an empty folder, and takes 5 s when nothing has changed. Its
+read-back found the worst ``func`` setup slack at 0.636 ns on the slow corner
+and the worst hold slack at 0.096 ns on the fast corner, against 0.63 and
+0.10 ns over all modes in the ECO stage's last report.
+
+``make views-self-test`` feeds the readers five bad copies and passes only if
+each fails for its own fault: an abstract with the ``pps`` pin shape removed, an
+abstract cut off in the middle, a SPEF with one net removed, an SDC that names a
+port that does not exist, and a fast model that holds the slow corner's delays.
