@@ -512,7 +512,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final layout into ``build/views/``,
-and reads each one back with a tool other than its writer. How each is written
+and reads each one back with a tool other than its writer. It runs ``make
+pinout`` first, which writes the pinout beside them. How each view is written
 and checked is in the plan, section "Hand-off views". No figure in these notes
 comes from the views.
 
@@ -520,37 +521,55 @@ comes from the views.
    :header-rows: 1
 
    * - View
+     - File
      - Contents and use
    * - GDS
+     - ``vtl_chip.gds``
      - the whole die with seal ring and metal fill, for mask making or for
        merging into a larger layout
    * - Simulation netlist
-     - gate-level Verilog with spare, scan and tie cells and without supply
-       pins or physical-only cells, for gate-level simulation and equivalence
+     - ``vtl_chip.v``
+     - gate-level Verilog with the spare, scan and tie cells, without supply
+       pins and without fill, decap, antenna diodes, pad-ring fillers, corners
+       and bond pads, for gate-level simulation and equivalence
    * - LVS netlist
+     - ``vtl_chip.pg.v``
      - gate-level Verilog with supply pins and every cell that holds devices,
        for LVS against the GDS
    * - LEF
+     - ``vtl_chip.lef``
      - an abstract of the die with its bond pads as pins, for the package
        or a higher level
-   * - Liberty, one per corner
-     - timing of every port in the ``func`` mode at the slow, typical and fast
-       corners, for board-level or higher-level timing
-   * - SPEF, one per corner
-     - the parasitics of the routed layout, for timing the netlist
-   * - SDC, one per mode
+   * - Liberty
+     - ``vtl_chip_<corner>.lib``
+     - timing of every port in the ``func`` mode, one file for each of the
+       slow, typical and fast corners, for board-level or higher-level timing
+   * - SPEF
+     - ``vtl_chip_<corner>.spef``
+     - the parasitics of the routed layout at each corner, for timing the
+       netlist
+   * - SDC
+     - ``vtl_chip_<mode>.sdc``
      - the constraints of ``func``, ``shift`` and ``mbist`` as read on the final
        layout, with propagated clocks
    * - Pinout
+     - ``vtl_chip_pinout.csv``
      - every pad with its side, position, cell, net and bond-pad centre, as in
        *Pinout*
+
+Two points matter when you time the board from these views. The three SPEF
+files come from one nominal extraction and hold the same values, so slack that
+you compute from them is not the sign-off's. The timing models leave out the
+bound of one core period on ``mbist_done``, ``mbist_fail`` and
+``scan_out[3:0]`` and give them plain clock-to-output arcs instead.
 
 Open items
 ----------
 
-The first two rows keep the sign-off open. They stand with their figures in the
-sign-off's pending list (``signoff/pending``). The others were not run or lie
-outside what the sign-off checks.
+The first two rows are what kept the last whole sign-off open. The sign-off's
+pending list (``signoff/pending``) holds every item that is still open, with
+its latest figure. The other rows were not run or lie outside what the sign-off
+checks.
 
 .. list-table::
    :header-rows: 1
