@@ -98,6 +98,7 @@ clean-layout:
 -include tests/covloop/covloop.mk
 -include tests/fourstate/fourstate.mk
 -include flow/views.mk
+-include tests/recip_exhaustive/recip_exhaustive.mk
 
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
 .PHONY: signoff
