@@ -557,9 +557,10 @@ comes from the views.
      - every pad with its side, position, cell, net and bond-pad centre, as in
        *Pinout*
 
-Two points matter when you time the board from these views. The three SPEF
-files come from one nominal extraction and hold the same values, so slack that
-you compute from them is not the sign-off's. The timing models leave out the
+Two points matter when you time the board from these views. Each SPEF file
+scales one extraction's capacitance to its corner as sign-off does (1.12 at
+slow, 0.88 at fast), but sign-off extracts again with the kit's rules, so slack
+that you compute from them comes close to the sign-off's without equalling it. The timing models leave out the
 bound of one core period on ``mbist_done``, ``mbist_fail`` and
 ``scan_out[3:0]`` and give them plain clock-to-output arcs instead.
 

@@ -899,16 +899,18 @@ out every exception with ``-through`` or ``-to``, so ``mbist_done``,
 their bound of one core period. ``test_mode`` and ``scan_en`` have no arc,
 since ``func`` holds them by case analysis.
 
-The flow times every corner on one extraction with its own rules and scales
-nothing by corner, so the three SPEF files hold the same values. Sign-off
-extracts the layout again and widens the capacitance at the slow and fast
-corners, so slack that you compute on these files is not sign-off's slack.
+The layout is extracted once with the flow's rules, and each corner's SPEF scales
+that extraction's capacitance as sign-off does, by 1.12 at the slow corner and by
+0.88 at the fast corner. The scale is written into the file's capacitance unit,
+because the router has no command that scales an extraction. Sign-off extracts the
+layout again with the kit's rules, so slack on these files comes close to sign-off's
+but is not the same.
 
 The ``make views`` run on the current final layout wrote and read back all 13
-views in 89 s from an empty folder, and takes 5 s when nothing has changed. Its
-read-back found the worst ``func`` setup slack at 0.636 ns on the slow corner
-and the worst hold slack at 0.096 ns on the fast corner, against 0.63 and
-0.10 ns over all modes in the ECO stage's last report.
+views in 89 s from an empty folder, and takes 5 s when nothing has changed. With
+the scaled files its read-back found the worst ``func`` setup slack at 0.618 ns
+on the slow corner and the worst hold slack at 0.089 ns on the fast corner,
+against 0.656 and 0.091 ns in the whole sign-off on the frozen outline.
 
 ``make views-self-test`` feeds the readers five bad copies and passes only if
 each fails for its own fault: an abstract with the ``pps`` pin shape removed, an
