@@ -61,6 +61,13 @@ check four_state_self_test make --no-print-directory four-state-self-test
 check lanes make --no-print-directory lanes-test
 check lanes_self_test make --no-print-directory lanes-self-test
 
+# Macro pins at domain resets, and the bench's own failure on three faulty copies of the RTL
+check pins bash tests/pins/run.sh
+check pins_self_test bash tests/pins/run.sh --self-test
+
+# Reciprocal seed over 48 operand classes, and the sweep's own failure on a live seed bit
+check recip_exhaustive_self_test make --no-print-directory recip-exhaustive-self-test
+
 # Lock, design description and the bench with its coverage and mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
   signoff/vtl_chip.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench
