@@ -211,7 +211,11 @@ The second review's cases are numbered on from the first.
        clock, and only then asserts the reset.
      - Testbench runs with host resets in every cycle of an SRAM access,
        then a check of every host-written word.
-     - tested: testbench run resets passes, on the RTL and on both netlists
+     - tested: testbench run resets passes, on the RTL and on both netlists.
+       The macro pin bench (``tests/pins``) watches every macro port at each
+       assertion of the filter, lane and dump resets, with a filter reset
+       in a running filter cycle (``fe_clk`` running and stopped), a lane
+       reset in a dump burst and the BIST hold, and its runs pass
 
 Open points
 -----------
@@ -257,3 +261,13 @@ layout runs and the other documents.
   pairs, with strip pin nets up to 1,103 um. A region now holds them during global placement,
   and the floorplan check holds the band share and the pin nets (plan, "Strip block and
   band").
+* The chip testbench sees the design at its ports only, so two mutants survived it that only
+  the macro pins show: the filter quiesce held low, which lets the sequencer's memory enables
+  run into a filter reset, and ``u_mem_fp0``'s BIST clock inverted, which leaves word 0
+  uncompared in the last March element. The macro pin bench catches both, with a
+  neighbourhood write fault in ``u_mem_fp0`` that only the last element can see. The sign-off
+  counts that bench as an extra bench, which a release run leaves out, so the testbench alone
+  stays at 24 of 30 mutants over all modules.
+* Inverting bit 0 of the reciprocal seed changes no reciprocal after the two Newton-Raphson
+  steps for any of the 2^32 FP32 operands (``make recip-exhaustive-all``, 41 minutes), so
+  that mutant cannot be caught.
