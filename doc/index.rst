@@ -22,3 +22,4 @@ reusing its views.
    sequencer
    design_review
    integration
+   release

@@ -15,8 +15,8 @@ what you need to place the chip on a board or to use its views, with the
 figures of its last sign-off run.
 
 The chip is not signed off. Unless a table names another source, every measured
-figure below comes from the last whole run, *Whole sign-off on the frozen
-outline* in the run records. The items that keep it open are listed at the end.
+figure below comes from the release run, *Release 1.0 sign-off* in the run
+records. The items that keep it open are listed at the end.
 
 Supplies and pads
 -----------------
@@ -73,19 +73,19 @@ in the ``func`` mode at the typical corner.
    * - Power over the tracking epoch (estimate)
      - 30.23 mW
      -
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Of which the clock network
      - 9.89 mW
      -
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Of which the eight SRAM macros (estimate)
      - 0.23 mW
      -
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Of which the pad cells
      - 0.10 mW
      -
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Power over the whole workload run, set-up included (estimate)
      - 26.1 mW
      -
@@ -93,15 +93,15 @@ in the ``func`` mode at the typical corner.
    * - Static drop on VDD at the tracking epoch's power (estimate)
      - 0.156% (1.87 mV)
      - 1.6%
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Static drop on VSS at the tracking epoch's power (estimate)
      - 0.215% (2.58 mV)
      - 1.6%
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Static drop on VSS at 1.25 times the tracking epoch's power (estimate)
      - 0.269%
      - 2%
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
 
 Both power figures and the drop are estimates, because the macros' share rests
 on the kit's SRAM Liberty (see SRAM models below) and because the activity comes
@@ -439,13 +439,13 @@ Bit k of MBIST[7:0] stands for ``u_mem_cov0``, ``u_mem_cov1``, ``u_mem_fp0``,
      - Run
    * - Length of a run, from the rise of ``mbist_en`` to ``mbist_done``
      - 5,242 core cycles (37.4 us)
-     - BIST fault test and BIST simulation of the final netlist, whole sign-off on the frozen outline
+     - BIST fault test and BIST simulation of the delivered netlist, release 1.0 sign-off
    * - Register value with a stuck bit in macro k
      - 0x100 with bit k set, for every k
-     - BIST fault test, whole sign-off on the frozen outline
+     - BIST fault test, release 1.0 sign-off
    * - Register value with a stuck signature bit in engine k
      - 0x300 with bit k set, for every k
-     - BIST fault test, whole sign-off on the frozen outline
+     - BIST fault test, release 1.0 sign-off
 
 Host access and the epoch interrupt
 -----------------------------------
@@ -567,10 +567,10 @@ bound of one core period on ``mbist_done``, ``mbist_fail`` and
 Open items
 ----------
 
-The first two rows are what kept the last whole sign-off open. The sign-off's
-pending list (``signoff/pending``) holds every item that is still open, with
-its latest figure. The other rows were not run or lie outside what the sign-off
-checks.
+The first row binds at a release, and the second keeps the release run open.
+The sign-off's pending list (``signoff/pending``) holds every item that is
+still open, with its latest figure. The other rows were not run or lie outside
+what the sign-off checks.
 
 .. list-table::
    :header-rows: 1
@@ -578,16 +578,17 @@ checks.
    * - Item
      - Figure
      - Run
-   * - Mutants caught by the testbench, over all modules
-     - 24 of 30 (80%) against a bar of 26 (85%). In control logic 17 of 20
-       are caught against 14, which passes. The six survivors and the input
-       each would need are in the pending list
-     - Whole sign-off on the frozen outline
+   * - Mutants caught by the chip testbench alone, over all modules
+     - 24 of 30 (80%) against a bar of 26 (85%), which binds at a release.
+       With the macro pin bench 26 of 30 are caught and the bar is met. In
+       control logic 17 of 20 are caught against 14. The four survivors and
+       the input each would need are in the run record
+     - Release 1.0 sign-off
    * - Routing layer check
      - fails on the 30 signal pads' bond pads, which lie on TopMetal2 by the
        kit's pad design. This is a fault of the check, and the project's own
        check finds every routed signal wire on Metal1 to Metal5
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Scan capture
      - no capture mode constrained or simulated, no test patterns
      - not run
@@ -598,16 +599,16 @@ checks.
    * - DRC and LVS inside the SRAM and pad cells
      - taken as the kit's black boxes, and 800 markers where a bond pad meets
        its I/O cell are not counted
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Drop on the I/O rails, package and dynamic drop
      - not analysed
      - not run
    * - Fast-corner timing of the macros
      - the kit's fast SRAM view is at -55 C
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - Crossings inside the 2P macro
      - not seen by the crossing check
-     - Whole sign-off on the frozen outline
+     - Release 1.0 sign-off
    * - A dump record 65,536 epochs old whose tag matches again
      - not simulated
      - not run
