@@ -585,9 +585,10 @@ what the sign-off checks.
        the input each would need are in the run record
      - Release 1.0 sign-off
    * - Routing layer check
-     - fails on the 30 signal pads' bond pads, which lie on TopMetal2 by the
-       kit's pad design. This is a fault of the check, and the project's own
-       check finds every routed signal wire on Metal1 to Metal5
+     - fails on the 30 signal pads' bond pads. The check counts ports as well
+       as wires, as its documentation states, and the chip's ports are its
+       bond pads, which lie on TopMetal2 by the kit's pad design. The
+       project's own check finds every routed signal wire on Metal1 to Metal5
      - Release 1.0 sign-off
    * - Scan capture
      - no capture mode constrained or simulated, no test patterns

@@ -174,7 +174,7 @@ Not run or still open
 ---------------------
 
 * The routing check counts the 30 signal pads' bond pads on TopMetal2 as nets above Metal5. It
-  was run again with signoff 1.6d on this session's layout and counted them again.
+  was run again with signoff 1.6d on this run's layout and counted them again.
   ``scripts/check_signal_layers.py`` stands in and passes.
 * The bench runs took 46 s under the load of the whole run, over the 40 s that the bench is kept
   to. They took 35.2 s in the release run and 34.4 s alone (``--only bench``, one job).
