@@ -99,6 +99,7 @@ clean-layout:
 -include tests/fourstate/fourstate.mk
 -include flow/views.mk
 -include tests/recip_exhaustive/recip_exhaustive.mk
+-include tests/epoch_wrap/epoch_wrap.mk
 
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
 .PHONY: signoff
