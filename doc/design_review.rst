@@ -244,7 +244,11 @@ layout runs and the other documents.
   old. It was found by reasoning. The dump writer now keeps a mask of the records written in
   each half's epoch and hands it over with the half ready, and the sequencer reads a lane's tag
   only when its bit is set. The resets run's record-mask case fails on the RTL before the change
-  and passes on it. The 65,536-epoch case is not simulated.
+  and passes on it. The epoch count wrap test (``tests/epoch_wrap/run.sh``) drives the
+  65,536-epoch case on the core. It sets the epoch count to 65,534 after a lane has written its
+  record of epoch 0, and disables the lane across the wrap until late in epoch 0, so that the old
+  record's tag matches again. The filter cycle of epoch 0 skips the lane, and the test passes. It
+  fails on copies of the RTL in which the tick does not clear the mask or the sequencer ignores it.
 * A tick that fell inside a lane reset applied a lane's pending band. It was found by reading
   the RTL. The lanes now apply nothing while in reset, as the interface document states. The
   resets run holds a lane reset across a tick with a band change pending, and fails on the RTL

@@ -611,5 +611,8 @@ what the sign-off checks.
      - not seen by the crossing check
      - Release 1.0 sign-off
    * - A dump record 65,536 epochs old whose tag matches again
-     - not simulated
-     - not run
+     - skipped by the filter cycle, as the section *Dump records* of the
+       interface document requires. The bench sets the epoch count to 65,534
+       on the core, and the sign-off's benches do not drive the case, so its
+       coverage and mutants do not count it
+     - epoch count wrap test
