@@ -68,6 +68,10 @@ check pins_self_test bash tests/pins/run.sh --self-test
 # Reciprocal seed over 48 operand classes, and the sweep's own failure on a live seed bit
 check recip_exhaustive_self_test make --no-print-directory recip-exhaustive-self-test
 
+# Filter epoch count wrap with the record mask, and the test's own failure on five wrong copies
+check epoch_wrap make --no-print-directory epoch-wrap
+check epoch_wrap_self_test make --no-print-directory epoch-wrap-self-test
+
 # Lock, design description and the bench with its coverage and mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
   signoff/vtl_chip.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench
