@@ -409,8 +409,9 @@ A lane writes ten words at each code epoch. Words 0 to 5 are sign-extended to
      - ``carr_phase`` at the code epoch sample
 
 The filter epoch count and the sample in epoch are the epoch timer's at the code
-epoch sample. The code-epoch count starts at 0 when the lane is enabled and
-advances by one at each code epoch, so the first dump after enabling carries 1.
+epoch sample. The code-epoch count is 0 after a chip or lane reset and advances
+by one at each code epoch, so the first dump after a reset carries 1. A lane that
+is disabled and enabled again continues its count from where it stopped.
 The rate sequence number is that of the rates that were active during the
 integration that the record closes, so it changes in the record after the one
 whose code epoch applied new rates.
