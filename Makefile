@@ -98,6 +98,7 @@ clean-layout:
 -include tests/covloop/covloop.mk
 -include tests/fourstate/fourstate.mk
 -include flow/views.mk
+-include flow/antenna.mk
 -include tests/recip_exhaustive/recip_exhaustive.mk
 -include tests/epoch_wrap/epoch_wrap.mk
 
