@@ -12,7 +12,7 @@ ANTENNA_NAME ?= kit
 ANTENNA_CHECK_ARGS ?=
 PYTHON_EXE ?= python3
 
-.PHONY: antenna-gds antenna-gds-run antenna-gds-strict
+.PHONY: antenna-gds antenna-gds-run antenna-gds-strict antenna-gds-self-test
 
 # The antenna stamps stay in their own folder
 antenna-%: private STAMPS = $(ANTENNA_DIR)/stamps
@@ -45,3 +45,8 @@ antenna-gds-strict: gds
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" $(ANTENNA_RULES)/antenna.drc > $(ANTENNA_DIR)/strict/antenna_strict.drc
 	@$(MAKE) --no-print-directory antenna-gds-run ANTENNA_DIR=$(ANTENNA_DIR)/strict ANTENNA_NAME=strict \
 	    ANTENNA_DECK=$(ANTENNA_DIR)/strict/antenna_strict.drc ANTENNA_CHECK_ARGS='--may-stand 200:220'
+
+# Feed the check a plate on an output pad's net and broken reports, each of which must fail it
+antenna-gds-self-test:
+	$(PYTHON_EXE) scripts/antenna_self_test.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --top $(TOP) \
+	    --work $(ANTENNA_DIR)/self_test --make '$(MAKE) --no-print-directory'
