@@ -34,6 +34,9 @@ STACK = [(8, 0), (19, 0), (10, 0), (29, 0), (30, 0), (49, 0), (50, 0), (66, 0), 
          (125, 0), (126, 0), (133, 0), (134, 0)]
 PIN_OF = {(8, 0): (8, 2), (10, 0): (10, 2), (30, 0): (30, 2), (50, 0): (50, 2), (67, 0): (67, 2),
           (126, 0): (126, 2), (134, 0): (134, 2)}
+VIAS_BESIDE = {(8, 0): [(19, 0)], (10, 0): [(19, 0), (29, 0)], (30, 0): [(29, 0), (49, 0)],
+               (50, 0): [(49, 0), (66, 0)], (67, 0): [(66, 0), (125, 0)], (126, 0): [(125, 0), (133, 0)],
+               (134, 0): [(133, 0)]}
 LABEL_DATATYPE = 25
 BOUNDARY = (189, 4)
 
@@ -308,23 +311,28 @@ class Chip:
         return self.masters[cell.cell_index()]
 
     def wired(self, metal, region):
-        """True where the top cell's own wiring or vias touch a region (top coordinates)."""
-        index = self.layout.find_layer(*metal)
-        if index is None or region.is_empty():
+        """True where the top cell's own wiring or vias touch a region of a metal (top coordinates)."""
+        if region.is_empty():
             return False
+        layers = [self.layout.find_layer(*spec) for spec in [metal] + VIAS_BESIDE[metal]]
+        layers = [index for index in layers if index is not None]
         for polygon in region.each():
             box = polygon.bbox()
             single = kdb.Region(polygon)
-            for shape in self.top.shapes(index).each_touching(box):
-                if not single.interacting(kdb.Region(shape.polygon)).is_empty():
-                    return True
+            for index in layers:
+                for shape in self.top.shapes(index).each_touching(box):
+                    if shape.is_text():
+                        continue
+                    if not single.interacting(kdb.Region(shape.polygon)).is_empty():
+                        return True
             for instance in self.top.each_touching_inst(box):
                 if not instance.cell.name.startswith("VIA_"):
                     continue
                 for trans in instance_transforms(instance):
-                    shapes = kdb.Region(instance.cell.begin_shapes_rec(index)).transformed(trans)
-                    if not shapes.interacting(single).is_empty():
-                        return True
+                    for index in layers:
+                        shapes = kdb.Region(instance.cell.begin_shapes_rec(index)).transformed(trans)
+                        if not shapes.interacting(single).is_empty():
+                            return True
         return False
 
     def name_of(self, cell, trans):
