@@ -12,7 +12,7 @@ ANTENNA_NAME ?= kit
 ANTENNA_CHECK_ARGS ?=
 PYTHON_EXE ?= python3
 
-.PHONY: antenna-gds antenna-gds-run antenna-gds-strict antenna-gds-self-test
+.PHONY: antenna-gds antenna-gds-run antenna-gds-strict antenna-gds-strict-run antenna-gds-self-test
 
 # The antenna stamps stay in their own folder
 antenna-%: private STAMPS = $(ANTENNA_DIR)/stamps
@@ -40,13 +40,23 @@ antenna-gds-run:
 # The kit's deck takes a net as protected once any layer joins a diffusion to it, even where only
 # a higher metal joins the driver. This copy is made at run time from the kit's deck.
 antenna-gds-strict: gds
+	@$(MAKE) --no-print-directory antenna-gds-strict-run
+
+# Fail if an edit no longer applies, since the copy would then judge as the kit's deck does
+antenna-gds-strict-run:
 	@mkdir -p $(ANTENNA_DIR)/strict
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" $(ANTENNA_RULES)/antenna.drc > $(ANTENNA_DIR)/strict/antenna_strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict/antenna_strict.drc \
+	    && grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict/antenna_strict.drc \
+	    && grep -q 'area(d) > 0.16 ? 0 : area(' $(ANTENNA_DIR)/strict/antenna_strict.drc \
+	    && grep -q "^script_dir = '$(ANTENNA_RULES)'" $(ANTENNA_DIR)/strict/antenna_strict.drc \
+	    || { echo "antenna: FAIL the kit's deck no longer takes the strict edits"; exit 1; }
 	@$(MAKE) --no-print-directory antenna-gds-run ANTENNA_DIR=$(ANTENNA_DIR)/strict ANTENNA_NAME=strict \
 	    ANTENNA_DECK=$(ANTENNA_DIR)/strict/antenna_strict.drc ANTENNA_CHECK_ARGS='--may-stand 200:220'
 
-# Feed the check a plate on an output pad's net and broken reports, each of which must fail it
+# See the check fail on a plate on an output pad's net, on wiring into a cell's inner net and on
+# broken runs, and the strict copy fail on a driver that only Metal3 joins
 antenna-gds-self-test:
 	$(PYTHON_EXE) scripts/antenna_self_test.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --top $(TOP) \
 	    --work $(ANTENNA_DIR)/self_test --make '$(MAKE) --no-print-directory'

@@ -176,14 +176,46 @@ def build_probe_cells(work):
     return cases
 
 
-def run_target(make, gds, top, folder):
-    command = shlex.split(make) + ["antenna-gds-run", f"ANTENNA_GDS={gds}", f"ANTENNA_TOP={top}",
-                                   f"ANTENNA_DIR={folder}", "ANTENNA_NAME=self_test"]
+def build_late_driver(work):
+    """A gate under a Metal2 plate whose driver joins it only through Metal3."""
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("antenna_late_driver")
+    gate = layout.create_cell("gate_cell")
+    gate.shapes(layout.layer(1, 0)).insert(kdb.Box(0, 0, 2000, 1000))
+    gate.shapes(layout.layer(5, 0)).insert(kdb.Box(900, -500, 1100, 1500))
+    gate.shapes(layout.layer(5, 0)).insert(kdb.Box(800, 1500, 1200, 2500))
+    gate.shapes(layout.layer(6, 0)).insert(kdb.Box(920, 1920, 1080, 2080))
+    driver = layout.create_cell("driver_cell")
+    driver.shapes(layout.layer(1, 0)).insert(kdb.Box(0, 0, 2000, 1000))
+    driver.shapes(layout.layer(6, 0)).insert(kdb.Box(100, 400, 260, 560))
+    for cell, box, name in ((gate, kdb.Box(800, 1800, 1200, 2200), "A"), (driver, kdb.Box(50, 350, 310, 610), "X")):
+        cell.shapes(layout.layer(8, 0)).insert(box)
+        cell.shapes(layout.layer(8, 2)).insert(box)
+        cell.shapes(layout.layer(8, 25)).insert(kdb.Text(name, kdb.Trans(box.center() - kdb.Point())))
+    top.insert(kdb.CellInstArray(gate.cell_index(), kdb.Trans(kdb.Vector(10000, 10000))))
+    top.insert(kdb.CellInstArray(driver.cell_index(), kdb.Trans(kdb.Vector(100000, 10000))))
+
+    # Gate side up to the Metal2 plate, driver side up to Metal2, both joined on Metal3
+    for layer, box in (((8, 0), kdb.Box(10800, 11800, 11200, 12200)), ((19, 0), kdb.Box(10905, 11905, 11095, 12095)),
+                       ((10, 0), kdb.Box(10700, 11700, 50700, 21700)), ((29, 0), kdb.Box(50000, 21000, 50190, 21190)),
+                       ((19, 0), kdb.Box(100085, 10385, 100275, 10575)), ((10, 0), kdb.Box(100000, 10300, 100400, 10700)),
+                       ((29, 0), kdb.Box(100085, 10385, 100275, 10575)), ((30, 0), kdb.Box(49900, 20900, 100400, 21300)),
+                       ((30, 0), kdb.Box(100000, 10300, 100400, 21300))):
+        top.shapes(layout.layer(*layer)).insert(box)
+    path = work / "late_driver.gds"
+    layout.write(str(path))
+    return path
+
+
+def run_target(make, gds, top, folder, target="antenna-gds-run", extra=()):
+    command = shlex.split(make) + [target, f"ANTENNA_GDS={gds}", f"ANTENNA_TOP={top}",
+                                   f"ANTENNA_DIR={folder}", "ANTENNA_NAME=self_test", *extra]
     print(f"antenna self-test: running {' '.join(command)}")
     folder.mkdir(parents=True, exist_ok=True)
     result = subprocess.run(command, capture_output=True, text=True)
     output = result.stdout + result.stderr
-    (folder / "make.log").write_text(output)
+    (folder / f"{target}.log").write_text(output)
     verdict = [line for line in output.splitlines() if line.startswith("antenna: ")]
     return result.returncode, verdict
 
@@ -222,7 +254,7 @@ def main():
     if code == 0:
         print("antenna self-test: the window without the plate passes, as it must")
     else:
-        print(f"antenna self-test: FAIL the window without the plate ended with {code} ({control_dir}/make.log)")
+        print(f"antenna self-test: FAIL the window without the plate ended with {code} ({control_dir}/antenna-gds-run.log)")
         status = 1
 
     # Run it on the window with the plate: it must fail with markers on the c2p net
@@ -239,7 +271,7 @@ def main():
               f"({', '.join(rules)}), as it must")
     else:
         print(f"antenna self-test: FAIL the plate ended with {code} and {len(on_net)} markers on {net} "
-              f"({plate_dir}/make.log)")
+              f"({plate_dir}/antenna-gds-run.log)")
         status = 1
 
     # A marker on a cell's inner net is listed and passes, unless top-level wiring joins that net
@@ -255,8 +287,46 @@ def main():
                   f"ended with {code}, as it must")
         else:
             print(f"antenna self-test: FAIL probe cell {case} ended with {code} and {len(markers)} markers "
-                  f"{owners or ''}, not {expect_count} {expect_owner} ({folder}/make.log)")
+                  f"{owners or ''}, not {expect_count} {expect_owner} ({folder}/antenna-gds-run.log)")
             status = 1
+
+    # A driver joined only through a higher metal passes the kit's deck and fails the strict copy
+    late = build_late_driver(work)
+    code, verdict = run_target(args.make, late, "antenna_late_driver", work / "late_driver")
+    markers_path = work / "late_driver" / "markers.json"
+    markers = json.loads(markers_path.read_text()) if markers_path.exists() else None
+    if code == 0 and markers == []:
+        print("antenna self-test: the late driver passes the kit's deck with no marker, as the deck counts its diode")
+    else:
+        print(f"antenna self-test: FAIL the late driver ended with {code} under the kit's deck "
+              f"({work}/late_driver/antenna-gds-run.log)")
+        status = 1
+    code, verdict = run_target(args.make, late, "antenna_late_driver", work / "late_driver",
+                               "antenna-gds-strict-run")
+    markers_path = work / "late_driver" / "strict" / "markers.json"
+    markers = json.loads(markers_path.read_text()) if markers_path.exists() else []
+    owners = sorted({marker["owner"] for marker in markers})
+    if code != 0 and markers and owners == ["design"]:
+        rules = sorted({marker["rule"] for marker in markers})
+        print(f"antenna self-test: the late driver fails the strict copy with {len(markers)} markers "
+              f"({', '.join(rules)}), as it must")
+    else:
+        print(f"antenna self-test: FAIL the late driver ended with {code} and {len(markers)} markers "
+              f"{owners or ''} under the strict copy ({work}/late_driver/antenna-gds-strict-run.log)")
+        status = 1
+
+    # A kit deck that no longer takes the strict edits must stop the strict target
+    rules = work / "changed_rules"
+    rules.mkdir(parents=True, exist_ok=True)
+    (rules / "antenna.drc").write_text("# a deck without the expressions that the strict copy edits\n")
+    code, verdict = run_target(args.make, late, "antenna_late_driver", work / "changed_rules",
+                               "antenna-gds-strict-run", [f"ANTENNA_RULES={rules.resolve()}"])
+    if code != 0 and any("no longer takes the strict edits" in line for line in verdict):
+        print("antenna self-test: a deck that no longer takes the strict edits stops the strict target, as it must")
+    else:
+        print(f"antenna self-test: FAIL a changed deck ended the strict target with {code} "
+              f"({work}/changed_rules/antenna-gds-strict-run.log)")
+        status = 1
 
     # Feed the check broken runs of the window: each must fail for its own reason
     broken = work / "broken"
