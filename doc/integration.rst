@@ -564,6 +564,64 @@ that you compute from them comes close to the sign-off's without equalling it. T
 bound of one core period on ``mbist_done``, ``mbist_fail`` and
 ``scan_out[3:0]`` and give them plain clock-to-output arcs instead.
 
+Antennas
+--------
+
+The router protects long nets with ``sg13g2_antennanp`` diodes, and the
+sign-off command checks antennas on the routed database. That check leaves out
+the pins of the bond pads and output pads, whose LEF gives no gate area, so it
+does not judge the nets from the core to the output pads' predrivers. ``make
+antenna-gds`` therefore runs the kit's antenna deck (``antenna.drc`` from the
+PDK) on the final GDS, where every gate of the pads and SRAMs is drawn, and
+``scripts/check_antenna_gds.py`` judges its report.
+
+The check fails on every marker whose net the design's wiring reaches, whether
+the gate lies in a standard cell, an SRAM or a pad. A marker on a net that lies
+wholly inside a kit cell is listed with its cause and does not fail the check,
+because the design cannot change that drawing. A deck run that did not finish,
+an unreadable report and a rule that the check does not know fail it as well.
+The deck takes 25 to 30 minutes, almost all of it on one core whatever thread
+count it is given. Nothing in ``make signoff`` runs beside it, so it would add
+its whole time to that run, and it is run once before each release instead.
+
+The kit's deck takes a net as protected once any layer joins a diffusion to it,
+even where only a higher metal joins the driver. ``make antenna-gds-strict``
+runs a copy of the deck, made at run time, that counts a diffusion only once
+the layer being judged joins it, as the etch of that layer sees the net. A
+ratio up to 220 against the limit of 200 may stand there. Note that the ``c2p``
+net of every output pad holds 4.5 um2 of source and drain diffusion, which the
+``sg13g2_IOPadOut16mA`` cell joins to it on Metal2. Both decks therefore count
+the router's wiring on the core-to-pad nets as protected, and the kit's deck
+holds these nets to the ratio with a protection diode (20,000). With the 3.66
+um2 of predriver gate on such a net, about 73,000 um2 of metal would be needed
+to break it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers on the design's wiring
+     - Markers inside kit cells
+     - Wall time
+     - Run
+   * - The kit's ``antenna.drc``
+     - 0 in 31 rules
+     - 0
+     - 1,695 s
+     - Release 1.0.1 preparation run
+   * - Strict copy
+     - 0 in 31 rules
+     - 0
+     - 1,613 s
+     - Release 1.0.1 preparation run
+
+``make antenna-gds-self-test`` (about 40 s) shows the check failing on its bad
+cases: a Metal3 plate on the ``pps`` pad's ``c2p`` net in a window clipped
+around the pad, wiring joined to a cell's inner net, and broken runs. It also
+shows a gate whose driver joins it only on Metal3 passing the kit's deck and
+failing the strict copy. The two decks in the table ran side by side with four
+threads each, and used up to 6.5 GB.
+
 Open items
 ----------
 
@@ -592,10 +650,6 @@ what the sign-off checks.
      - Release 1.0 sign-off
    * - Scan capture
      - no capture mode constrained or simulated, no test patterns
-     - not run
-   * - The kit's stricter antenna deck
-     - the sign-off's antenna check passes, but it skips the inputs of the bond
-       pads and output pads, whose LEF has no gate area
      - not run
    * - DRC and LVS inside the SRAM and pad cells
      - taken as the kit's black boxes, and 800 markers where a bond pad meets

@@ -770,6 +770,8 @@ Checklist figures
      - Measured by
    * - antennas, density after fill, DRC, LVS, static drop
      - sign-off command
+   * - antennas on the final GDS, with the gates inside the pads and SRAMs
+     - the kit's antenna deck (``make antenna-gds``), once per release
    * - setup and hold in every mode and corner, port budgets, slew, capacitance, fanout
      - sign-off command
    * - utilization at RTL freeze
@@ -806,9 +808,9 @@ command, whose DRC and LVS compare the GDS with it before they run.
      - Reads
      - How it holds for the GDS
    * - no antenna violations
-     - DEF
-     - the GDS holds the DEF's wiring and vias, and DRC holds the fill apart
-       from every wire
+     - DEF and GDS
+     - the sign-off command reads the DEF, whose pad pins have no gate area,
+       and the kit's antenna deck reads the GDS itself
    * - fill density in every window
      - GDS
      - measured on it
