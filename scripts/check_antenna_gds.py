@@ -47,7 +47,7 @@ LOG_FAULT = re.compile(r"\b(ERROR|Error|error|Exception|exception|No such file|c
 KIT_CELL_POLICY = ("A marker whose net lies wholly inside a kit cell (pad, SRAM, standard cell, bond pad) "
                    "is listed and does not fail the check, because the design cannot change a kit cell's "
                    "drawing and sign-off takes these cells as the kit's. A marker on a net that the design's "
-                   "wiring reaches through a cell pin fails it.")
+                   "wiring reaches, through a cell pin or not, fails it.")
 
 
 class CheckError(Exception):
@@ -501,7 +501,7 @@ def main():
         groups[(result["owner"], result["rule"], result["class"], result["cause"])].append(result)
 
     print(f"antenna: {KIT_CELL_POLICY}")
-    headings = [("design", "on the design's wiring (fail)"), ("kit", "inside kit cells (listed)")]
+    headings = [("design", "on the design's wiring, which fail the check"), ("kit", "inside kit cells, listed only")]
     if stand_ratio is not None:
         headings.insert(1, ("stands", f"at a ratio up to {stand_ratio:g} against {stand_limit:g}, which may stand"))
     for owner, heading in headings:
