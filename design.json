@@ -79,7 +79,10 @@
    "+test=dr2",
    "+test=dr5",
    "+test=review +seed=3",
-   "+test=probes"
+   "+test=probes",
+   "+test=pins_filter",
+   "+test=pins_stopped",
+   "+test=pins_hold"
   ]
  },
  "spec": "doc/plan.rst",
