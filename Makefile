@@ -102,11 +102,6 @@ clean-layout:
 -include tests/recip_exhaustive/recip_exhaustive.mk
 -include tests/epoch_wrap/epoch_wrap.mk
 
-# Show the testbench's macro pin checks failing on three faulty copies of the RTL
-.PHONY: pins-self-test
-pins-self-test:
-	bash tb/pins_self_test.sh
-
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
 .PHONY: signoff
 signoff: gds views

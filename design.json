@@ -79,10 +79,7 @@
    "+test=dr2",
    "+test=dr5",
    "+test=review +seed=3",
-   "+test=probes",
-   "+test=pins_filter",
-   "+test=pins_stopped",
-   "+test=pins_hold"
+   "+test=probes"
   ]
  },
  "spec": "doc/plan.rst",

@@ -61,8 +61,9 @@ check four_state_self_test make --no-print-directory four-state-self-test
 check lanes make --no-print-directory lanes-test
 check lanes_self_test make --no-print-directory lanes-self-test
 
-# The testbench's macro pin checks fail on three faulty copies of the RTL
-check pins_self_test make --no-print-directory pins-self-test
+# Macro pins at domain resets, and the bench's own failure on three faulty copies of the RTL
+check pins bash tests/pins/run.sh
+check pins_self_test bash tests/pins/run.sh --self-test
 
 # Reciprocal seed over 48 operand classes, and the sweep's own failure on a live seed bit
 check recip_exhaustive_self_test make --no-print-directory recip-exhaustive-self-test

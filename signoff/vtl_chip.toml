@@ -44,6 +44,13 @@ sdc = ["constraints/vtl_chip_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/vtl_chip_mbist.sdc"]
 
+# Bench that watches the macro pins at every domain reset and injects a BIST fault into a kit model
+[[extra_bench]]
+top = "vtl_chip_pins_tb"
+files = ["tests/pins/pins_watch.sv", "tests/pins/vtl_chip_pins_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=filter_reset", "+test=filter_reset_stopped", "+test=lane_reset", "+test=bist_hold", "+test=bist_fault +fault_word=0", "+test=bist_fault +fault_word=128"]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

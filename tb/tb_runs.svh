@@ -573,12 +573,8 @@
     expect_read(WIN_CHAN + 10'd17, 32'h1234_5678, "memory window after BIST");
     expect_read(REG_LANE_EN, 32'((1 << n_lanes) - 1), "LANE_EN after BIST");
 
-    // A write fault in u_mem_fp0 at its first word and in mid-array
-    bist_watch = 1'b0;
-    pins_bist_fault(0);
-    pins_bist_fault(128);
-
     // The chip reset clears the result
+    bist_watch = 1'b0;
     chip_reset(RST_N_MIN_NS);
     core_cycles(4);
     check(mbist_done === 1'b0 && mbist_fail === 1'b0, "BIST outputs not cleared by the chip reset");

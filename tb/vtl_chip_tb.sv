@@ -1,7 +1,6 @@
 // Lherzolite-VTL chip testbench
 
 `include "tb_fp32.svh"
-`include "tb_pins_watch.svh"
 
 module vtl_chip_tb;
 
@@ -59,7 +58,6 @@ module vtl_chip_tb;
   `include "tb_runs.svh"
   `include "tb_cases.svh"
   `include "tb_probes.svh"
-  `include "tb_pins.svh"
 
   // Select the run
   initial begin
@@ -74,9 +72,6 @@ module vtl_chip_tb;
       "dr5": run_dr5();
       "review": run_review();
       "probes": run_probes();
-      "pins_filter": run_pins_filter();
-      "pins_stopped": run_pins_stopped();
-      "pins_hold": run_pins_hold();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,64 @@
+// Kit cell stand-ins for Verilator
+
+`timescale 1ns/1ps
+
+module sg13g2_IOPadIn (
+  output wire p2c,
+  input  wire pad
+);
+
+  assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut16mA (
+  output wire pad,
+  input  wire c2p
+);
+
+  assign pad = c2p;
+
+endmodule
+
+module sg13g2_IOPadVdd;
+endmodule
+
+module sg13g2_IOPadVss;
+endmodule
+
+module sg13g2_IOPadIOVdd;
+endmodule
+
+module sg13g2_IOPadIOVss;
+endmodule
+
+module sg13g2_mux2_2 (
+  output wire X,
+  input  wire A0,
+  input  wire A1,
+  input  wire S
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+// Latch the enable while the clock is low, as the kit's gate does
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
