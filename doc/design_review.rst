@@ -271,7 +271,23 @@ layout runs and the other documents.
   uncompared in the last March element. The macro pin bench catches both, with a
   neighbourhood write fault in ``u_mem_fp0`` that only the last element can see. The sign-off
   counts that bench as an extra bench, which a release run leaves out, so the testbench alone
-  stays at 24 of 30 mutants over all modules.
+  stays at 24 of 30 mutants over all modules. The watchers and the fault were moved into the
+  chip testbench once, as runs of its own, and it then caught 26 of 30 alone (commit 4b0ff71,
+  make signoff from an empty build). The sign-off's design check failed that testbench, because
+  a bind into a kit macro reaches inside the design, which the design's own bench must not do.
+  The move was taken back. Neither mutant changes a chip port in a zero-delay simulation
+  without a fault in a macro model, so the testbench cannot catch them at its ports.
+* The background flag of the ``u_mem_fp1`` BIST engine with its ``SELF_CHECK`` match inverted
+  survives, and no input can catch it. The flag is read only in ``RUN``, where the mutant keeps
+  the original's logic. Outside ``RUN`` the mutant clears the flag in every state but
+  ``SELF_CHECK``, where it holds the flag instead of clearing it. The flag is already zero
+  there, because the mutant clears it in ``IDLE`` and ``SELF_TEST``. Both versions therefore run
+  the checkerboard pass and then the zeros pass, with the same length, reads, writes and
+  signature, and no memory fault tells them apart. They differ only from the end of a run to
+  the next ``SELF_CHECK``, where the original keeps the flag at one and nothing reads it. The
+  sign-off's own proof did not decide the mutant within its time limit. A k-induction proof of
+  the engine against a copy with the mutated multiplexer, run outside the project's checks and
+  not kept as a script, found every output of the two equal.
 * Inverting bit 0 of the reciprocal seed changes no reciprocal after the two Newton-Raphson
   steps for any of the 2^32 FP32 operands (``make recip-exhaustive-all``, 41 minutes), so
   that mutant cannot be caught.
