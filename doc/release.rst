@@ -1,12 +1,85 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of Lherzolite-VTL is built from commit 2943e64. Its design, layout and hand-off
+views are those of release 1.0, and every figure below comes from *Release 1.0.1 sign-off* in
+the run records, which rebuilt the chip from an empty build in a fresh clone of that commit.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change since release 1.0
+     - Where
+   * - The kit's antenna deck runs on the final GDS, with a check of its report that fails on
+       any marker on the design's wiring, and a strict copy of the deck gives a second figure
+     - ``make antenna-gds``, ``make antenna-gds-strict``, ``flow/antenna.mk``,
+       ``scripts/check_antenna_gds.py``
+   * - A core bench crosses the wrap of the filter epoch count (65,535 to 0) with a record
+       65,536 epochs old left in the dump buffer
+     - ``tests/epoch_wrap``, run by ``make ci``
+   * - The code-epoch count of a lane continues across a disable, as the lanes section states
+     - interface document, "Dump records"
+   * - The survivor of the BIST background flag is analysed, and the reason why the chip
+       testbench cannot hold the macro pin checks is recorded
+     - design review, "Open points"
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ended in SIGNOFF OPEN with 28 groups passing and only the routing tool row
+open, and every project check passed, the two antenna decks on the final GDS among them. The
+release run on the same build, ``signoff run signoff/vtl_chip.toml --release``, ended in SIGNOFF
+FAIL with 28 groups passing and two failing: mutants at 24 of 30 over all modules by the chip
+testbench alone (17 of 20 in control logic, which passes), and the routing tool row.
+
+.. list-table:: Open items
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Routing, top layer
+     - 30 nets above Metal5
+     - The check counts ports as well as wires, and the chip's ports are the signal pads'
+       bond pads, which lie on TopMetal2 by the kit's pad design.
+       ``scripts/check_signal_layers.py`` stands in and finds every routed signal wire on
+       Metal1 to Metal5.
+   * - Mutants over all modules, at a release
+     - 24 of 30, against 26
+     - Two mutants show only at the macro pins in a zero-delay simulation. The macro pin bench
+       catches both, but a release leaves it out, and the design's own bench may not reach
+       inside the design, where the macro pins are.
+
+Known limits
+~~~~~~~~~~~~
+
+* The chip testbench alone catches 24 of 30 mutants over all modules. The macro pin bench, which
+  a release leaves out, catches the other two that can be caught. The four survivors over all
+  modules and the three in control logic are analysed in the run records, and one of each
+  changes no output for any input.
+* The epoch count wrap is driven on the core with the count set by the bench, outside the
+  sign-off's benches.
+* The kit's extra DRC rules are not run at a release of this size, and DRC and LVS take the SRAM
+  and pad cells as the kit's black boxes.
+* The SRAM figures rest on the kit's behavioural models and Liberty views. The fast SRAM view is
+  characterized at -55 C, and the macros' power is one energy per access, so the power and drop
+  figures are estimates.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Lherzolite-VTL is built from commit 19e3df8. Every figure below comes from
 *Release 1.0 sign-off* in the run records, which rebuilt the chip from an empty build in a fresh
 clone of that commit.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +104,7 @@ The chip has eight correlator lanes, eight 256x32 SRAM macros and 56 pads on a d
 It holds 48,875 synthesized cells and fills 69.0% of its core.
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make signoff`` ended in SIGNOFF OPEN with 28 groups passing and one open, and every project
 check passed. The release run on the same build,
@@ -56,7 +129,7 @@ and two failing. It counts the chip testbench alone for mutants and lets no item
        bar is met in ``make signoff`` (26 of 30) and missed at a release.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The chip testbench alone catches 24 of 30 mutants over all modules. The four survivors that
   no bench catches are analysed in the run record. One of them changes no result for any

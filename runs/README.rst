@@ -135,3 +135,11 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 167
      - 0 router markers; DRC 0
      - 1,173,400
+   * - Release 1.0.1 sign-off (15)
+     - GDS, views, antenna decks, whole sign-off and release run
+     - +0.656
+     - 0
+     - +0.091
+     - 167
+     - 0 router markers; DRC 0
+     - 1,173,400
