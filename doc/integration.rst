@@ -475,6 +475,28 @@ The measurements carry each lane's code phase at its code epoch but not its
 carrier phase, which the dump records hold and the measurement half has no
 room for at twelve lanes.
 
+Telling the revisions apart
+---------------------------
+
+Revision B differs from revision A, the released chip, only in ID and in
+STATUS[6], as *Lherzolite-VTL interface*, section "Revisions", gives. Host
+software that must run on both reads ID once after each chip reset, before it
+sets CTRL.FILT_RUN, and keeps the result. Revision A reads 0x564C5401 and
+revision B 0x564C5402.
+
+In both revisions a half ready that arrives while a filter cycle runs is
+dropped, and its epoch gets no filter cycle. This happens only when the core
+clock runs slow enough, or stops long enough, for a cycle to outlast an epoch.
+How you detect it depends on the revision:
+
+* With revision A the loss shows only in MEAS_PUB. Keep the epoch of the last
+  publication that you read, and treat a step of more than one to the next
+  publication, counted modulo 65,536, as lost epochs.
+* With revision B, poll STATUS[6], which stays set from the first loss on. To
+  count losses again you clear it with a filter reset (CTRL.FILT_RST written 1
+  and then 0). Note that the filter reset also clears MEAS_PUB and makes the
+  next filter cycle initialize the filter again.
+
 SRAM models
 -----------
 

@@ -244,8 +244,8 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x564C5401
-     - chip identifier
+     - 0x564C5401 (A), 0x564C5402 (B)
+     - chip identifier, which gives the revision
    * - 0x01
      - CTRL
      - RW
@@ -256,8 +256,9 @@ Registers
      - RO
      - 0
      - [0] lane reset active, [1] filter reset active, [2] filter busy, [3] BIST done,
-       [4] BIST failed, [5] host rate transfer pending, [31:16] filter epoch of the
-       last completed filter cycle
+       [4] BIST failed, [5] host rate transfer pending, [6] half ready dropped
+       (revision B, 0 in revision A), [31:16] filter epoch of the last completed
+       filter cycle
    * - 0x03
      - LANE_EN
      - RW
@@ -473,9 +474,16 @@ count is not exactly one above that of the previous prompt.
 
 Clearing FILT_RUN lets a running cycle finish and starts no new one. A half ready
 that arrives while FILT_RUN is 0 or during a BIST run is discarded, so a stale
-half is never processed when the filter is started later. One that arrives while
-a cycle is still running is kept and starts the next cycle as soon as the running
-one ends. A second one replaces it.
+half is never processed when the filter is started later.
+
+A half ready that arrives while a filter cycle runs (STATUS[2] high) is dropped
+as well. Its epoch is not filtered, and the next cycle starts with the first half
+ready that arrives after STATUS[2] has fallen. At 140 MHz this never happens,
+because a cycle takes 21,655 core cycles at eight lanes (the testbench's workload
+run) and an epoch lasts 140,000. If the core clock runs slow enough, or stops
+long enough, for a cycle to outlast an epoch, whole epochs are lost. Revision A
+shows such a loss to the host only as a gap in the epoch of MEAS_PUB, and
+revision B also flags it in STATUS[6] (see Revisions).
 
 Measurements
 ------------
@@ -564,7 +572,7 @@ Resets
      - CTRL.FILT_RST
      - the sequencer (a cycle under way is abandoned, the next one initializes
        the filter), both ends of the half-ready and rate-transfer crossings,
-       STATUS[2] and [31:16], MEAS_PUB, FILT_CYCLES, LANE_SKIP
+       STATUS[2], [6] and [31:16], MEAS_PUB, FILT_CYCLES, LANE_SKIP
      - lanes (they run on their active rates, a transfer in flight is dropped),
        epoch timer, SRAM contents, other registers
      - one register write
@@ -651,8 +659,9 @@ Colliding requests
      - taken at once, and the lane control is sent at once. A lane disabled in
        mid-epoch dumps nothing for that epoch
    * - half ready while a filter cycle runs
-     - kept, and the next cycle starts when the running one ends. A second half
-       ready replaces the kept one
+     - dropped, and its epoch is not filtered. The running cycle completes, and
+       the next one starts with the first half ready after it. Revision B sets
+       STATUS[6]
    * - clearing FILT_RUN during a filter cycle
      - the cycle completes, no new one starts
    * - ``mbist_en`` rises during a filter cycle
@@ -664,3 +673,33 @@ Colliding requests
    * - SPI write of CTRL with LANE_RST or FILT_RST while a memory window access
        is pending
      - the accesses take effect in frame order, so the earlier access completes
+
+Revisions
+---------
+
+Two revisions of the chip exist. Revision A is the released chip (release
+1.0.1). Revision B adds STATUS[6] and changes ID, and nothing else changes at the
+ports or registers. You tell the revisions apart by reading ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - STATUS[6]
+   * - A
+     - 0x564C5401
+     - reads 0
+   * - B
+     - 0x564C5402
+     - half ready dropped
+
+In revision B, STATUS[6] is set in the core cycle in which a half ready is
+dropped because a filter cycle runs while FILT_RUN is 1 and no BIST run is under
+way. The bit is sticky. Only a chip reset, a filter reset (CTRL.FILT_RST) or a
+BIST run clears it, because each of them holds the sequencer in reset. A half
+ready dropped while FILT_RUN is 0 or during a BIST run does not set it. When a
+drop and a clear fall in the same core cycle the clear wins, because the reset
+is asynchronous and clears STATUS[2] as well, so no drop is seen while it is
+asserted. STATUS[6] is read like the other STATUS bits, as it stands when the
+register is sampled for the read.
