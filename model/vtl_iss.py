@@ -6,6 +6,14 @@ ONE = fp.ONE
 STATES = 22
 ROM_WORDS = 1024
 
+# Register addresses and chip identifiers of the two revisions
+REG_ID = 0x00
+REG_STATUS = 0x02
+REG_MEAS_PUB = 0x05
+REG_FILT_CYCLES = 0x06
+REG_LANE_SKIP = 0x07
+CHIP_ID = {"A": 0x564C5401, "B": 0x564C5402}
+
 # Memory selectors
 CHAN = 0
 FILT = 1
@@ -84,10 +92,26 @@ class IssError(Exception):
     pass
 
 
+class EventInput:
+    """Half-ready input that offers each appended event to the sequencer."""
+
+    def __init__(self, sequencer):
+        self.sequencer = sequencer
+
+    def append(self, event):
+        self.sequencer.half_ready(*event)
+
+    def __len__(self):
+        return 0 if self.sequencer.taken is None else 1
+
+
 class Sequencer:
     """Runs the microprogram image one instruction at a time."""
 
-    def __init__(self, rom, n_lanes=10):
+    def __init__(self, rom, n_lanes=10, revision="A", filt_run=1):
+        if revision not in CHIP_ID:
+            raise IssError(f"revision {revision!r} is not one of {', '.join(CHIP_ID)}")
+        self.revision = revision
         self.rom = list(rom) + [0] * (ROM_WORDS - len(rom))
         self.n_lanes = n_lanes
         self.pc = 0
@@ -106,8 +130,17 @@ class Sequencer:
         self.pht = [0] * STATES
         self.cur = 0
         self.lane_enable = 0
-        # half-ready events, each (half, epoch, record mask)
-        self.events = []
+
+        # FILT_RUN starts set, as after the host setup; chip_reset() clears it
+        self.filt_run = filt_run
+        self.mbist_active = 0
+        self.filter_reset_held = 0
+
+        # Half-ready events: the one taken and not yet started, and those dropped
+        self.taken = None
+        self.dropped = []
+        self.half_dropped = 0
+        self.events = EventInput(self)
         self.transfers = []
         self.lane_skip = 0
         self.meas_pub_half = 0
@@ -121,6 +154,96 @@ class Sequencer:
         self.notes = []
         self.opcode_count = {}
         self.trace = None
+
+    # Half-ready event
+    def half_ready(self, half, epoch, written):
+        """Offer one event as the dump writer signals it; returns True when it is taken.
+
+        busy rises when the event is taken, not at WAITH, so a second event
+        that comes while the program is still on its way back to WAITH is
+        dropped as well.
+        """
+        if self.filter_reset_held:
+            self.dropped.append((half, epoch, written, "filter reset"))
+            return False
+        # Take an event only while idle, drop any other
+        if self.busy or not self.filt_run or self.mbist_active:
+            running = self.busy and self.filt_run and not self.mbist_active
+            if running and self.revision == "B":
+                self.half_dropped = 1
+            reason = "filter cycle running" if running else "FILT_RUN 0" if not self.filt_run else "BIST run"
+            self.dropped.append((half, epoch, written, reason))
+            return False
+        self.taken = (half, epoch, written)
+        self.busy = 1
+        self.cycle_start = self.cycles
+        return True
+
+    # Resets
+    def assert_filter_reset(self):
+        """Hold the filter domain in reset until release_filter_reset()."""
+        self.filter_reset_held = 1
+        self.pc = 0
+        self.flag = 0
+        self.first = 1
+        self.half = 0
+        self.epoch = 0
+        self.written = 0
+        self.cur = 0
+        self.taken = None
+        self.busy = 0
+        self.half_dropped = 0
+        self.lane_skip = 0
+        self.meas_pub_half = 0
+        self.meas_pub_epoch = 0
+        self.meas_pub_valid = 0
+        self.filter_cycles = 0
+        self.last_epoch = 0
+
+    def release_filter_reset(self):
+        self.filter_reset_held = 0
+
+    def filter_reset(self):
+        """CTRL.FILT_RST written 1 and then 0."""
+        self.assert_filter_reset()
+        self.release_filter_reset()
+
+    def chip_reset(self):
+        self.filter_reset()
+        self.filt_run = 0
+        self.lane_enable = 0
+        self.mbist_active = 0
+
+    def start_bist(self):
+        """A BIST run holds the filter in reset from its start until after its end.
+
+        The memory contents, which a run overwrites, are left as they are.
+        """
+        self.mbist_active = 1
+        self.assert_filter_reset()
+
+    def end_bist(self):
+        self.mbist_active = 0
+        self.release_filter_reset()
+
+    # Registers that the model holds
+    def read_register(self, address):
+        """ID, STATUS, MEAS_PUB, FILT_CYCLES and LANE_SKIP as the host reads them.
+
+        STATUS bits 0, 1 and 3 to 5 read 0, because the model has no lanes,
+        reset sequencing, BIST engines or host rate transfers.
+        """
+        if address == REG_ID:
+            return CHIP_ID[self.revision]
+        if address == REG_STATUS:
+            return (self.last_epoch << 16) | (self.half_dropped << 6) | (self.busy << 2)
+        if address == REG_MEAS_PUB:
+            return (self.meas_pub_epoch << 16) | (self.meas_pub_valid << 1) | self.meas_pub_half
+        if address == REG_FILT_CYCLES:
+            return self.filter_cycles & 0xFFFFFFFF
+        if address == REG_LANE_SKIP:
+            return self.lane_skip
+        raise IssError(f"register {address:#04x} is not held by the model")
 
     # Covariance and gain storage
     def p_read(self, bank, i, j):
@@ -158,6 +281,8 @@ class Sequencer:
 
     # One instruction
     def step(self):
+        if self.filter_reset_held:
+            return False
         word = self.rom[self.pc]
         opcode = word >> 26
         rd = (word >> 21) & 0x1F
@@ -278,11 +403,10 @@ class Sequencer:
         elif opcode == 0x2F:
             next_pc = a & 0x3FF
         elif opcode == 0x30:
-            if not self.events:
+            if self.taken is None:
                 return False
-            self.half, self.epoch, self.written = self.events.pop(0)
-            self.busy = 1
-            self.cycle_start = self.cycles
+            self.half, self.epoch, self.written = self.taken
+            self.taken = None
         elif opcode == 0x31:
             source = imm & 0xF
             lanes = (1 << self.n_lanes) - 1
