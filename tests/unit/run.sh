@@ -189,6 +189,38 @@ else
   report FAIL filter_iss_bad_rom "no comparison ran, log $work/filter_iss_bad_rom.log"
 fi
 
+# Half-ready events and the revision switch on the instruction-set model
+echo "running half_ready_model"
+if python3 tests/unit/check_half_ready.py > "$work/half_ready_model.log" 2>&1; then
+  report PASS half_ready_model ""
+else
+  grep "^FAIL" "$work/half_ready_model.log" | head -8 | sed 's/^/  /'
+  report FAIL half_ready_model "log $work/half_ready_model.log"
+fi
+
+# Keep an event that arrives during a cycle, replacing one kept before, which the check must catch
+mkdir -p "$work/model_kept"
+cp model/*.py "$work/model_kept/"
+echo "running half_ready_model_kept with events kept during a cycle"
+if ! python3 - "$work/model_kept/vtl_iss.py" <<'EOF'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+rule = "if self.busy or not self.filt_run or self.mbist_active:"
+if text.count(rule) != 1:
+    sys.exit(f"the drop rule is not found once in {path}")
+open(path, "w").write(text.replace(rule, "if not self.filt_run or self.mbist_active:"))
+EOF
+then
+  report FAIL half_ready_model_kept "the model could not be changed"
+elif python3 tests/unit/check_half_ready.py --model "$work/model_kept" > "$work/half_ready_model_kept.log" 2>&1; then
+  report FAIL half_ready_model_kept "the kept events were not caught, log $work/half_ready_model_kept.log"
+elif grep -q "^FAIL drop_during_cycle" "$work/half_ready_model_kept.log"; then
+  report PASS half_ready_model_kept ""
+else
+  report FAIL half_ready_model_kept "no drop test failed, log $work/half_ready_model_kept.log"
+fi
+
 # FMA, with vector 5 corrupted once
 fma_sources="rtl/vtl_fma_tree.sv rtl/vtl_fma_lzc.sv rtl/vtl_fma.sv tests/unit/fma_tb.sv"
 simulate fma fma_tb "$fma_sources"
