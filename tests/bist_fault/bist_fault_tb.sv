@@ -66,6 +66,7 @@ module bist_fault_tb;
   int    errors = 0;
   bit    expect_fail;
   logic [9:0] expect_mbist;
+  logic [31:0] chip_id;
 
   // Run the core and sample clocks with unrelated phases
   initial begin
@@ -164,6 +165,7 @@ module bist_fault_tb;
     // Read the expected outcome
     if (!$value$plusargs("expect=%s", expect_kind)) expect_kind = "good";
     if (!$value$plusargs("macro=%d", macro)) macro = 0;
+    if (!$value$plusargs("chip_id=%h", chip_id)) chip_id = CHIP_ID;
     case (expect_kind)
       "good": begin
         expect_fail = 1'b0;
@@ -199,10 +201,10 @@ module bist_fault_tb;
 
     // Check the host path before trusting a register read
     spi_read(REG_ID, data);
-    if (data !== CHIP_ID) fail($sformatf("ID reads 0x%08h, expected 0x%08h", data, CHIP_ID));
+    if (data !== chip_id) fail($sformatf("ID reads 0x%08h, expected 0x%08h", data, chip_id));
     spi_read(REG_MBIST, data);
     if (data[9:0] !== 10'h000) fail($sformatf("MBIST reads 0x%08h before the run, expected 0", data));
-    $display("bist_fault_tb: reset done, ID 0x%08h", CHIP_ID);
+    $display("bist_fault_tb: reset done, ID 0x%08h", chip_id);
 
     if (expect_kind == "misr") break_signature_register(macro);
 

@@ -9,6 +9,7 @@ sram=$kit/sg13g2_sram/verilog
 core_1p=$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 core_2p=$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 bench=tests/bist_fault/bist_fault_tb.sv
+design=${BIST_FAULT_DESIGN:-design.json}
 parallel=4
 case_timeout=240
 started=$(date +%s)
@@ -68,8 +69,8 @@ if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || abort "no netlist $netlist"
   sources=("$work/netlist.v")
 else
-  rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json) \
-    || abort "design.json gives no RTL list"
+  rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || abort "$design gives no RTL list"
   read -r -a sources <<< "$rtl"
   for file in "${sources[@]}"; do
     [ -f "$file" ] || abort "missing $file"
@@ -93,7 +94,14 @@ if [ -n "$netlist" ]; then
   echo "bist_fault: $(grep -c -E '^\s*bondpad_70x70\s' "$netlist") bond pads dropped," \
     "$(grep -c -E '^\s*sg13g2_\w+ spare_' "$work/netlist.v") spare cells kept"
 else
-  echo "bist_fault: RTL of design.json"
+  echo "bist_fault: RTL of $design"
+fi
+
+# Expect another ID only where one is named
+id_args=()
+if [ -n "${BIST_FAULT_CHIP_ID:-}" ]; then
+  id_args=("+chip_id=$BIST_FAULT_CHIP_ID")
+  echo "bist_fault: ID 0x$BIST_FAULT_CHIP_ID expected"
 fi
 
 # Write the signature register forces with the names of the RTL or of the netlist
@@ -164,7 +172,7 @@ run_case() {
 
   timeout "$case_timeout" tools/simulate.sh --top bist_fault_tb --gates \
     "${library_args[@]}" --lib "$model_1p" --lib "$model_2p" \
-    "${sources[@]}" "$work/misr_force.sv" "$bench" "$@" > "$log" 2>&1
+    "${sources[@]}" "$work/misr_force.sv" "$bench" "${id_args[@]}" "$@" > "$log" 2>&1
   status=$?
 
   if [ "$status" -eq 124 ]; then

@@ -9,6 +9,8 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 dump_model=$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 runs=("resets +seed=2" "workload")
+design=${FOURSTATE_DESIGN:-design.json}
+bench=${FOURSTATE_BENCH:-tb/vtl_chip_tb.sv}
 unknown="(^|[ :,])[0-9a-f]*[xz][0-9a-fxz]*([ :,.]|$)"
 
 mode=test
@@ -54,13 +56,13 @@ if [ -n "$netlist" ]; then
   sources=$work/netlist.v
   inputs="$netlist scripts/reset_xcheck.py"
 else
-  sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || {
-    echo "fourstate: FAIL, no source list in design.json"
+  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+    echo "fourstate: FAIL, no source list in $design"
     exit 1
   }
   inputs=$sources
 fi
-for file in $inputs $models $dump_model tb/vtl_chip_tb.sv tools/simulate.sh; do
+for file in $inputs $models $dump_model $bench tools/simulate.sh; do
   if [ ! -f "$file" ]; then
     echo "fourstate: FAIL, $file is missing"
     exit 1
@@ -82,7 +84,7 @@ if [ -n "$netlist" ]; then
   echo "fourstate: $(grep -c -E '^\s*bondpad_70x70\s' "$netlist") bond pads dropped," \
     "$(grep -c -E '^\s*sg13g2_\w+ spare_' "$work/netlist.v") spare cells kept"
 else
-  echo "fourstate: RTL of design.json"
+  echo "fourstate: RTL of $design"
 fi
 
 # Write the top that gives the testbench its time unit and watches the outputs. The memories
@@ -135,7 +137,7 @@ run_bench() {
   echo "fourstate: $name: running +test=$plusargs"
   local start=$SECONDS
   timeout "$run_seconds" tools/simulate.sh --top fourstate_tb --threads "$threads" --seed 1 --gates \
-    "${libraries[@]}" --lib "$model" "$work/fourstate_tb.sv" "$@" tb/vtl_chip_tb.sv \
+    "${libraries[@]}" --lib "$model" "$work/fourstate_tb.sv" "$@" "$bench" \
     +test=$plusargs > "$folder/run.log" 2>&1
   run_status=$?
   run_time=$((SECONDS - start))

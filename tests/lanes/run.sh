@@ -11,6 +11,8 @@ run_seconds=300
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 dump_model=$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+design=${LANES_DESIGN:-design.json}
+bench=${LANES_BENCH:-tb/vtl_chip_tb.sv}
 
 mode=test
 case ${1:-} in
@@ -24,14 +26,14 @@ case ${1:-} in
 esac
 
 # Check the sources and kit models before any run
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || {
-  echo "lanes: FAIL, no source list in design.json"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+  echo "lanes: FAIL, no source list in $design"
   exit 1
 }
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
   $kit/sg13g2_io/verilog/sg13g2_io.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-for file in $rtl $models $dump_model tb/vtl_chip_tb.sv tools/simulate.sh; do
+for file in $rtl $models $dump_model $bench tools/simulate.sh; do
   if [ ! -f "$file" ]; then
     echo "lanes: FAIL, $file is missing"
     exit 1
@@ -83,7 +85,7 @@ run_workload() {
   echo "lanes: $name: building and running the workload at N_LANES = $lanes"
   local start=$SECONDS
   timeout "$run_seconds" tools/simulate.sh --top lanes_tb --threads 1 --seed 1 --gates \
-    "${libraries[@]}" --lib "$model" "$folder/lanes_tb.sv" $rtl tb/vtl_chip_tb.sv \
+    "${libraries[@]}" --lib "$model" "$folder/lanes_tb.sv" $rtl "$bench" \
     +test=workload +lanes="$lanes" > "$folder/workload.log" 2>&1
   run_status=$?
   run_time=$((SECONDS - start))
