@@ -90,6 +90,22 @@ def cut_reset(text, pin):
     return text[:match.start()] + cut + text[match.end():]
 
 
+def cut_flop(text, net):
+    # Tie high the reset of the one flop whose output is NET
+    wanted = net.replace("\\", "").strip()
+    found = []
+    for match, cell, pins in instances(text):
+        outputs = [pins.get(pin, "").replace("\\", "").strip() for pin in ("Q", "Q_N")]
+        if "RESET_B" in pins and wanted in outputs:
+            found.append((match, cell))
+    if len(found) != 1:
+        sys.exit(f"reset_xcheck: {len(found)} flops with a reset drive {net}, not one")
+    match, cell = found[0]
+    cut = re.sub(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", match.group(0))
+    log(f"faulty copy: reset of {match.group(2)} ({cell}) on {net} tied high")
+    return text[:match.start()] + cut + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description="check that no chip pin is unknown after reset")
     parser.add_argument("--netlist", required=True, help="gate-level Verilog")

@@ -277,6 +277,34 @@ open(sys.argv[2], "w").write(reset_xcheck.cut_reset(text, "mbist_done"))' \
     fi
   fi
 
+  # Run the netlist with the reset of the flop on FOURSTATE_CUT_NET tied off, and expect the
+  # first error to be a register read with unknown bits
+  if [ -n "$netlist" ] && [ -n "${FOURSTATE_CUT_NET:-}" ]; then
+    python3 -B -c 'import sys; sys.path.insert(0, "scripts"); import reset_xcheck
+text = open(sys.argv[1]).read()
+open(sys.argv[2], "w").write(reset_xcheck.cut_flop(text, sys.argv[3]))' \
+      "$work/netlist.v" "$work/self_test/netlist_cut_net.v" "$FOURSTATE_CUT_NET" > "$work/self_test/cut_net.log" 2>&1
+    cut_status=$?
+    sed "s/^reset_xcheck: /fourstate: self-test cut_net: /" "$work/self_test/cut_net.log"
+    if [ "$cut_status" -eq 0 ] && ! cmp -s "$work/netlist.v" "$work/self_test/netlist_cut_net.v"; then
+      run_bench self_test/cut_net "resets +seed=2" "$dump_model" "$work/self_test/netlist_cut_net.v"
+      log=$work/self_test/cut_net/run.log
+      first=$(grep -m 1 "^ERROR " "$log")
+      if judge "$log" resets "$run_status"; then
+        echo "fourstate: self-test cut_net: FAIL, the run passed with the flop on $FOURSTATE_CUT_NET out of reset"
+        self_failed=$((self_failed + 1))
+      elif echo "$first" | grep -q ": 0x[0-9a-f]* read [0-9a-fA-F]*[xX]"; then
+        echo "fourstate: self-test cut_net: PASS, rejected ($first)"
+      else
+        echo "fourstate: self-test cut_net: FAIL, rejected for another reason ($reason)"
+        self_failed=$((self_failed + 1))
+      fi
+    else
+      echo "fourstate: self-test cut_net: FAIL, the netlist copy was not written"
+      self_failed=$((self_failed + 1))
+    fi
+  fi
+
   if [ "$self_failed" -eq 0 ]; then
     echo "fourstate: self-test PASS"
   else
