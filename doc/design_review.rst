@@ -285,9 +285,18 @@ layout runs and the other documents.
   the checkerboard pass and then the zeros pass, with the same length, reads, writes and
   signature, and no memory fault tells them apart. They differ only from the end of a run to
   the next ``SELF_CHECK``, where the original keeps the flag at one and nothing reads it. The
-  sign-off's own proof did not decide the mutant within its time limit. A k-induction proof of
-  the engine against a copy with the mutated multiplexer, run outside the project's checks and
-  not kept as a script, found every output of the two equal.
+  sign-off's own proof did not decide the mutant within its time limit. ``make bist-bg-proof``
+  proves it outside CI. The script copies the engine with the mutation, checks the copy against
+  the same select inverted in the elaborated engine, and proves by k-induction that a miter of
+  the engine and the copy, with the same inputs and reset, keeps every output equal for all
+  time. The outputs alone are not inductive even at depth 80, because a state pair that reset
+  never reaches can hide a difference for thousands of cycles. The miter therefore also
+  asserts that every other register is equal (the capture register where a read uses it), that
+  the mutant's flag is zero in ``SELF_CHECK``, that both flags are zero in ``ENABLE`` and that
+  they are equal in ``RUN``. In the run recorded beside the script the proof closes at induction
+  depth 1 with an 80-step base case in 15 s. Its self-test sees the miter fail at step 69 on
+  ``bist_din`` when the copy writes the opposite pattern in ``RUN``, and sees an undecided and a
+  timed-out proof fail the target. The proof covers the engine's RTL, not the netlist.
 * Inverting bit 0 of the reciprocal seed changes no reciprocal after the two Newton-Raphson
   steps for any of the 2^32 FP32 operands (``make recip-exhaustive-all``, 41 minutes), so
   that mutant cannot be caught.
