@@ -103,6 +103,7 @@ clean-layout:
 -include tests/epoch_wrap/epoch_wrap.mk
 -include tests/bist_bg_proof/bist_bg_proof.mk
 -include eco/revb.mk
+-include eco/masks.mk
 -include eco/revb_checks.mk
 
 # Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
