@@ -20,3 +20,29 @@ revb-src:
 # Synthesize the patched RTL with the release's script, for the equivalence checks of revision B
 revb-synth: revb-src
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(REVB_JSON) SYNTH_DIR=$(REVB_DIR)/synth LAYOUT_DIR=$(REVB_DIR)/layout
+
+REVB_LAYOUT := $(REVB_DIR)/layout
+REVB_STAMPS := $(REVB_LAYOUT)/stamps
+REVB_DEF := $(REVB_LAYOUT)/6_final.def
+REVB_GDS := $(REVB_LAYOUT)/$(TOP).gds
+
+.PHONY: revb revb-eco revb-gds
+
+# Revision B's stamps stay in its own folder
+revb-eco revb-gds: private STAMPS = $(REVB_STAMPS)
+
+# Reconnect the spare cells on the rebuilt release database and route the touched nets
+revb-eco: gds
+	@mkdir -p $(REVB_LAYOUT)
+	$(call stage,revb_eco,$(LAYOUT_DIR)/stamps/eco.sha flow/revb_eco.tcl flow/settings.tcl $(ROUTE_FINISH_HOOK) $(SDC_MODES),\
+	    $(REVB_DEF),$(LAYOUT_ENV) FLOW_RESULTS=$(REVB_LAYOUT) ECO_START=$(LAYOUT_DIR)/6_final.odb \
+	    $(PNR) flow/revb_eco.tcl > $(REVB_LAYOUT)/revb_eco.log 2>&1 && grep "^eco:\|^worst\|^tns" $(REVB_LAYOUT)/revb_eco.log \
+	    && cp $(REVB_LAYOUT)/revb_eco.def $(REVB_DEF) && cp $(REVB_LAYOUT)/revb_eco.odb $(REVB_LAYOUT)/6_final.odb \
+	    && cp $(LAYOUT_DIR)/scan_chains.txt $(REVB_LAYOUT)/scan_chains.txt)
+
+# Merge revision B's GDS with the release's own script, seal ring and fill included
+revb-gds: revb-eco
+	$(call stage,revb_gds,$(REVB_STAMPS)/revb_eco.sha scripts/gds_merge.py scripts/fill.py,$(REVB_GDS),\
+	    python3 scripts/gds_merge.py $(REVB_DEF) $(REVB_GDS) --top $(TOP) --work $(REVB_LAYOUT)/gds_work > $(REVB_LAYOUT)/gds.log 2>&1 && cat $(REVB_LAYOUT)/gds.log)
+
+revb: revb-gds revb-synth
