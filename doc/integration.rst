@@ -461,7 +461,8 @@ With CTRL.IRQ_EN set, ``epoch_irq`` is high for the first 64 sample clocks
 (1.83 us) of every 1 ms filter epoch, so take its rising edge. With CTRL.PPS_EN
 set, ``pps`` is high for 100 us once a second. A short bring-up runs as follows:
 
-1. Release the chip reset and read ID (0x00), which returns 0x564C5401.
+1. Release the chip reset and read ID (0x00), which returns 0x564C5401 on
+   revision A and 0x564C5402 on revision B.
 2. Run memory BIST now if you want it, because it clears every macro.
 3. Write the lane records and the filter constants as *Filter sequencer*,
    section "Host setup", describes.
