@@ -26,7 +26,7 @@ REVB_STAMPS := $(REVB_LAYOUT)/stamps
 REVB_DEF := $(REVB_LAYOUT)/6_final.def
 REVB_GDS := $(REVB_LAYOUT)/$(TOP).gds
 
-.PHONY: revb revb-eco revb-gds
+.PHONY: revb revb-eco revb-gds revb-picture
 
 # Revision B's stamps stay in its own folder
 revb-eco revb-gds: private STAMPS = $(REVB_STAMPS)
@@ -46,3 +46,13 @@ revb-gds: revb-eco
 	    python3 scripts/gds_merge.py $(REVB_DEF) $(REVB_GDS) --top $(TOP) --work $(REVB_LAYOUT)/gds_work > $(REVB_LAYOUT)/gds.log 2>&1 && cat $(REVB_LAYOUT)/gds.log)
 
 revb: revb-gds revb-synth
+
+# Draw revision B's layout around the change: the spare group's cells and the nets routed again
+revb-picture: revb-eco
+	rm -f runs/vtl_chip_revb_eco.png
+	PICTURE_DEF=$(REVB_DEF) PICTURE_PNG=$(abspath runs/vtl_chip_revb_eco.png) \
+	    PICTURE_CELLS="$$(grep -o 'spare group spare_[0-9]*' $(REVB_LAYOUT)/revb_eco.log | cut -d' ' -f3)_*" \
+	    PICTURE_NETS="$$(grep -o 'nets to route: .*' $(REVB_LAYOUT)/revb_eco.log | cut -d: -f2 | tr -d ',')" \
+	    $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/revb_picture.tcl > $(REVB_LAYOUT)/picture.log 2>&1
+	@grep "^picture:" $(REVB_LAYOUT)/picture.log
+	@test -s runs/vtl_chip_revb_eco.png
