@@ -106,10 +106,14 @@ clean-layout:
 -include eco/masks.mk
 -include eco/revb_checks.mk
 
-# Rebuild the chip to its GDS, then run the sign-off command and the project's own checks
+# Rebuild the release and revision B, then run each one's sign-off and the project's own checks
+# Revision B's checks run even where the release's fail, and either failing fails the target.
 .PHONY: signoff
-signoff: gds views
-	LAYOUT_DIR=$(LAYOUT_DIR) bash scripts/signoff_all.sh
+signoff: gds views revb
+	LAYOUT_DIR=$(LAYOUT_DIR) bash scripts/signoff_all.sh; release=$$?; \
+	bash scripts/signoff_revb.sh; revision_b=$$?; \
+	echo "signoff: release exit $$release, revision B exit $$revision_b"; \
+	[ $$release -eq 0 ] && [ $$revision_b -eq 0 ]
 
 # Checks that CI runs on every landing
 .PHONY: ci

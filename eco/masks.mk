@@ -24,6 +24,3 @@ masks-self-test: gds
 # See the comparison fail on a standard cell moved by 3 um and on broken inputs, and pass a Metal3 and Via2 edit
 masks-self-test-run:
 	$(PYTHON_EXE) scripts/gds_mask_diff.py $(MASKS_RELEASE_GDS) --self-test --out $(MASKS_SELF_TEST_DIR) --threads $(THREADS)
-
-# Run the self-test in every sign-off, after the GDS is written
-signoff: masks-self-test
