@@ -14,7 +14,7 @@ RELEASE_LAYOUT ?= build/layout
 
 # The flop behind STATUS[6], and the read that the four-state self-test must see unknown with its reset cut
 REVB_STATUS_NET ?= u_core.u_sequencer.half_dropped
-REVB_STATUS_READ ?= 0x002 read 000000[xX]0,
+REVB_STATUS_READ ?= 0x002.read.000000[xX]0,
 
 REVB_DEF := $(REVB_LAYOUT)/6_final.def
 REVB_FINAL_GDS := $(REVB_LAYOUT)/$(TOP).gds
