@@ -10,6 +10,7 @@ REVB_OUT ?= build/signoff/revb
 REVB_BENCH ?= $(REVB_SRC)/tb/vtl_chip_tb.sv
 REVB_DESIGN ?= $(REVB_JSON)
 REVB_CHIP_ID ?= 564C5402
+REVB_MASKS ?= build/revb/masks
 RELEASE_LAYOUT ?= build/layout
 
 # The flop behind STATUS[6], and the read that the four-state self-test must see unknown with its reset cut
@@ -24,7 +25,7 @@ REVB_SIM = LAYOUT_DIR=$(REVB_LAYOUT) SIM_NETLIST=$(REVB_NETLIST)
 .PHONY: revb-layout revb-views revb-views-self-test revb-pinout revb-checklist revb-checklist-self-test \
 	revb-signal-layers revb-scan-sim revb-reset-xcheck revb-bist-netlist revb-bist-netlist-self-test \
 	revb-four-state-netlist revb-four-state-netlist-self-test revb-four-state-test revb-bist-fault-test \
-	revb-lanes-test revb-antenna revb-antenna-self-test
+	revb-lanes-test revb-antenna revb-antenna-self-test revb-masks
 
 # Stop at once where revision B's layout is incomplete
 revb-layout:
@@ -53,6 +54,11 @@ revb-pinout: revb-layout
 	    || { echo "revb-pinout: FAIL, revision B's pinout differs from the release's"; exit 1; }
 	python3 scripts/pinout.py $(REVB_DEF) --self-test doc/pinout.rst --work $(REVB_OUT)_pinout/self_test
 	@echo "revb-pinout: PASS, equal to doc/pinout.rst and to the release's layout"
+
+# Compare revision B's GDS with the release's mask by mask
+revb-masks: revb-layout
+	$(MAKE) --no-print-directory masks-run MASKS_RELEASE_GDS=$(RELEASE_LAYOUT)/$(TOP).gds MASKS_REVB_GDS=$(REVB_FINAL_GDS) \
+	    MASKS_DIR=$(REVB_MASKS)
 
 # Measure the checklist figures on revision B's DEF and GDS; every script runs, and any miss fails
 # The chains must trace as on the release's layout, since the scan order file is the release's.

@@ -61,6 +61,10 @@ fi
 check views revb revb-views
 check views_self_test revb revb-views-self-test
 
+# Hold the change to the metal and via masks, and see the comparison fail on a moved cell
+check masks revb revb-masks
+check masks_self_test revb masks-self-test-run
+
 # Measure the checklist figures that the command does not, each script with its bad case
 check checklist revb revb-checklist
 check checklist_self_test revb revb-checklist-self-test
