@@ -51,7 +51,7 @@ revb: revb-gds revb-synth
 revb-picture: revb-eco
 	rm -f runs/vtl_chip_revb_eco.png
 	PICTURE_DEF=$(REVB_DEF) PICTURE_PNG=$(abspath runs/vtl_chip_revb_eco.png) \
-	    PICTURE_CELLS="$$(grep -o 'spare group spare_[0-9]*' $(REVB_LAYOUT)/revb_eco.log | cut -d' ' -f3)_*" \
+	    PICTURE_CELLS="$$(grep -o 'spare group spare_[0-9]*' $(REVB_LAYOUT)/revb_eco.log | cut -d' ' -f3 | sed 's/$$/_*/')" \
 	    PICTURE_NETS="$$(grep -o 'nets to route: .*' $(REVB_LAYOUT)/revb_eco.log | cut -d: -f2 | tr -d ',')" \
 	    $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/revb_picture.tcl > $(REVB_LAYOUT)/picture.log 2>&1
 	@grep "^picture:" $(REVB_LAYOUT)/picture.log

@@ -146,24 +146,30 @@ foreach {label net} [list edge $edge "STATUS select" $status_select "bit 6 sum" 
     puts "eco: $label is net [$net getName]"
 }
 
-# Pick the spare group nearest to the cells that the change reconnects
-set anchors [list $busy_flop $edge_gate $bit6_load $bit0_term [$bit1_sum_pin getInst] [net_driver $status_select]]
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $anchors {
-    lassign [centre $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+# Find the centre of the cells that each part of the change reconnects
+# The flag and its set term go near the sequencer, and the read path near the host bridge's read
+# multiplexer, each in a group of its own, so that every group keeps a cell of each kind.
+proc middle {cells} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cells {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]
 }
-set target [list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]]
+set flag_target [middle [list $busy_flop $edge_gate [net_driver $filter_run] [net_driver $bist_busy]]]
+set read_target [middle [list $bit6_load $bit0_term [$bit1_sum_pin getInst] [net_driver $status_select] [net_driver $id_select]]]
+
 # Take a spare cell, checked unused: every input on its group's tie net, no output connected
-proc spare {name} {
-    set inst [$::block findInst ${::group}_$name]
+proc spare {group name} {
+    set inst [$::block findInst ${group}_$name]
     if {$inst eq "NULL"} {
-        error "eco: no spare ${::group}_$name"
+        error "eco: no spare ${group}_$name"
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && ![string match "${::group}_low_*" [[$iterm getNet] getName]]} {
+        if {[$iterm isInputSignal] && ![string match "${group}_low_*" [[$iterm getNet] getName]]} {
             error "eco: [$inst getName]/[[$iterm getMTerm] getName] is not tied"
         }
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -252,25 +258,38 @@ proc nearest_leaf {leaves place} {
     return $best
 }
 
-# Pick the spare group with the shortest wiring to the reconnected cells and to both leaves
-set best ""
+# Pick the flag's group by the shortest wiring to the set term's cells and to both leaves, and
+# the read path's group, another one, by the shortest distance to the read multiplexer's cells
+set flag_best ""
+set read_best ""
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_\d+)_flop_0$} [$inst getName] -> name]} {
         continue
     }
     set place [centre $inst]
-    set cost [expr {[distance $place $target] + [lindex [nearest_leaf $clock_leaves $place] 1] \
+    set cost [expr {[distance $place $flag_target] + [lindex [nearest_leaf $clock_leaves $place] 1] \
         + [lindex [nearest_leaf $reset_leaves $place] 1]}]
-    if {$best eq "" || $cost < [lindex $best 1]} {
-        set best [list $name $cost]
+    if {$flag_best eq "" || $cost < [lindex $flag_best 1]} {
+        set flag_best [list $name $cost]
     }
 }
-set group [lindex $best 0]
-set flop [spare flop_0]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_mux2_0$} [$inst getName] -> name] || $name eq [lindex $flag_best 0]} {
+        continue
+    }
+    set gap [distance [centre $inst] $read_target]
+    if {$read_best eq "" || $gap < [lindex $read_best 1]} {
+        set read_best [list $name $gap]
+    }
+}
+set flag_group [lindex $flag_best 0]
+set read_group [lindex $read_best 0]
+set flop [spare $flag_group flop_0]
 set flop_place [centre $flop]
 lassign [nearest_leaf $clock_leaves $flop_place] clock_leaf clock_gap
 lassign [nearest_leaf $reset_leaves $flop_place] reset_leaf reset_gap
-puts "eco: spare group $group, flop [format %.1f [distance $flop_place $target]] um from the centre of the reconnected cells"
+puts "eco: flag in spare group $flag_group, its flop [format %.1f [distance $flop_place $flag_target]] um from the set term's cells"
+puts "eco: read path in spare group $read_group, [format %.1f [lindex $read_best 1]] um from the read multiplexer's cells"
 puts "eco: clock leaf [$clock_leaf getName], its buffer [format %.1f $clock_gap] um from the flop"
 puts "eco: reset leaf [$reset_leaf getName], its buffer [format %.1f $reset_gap] um from the flop"
 
@@ -278,38 +297,30 @@ puts "eco: reset leaf [$reset_leaf getName], its buffer [format %.1f $reset_gap]
 global_route -start_incremental
 
 # Build the set term: edge and busy and FILT_RUN and no BIST run
+# The multiplexer serves as an AND gate: its select passes itself when low and FILT_RUN when high.
 set edge_and_busy [new_net eco_revb_edge_busy_n]
 set edge_busy_idle [new_net eco_revb_edge_busy_idle]
-set drop_n [new_net eco_revb_drop_n]
 set drop [new_net eco_revb_drop]
-set flag_next [new_net eco_revb_flag_next]
 set flag [new_net u_core.u_sequencer.half_dropped]
-set gate [spare nand2_0]
+set gate [spare $flag_group nand2_0]
 join_pin $gate A $busy
 join_pin $gate B $edge
 join_pin $gate Y $edge_and_busy
-set gate [spare nor2_0]
+set gate [spare $flag_group nor2_0]
 join_pin $gate A $edge_and_busy
 join_pin $gate B $bist_busy
 join_pin $gate Y $edge_busy_idle
-set gate [spare nand2_1]
-join_pin $gate A $edge_busy_idle
-join_pin $gate B $filter_run
-join_pin $gate Y $drop_n
-set gate [spare inv_0]
-join_pin $gate A $drop_n
-join_pin $gate Y $drop
+set gate [spare $flag_group mux2_0]
+join_pin $gate S $edge_busy_idle
+join_pin $gate A0 $edge_busy_idle
+join_pin $gate A1 $filter_run
+join_pin $gate X $drop
 
-# Hold the flag once set: the multiplexer passes the flag itself while it is one
-set gate [spare mux2_0]
-join_pin $gate S $flag
-join_pin $gate A0 $drop
-join_pin $gate A1 $flag
-join_pin $gate X $flag_next
-
-# Clock the flag on clk_core and clear it with the filter-domain reset
-# Its scan pins stay tied, so it joins no chain.
-join_pin $flop D $flag_next
+# Hold the flag once set with the flop's own scan multiplexer, whose select and data both take the flag
+# The flop joins no chain, as no spare flop does, and its group keeps a MUX2 for a later change.
+join_pin $flop D $drop
+join_pin $flop SCE $flag
+join_pin $flop SCD $flag
 join_pin $flop CLK $clock_leaf
 join_pin $flop RESET_B $reset_leaf
 join_pin $flop Q $flag
@@ -317,7 +328,7 @@ join_pin $flop Q $flag
 # Read the flag in STATUS[6]: the multiplexer takes the flag while STATUS is selected
 # Every other register's bit 6 term is zero under STATUS's select, so the sum passes unchanged otherwise.
 set bit6_read [new_net eco_revb_status6]
-set gate [spare mux2_1]
+set gate [spare $read_group mux2_0]
 join_pin $gate S $status_select
 join_pin $gate A0 $bit6_sum
 join_pin $gate A1 $flag
@@ -327,19 +338,27 @@ join_pin $bit6_load B1 $bit6_read
 # Read ID bit 1 as one: force bit 1's LANE_EN product low under ID's select
 set product_n [new_net eco_revb_id1_product_n]
 set product [new_net eco_revb_id1_product]
-set gate [spare inv_1]
+set gate [spare $read_group inv_0]
 join_pin $gate A $bit1_product
 join_pin $gate Y $product_n
-set gate [spare nor2_1]
+set gate [spare $read_group nor2_0]
 join_pin $gate A $product_n
 join_pin $gate B $id_select
 join_pin $gate Y $product
 join_pin [$bit1_sum_pin getInst] [[$bit1_sum_pin getMTerm] getName] $product
 
 # Read ID bit 0 as zero: take ID's select off bit 0's LANE_EN term, which then reads only LANE_EN
-# The term's third input goes to the group's tie-low net, which the spares freed.
-set tie [[$flop findITerm SCE] getNet]
-join_pin $bit0_term B1 $tie
+# The term's third input goes to the read group's tie-low net with the fewest loads left.
+set tie ""
+foreach net [$block getNets] {
+    if {[string match "${read_group}_low_*" [$net getName]]} {
+        set loads [llength [$net getITerms]]
+        if {$tie eq "" || $loads < [lindex $tie 1]} {
+            set tie [list $net $loads]
+        }
+    }
+}
+join_pin $bit0_term B1 [lindex $tie 0]
 
 # Guard the used spares again from later repairs
 foreach inst $guarded {

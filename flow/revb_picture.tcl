@@ -17,8 +17,11 @@ foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 To
     lappend options -display_option [list Layers/$layer false]
 }
 
-# Mark the spare group's cells and the nets that the change routed again
-set cells [select -type Inst -name $::env(PICTURE_CELLS) -highlight 0]
+# Mark the spare groups' cells and the nets that the change routed again
+set cells 0
+foreach pattern $::env(PICTURE_CELLS) {
+    incr cells [select -type Inst -name $pattern -highlight 0]
+}
 set nets 0
 foreach name $::env(PICTURE_NETS) {
     incr nets [select -type Net -name $name -highlight 1]

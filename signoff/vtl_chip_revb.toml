@@ -50,12 +50,12 @@ sdc = ["constraints/vtl_chip_mbist.sdc"]
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_17_flop_0"]
+except = ["spare_16_flop_0"]
 reason = "the spare flop that holds STATUS[6] joins a clk_core leaf net as a new sink of the tree; no tree cell is added, moved or resized"
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 
 # Metal-only change: every cell stays as it is, and only the nets that the change reconnects
-# are routed again (22 nets whose pins change, and 3 that the router moved to make way, as
+# are routed again (23 nets whose pins change, and 3 that the router moved to make way, as
 # runs/16_revision_b.rst derives)
 [[goal]]
 figure = "cells_added"
@@ -75,7 +75,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 26
 
 # Bench that watches the macro pins at every domain reset and injects a BIST fault into a kit model
 [[extra_bench]]
