@@ -101,6 +101,7 @@ clean-layout:
 -include flow/antenna.mk
 -include tests/recip_exhaustive/recip_exhaustive.mk
 -include tests/epoch_wrap/epoch_wrap.mk
+-include tests/half_drop/half_drop.mk
 -include tests/bist_bg_proof/bist_bg_proof.mk
 -include eco/revb.mk
 -include eco/masks.mk
