@@ -72,6 +72,10 @@ check recip_exhaustive_self_test make --no-print-directory recip-exhaustive-self
 check epoch_wrap make --no-print-directory epoch-wrap
 check epoch_wrap_self_test make --no-print-directory epoch-wrap-self-test
 
+# Half ready during a filter cycle at a slowed core clock, and the test's own failure on a copy that keeps it
+check half_drop make --no-print-directory half-drop
+check half_drop_self_test make --no-print-directory half-drop-self-test
+
 # Lock, design description and the bench with its coverage and mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
   signoff/vtl_chip.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench
