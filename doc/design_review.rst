@@ -300,3 +300,29 @@ layout runs and the other documents.
 * Inverting bit 0 of the reciprocal seed changes no reciprocal after the two Newton-Raphson
   steps for any of the 2^32 FP32 operands (``make recip-exhaustive-all``, 41 minutes), so
   that mutant cannot be caught.
+
+Revision B
+----------
+
+These points concern the metal-only change of revision B (STATUS[6] and the new ID), which
+reuses the release's layout, as *Lherzolite-VTL interface*, section "Revisions", describes.
+
+* The release drops a half ready that arrives during a filter cycle, while the interface
+  document of release 1.0.1 said it was kept. No run at 140 MHz shows it, since a cycle takes
+  21,655 of the 140,000 core cycles of an epoch. ``make half-drop`` shows the drop on the
+  release RTL at a core clock of 430 ns, and its self-test fails a copy of the RTL that keeps
+  the event. The documents and the model now follow the RTL.
+* The flag's flop holds the flag through its own scan multiplexer: its scan enable and scan
+  data both take the flag. It joins no scan chain, as the plan keeps every spare flop off the
+  chains, so the scan test does not reach the flag's flop or its set term. The chains keep the
+  release's lengths, 4 x 2,577 flops.
+* The router moved three nets that the change does not touch to make way for the new wires.
+  A trial with an earlier choice of spare group, which held the wiring of 8,009 nets around
+  the change fixed as special wiring, ended with two spacing markers at the spare flop's pins
+  after 9 minutes of routing, so the ECO lets the router move its neighbours, and the goal on
+  rerouted nets counts them.
+* Revision B's testbench does not test a drop and a clear in the same core cycle at the chip's
+  ports, and no half ready can arrive during a BIST run, because the run holds the dump writer
+  idle. The model's unit check covers both, without cycle timing.
+* Revision B's testbench takes 37.9 s of its 40 s budget, so a later test needs time taken
+  from another run.
