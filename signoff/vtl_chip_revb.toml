@@ -186,3 +186,9 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_padring.u_pad_e02_mbist_done/pad", "u_padring.u_pad_e03_mbist_fail/pad", "u_padring.u_pad_e09_spi_miso/pad", "u_padring.u_pad_e11_pps/pad", "u_padring.u_pad_e12_epoch_irq/pad", "u_padring.u_pad_s11_scan_out0/pad", "u_padring.u_pad_s12_scan_out1/pad", "u_padring.u_pad_s13_scan_out2/pad", "u_padring.u_pad_s14_scan_out3/pad"]
 reason = "every output drives the specification's 10 pF board load, above the pad pin's max_capacitance of 2.1, 4.2 and 6.5 pF at the slow, typical and fast corners; the cell's delay and transition tables reach 15 pF at every corner, so the SDC's 10 pF is timed inside their range"
+
+# Revision A's RTL under revision B's testbench: the new ID and the STATUS[6] test must fail it
+[[fault]]
+name = "revision_a_rtl"
+build = "make --no-print-directory revb-src && cp rtl/*.sv build/revb/src/rtl/"
+fails = "bench"
