@@ -144,3 +144,8 @@ revb-antenna: revb-layout
 
 revb-antenna-self-test: revb-layout
 	$(MAKE) --no-print-directory antenna-gds-self-test LAYOUT_DIR=$(REVB_LAYOUT) ANTENNA_DIR=$(REVB_OUT)_antenna
+
+# Run the strict copy of the antenna deck on revision B's GDS, outside the main list like the kit's deck
+revb-antenna-strict: revb-layout
+	$(MAKE) --no-print-directory antenna-gds-strict-run LAYOUT_DIR=$(REVB_LAYOUT) ANTENNA_DIR=$(REVB_OUT)_antenna \
+	    ANTENNA_GDS=$(REVB_FINAL_GDS)
