@@ -147,8 +147,9 @@ foreach {label net} [list edge $edge "STATUS select" $status_select "bit 6 sum" 
 }
 
 # Find the centre of the cells that each part of the change reconnects
-# The flag and its set term go near the sequencer, and the read path near the host bridge's read
-# multiplexer, each in a group of its own, so that every group keeps a cell of each kind.
+# The flag and its set term go near the sequencer, the multiplexer that holds the flag into a
+# second group and the read path near the host bridge's read multiplexer, into a third, so that
+# every group keeps a cell of each kind.
 proc middle {cells} {
     set sum_x 0.0
     set sum_y 0.0
@@ -286,9 +287,23 @@ set flag_group [lindex $flag_best 0]
 set read_group [lindex $read_best 0]
 set flop [spare $flag_group flop_0]
 set flop_place [centre $flop]
+
+# Pick the group nearest to the flop, other than those two, for the multiplexer that holds the flag
+set hold_best ""
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_mux2_0$} [$inst getName] -> name] || $name in [list $flag_group $read_group]} {
+        continue
+    }
+    set gap [distance [centre $inst] $flop_place]
+    if {$hold_best eq "" || $gap < [lindex $hold_best 1]} {
+        set hold_best [list $name $gap]
+    }
+}
+set hold_group [lindex $hold_best 0]
 lassign [nearest_leaf $clock_leaves $flop_place] clock_leaf clock_gap
 lassign [nearest_leaf $reset_leaves $flop_place] reset_leaf reset_gap
 puts "eco: flag in spare group $flag_group, its flop [format %.1f [distance $flop_place $flag_target]] um from the set term's cells"
+puts "eco: flag's hold in spare group $hold_group, [format %.1f [lindex $hold_best 1]] um from the flop"
 puts "eco: read path in spare group $read_group, [format %.1f [lindex $read_best 1]] um from the read multiplexer's cells"
 puts "eco: clock leaf [$clock_leaf getName], its buffer [format %.1f $clock_gap] um from the flop"
 puts "eco: reset leaf [$reset_leaf getName], its buffer [format %.1f $reset_gap] um from the flop"
@@ -316,11 +331,17 @@ join_pin $gate A0 $edge_busy_idle
 join_pin $gate A1 $filter_run
 join_pin $gate X $drop
 
-# Hold the flag once set with the flop's own scan multiplexer, whose select and data both take the flag
-# The flop joins no chain, as no spare flop does, and its group keeps a MUX2 for a later change.
-join_pin $flop D $drop
-join_pin $flop SCE $flag
-join_pin $flop SCD $flag
+# Hold the flag once set: the multiplexer serves as an OR gate, passing the flag itself while it is one
+set flag_next [new_net eco_revb_flag_next]
+set gate [spare $hold_group mux2_0]
+join_pin $gate S $flag
+join_pin $gate A0 $drop
+join_pin $gate A1 $flag
+join_pin $gate X $flag_next
+
+# Clock the flag on clk_core and clear it with the filter-domain reset
+# Its scan pins stay tied, so it joins no chain, as no spare flop does.
+join_pin $flop D $flag_next
 join_pin $flop CLK $clock_leaf
 join_pin $flop RESET_B $reset_leaf
 join_pin $flop Q $flag

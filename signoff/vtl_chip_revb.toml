@@ -55,7 +55,7 @@ reason = "the spare flop that holds STATUS[6] joins a clk_core leaf net as a new
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 
 # Metal-only change: every cell stays as it is, and only the nets that the change reconnects
-# are routed again (23 nets whose pins change, and 3 that the router moved to make way, as
+# are routed again (25 nets whose pins change, and 4 that the router moved to make way, as
 # runs/16_revision_b.rst derives)
 [[goal]]
 figure = "cells_added"
@@ -75,7 +75,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 29
 
 # Bench that watches the macro pins at every domain reset and injects a BIST fault into a kit model
 [[extra_bench]]
