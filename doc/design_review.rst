@@ -312,11 +312,13 @@ reuses the release's layout, as *Lherzolite-VTL interface*, section "Revisions",
   21,655 of the 140,000 core cycles of an epoch. ``make half-drop`` shows the drop on the
   release RTL at a core clock of 430 ns, and its self-test fails a copy of the RTL that keeps
   the event. The documents and the model now follow the RTL.
-* The flag's flop holds the flag through its own scan multiplexer: its scan enable and scan
-  data both take the flag. It joins no scan chain, as the plan keeps every spare flop off the
-  chains, so the scan test does not reach the flag's flop or its set term. The chains keep the
-  release's lengths, 4 x 2,577 flops.
-* The router moved three nets that the change does not touch to make way for the new wires.
+* The flag's flop joins no scan chain, as the plan keeps every spare flop off the chains, so the
+  scan test does not reach the flag's flop or its set term. The chains keep the release's
+  lengths, 4 x 2,577 flops. A first version held the flag through the flop's own scan
+  multiplexer, with the scan enable on the flag. The crossing check then took the shift mode as
+  capturing and failed 7,476 unlisted crossings there, so a spare multiplexer of a third group
+  holds the flag instead, and the flop's scan pins stay tied.
+* The router moved four nets that the change does not touch to make way for the new wires.
   A trial with an earlier choice of spare group, which held the wiring of 8,009 nets around
   the change fixed as special wiring, ended with two spacing markers at the spare flop's pins
   after 9 minutes of routing, so the ECO lets the router move its neighbours, and the goal on
