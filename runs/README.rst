@@ -143,3 +143,19 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 167
      - 0 router markers; DRC 0
      - 1,173,400
+   * - Release 1.1 sign-off, revision A (16)
+     - GDS, views, whole sign-off and release run
+     - +0.656
+     - 0
+     - +0.091
+     - 167
+     - 0 router markers; DRC 0
+     - 1,173,400
+   * - Release 1.1 sign-off, revision B (16)
+     - metal-only ECO, GDS, views, antenna decks, whole sign-off and release run
+     - +0.655
+     - 0
+     - +0.091
+     - none added (incremental global route of the 25 touched nets)
+     - 0 router markers; DRC 0
+     - 1,173,400
