@@ -15,8 +15,10 @@ what you need to place the chip on a board or to use its views, with the
 figures of its last sign-off run.
 
 The chip is not signed off. Unless a table names another source, every measured
-figure below comes from the release run, *Release 1.0.1 sign-off* in the run
-records. The items that keep it open are listed at the end.
+figure below comes from *Release 1.1 sign-off (revision B)* in the run records,
+which measured both revisions. Revision A's figures there equal those of release
+1.0.1, and revision B's equal them wherever a table gives no figure of its own.
+The items that keep the chip open are listed at the end.
 
 Supplies and pads
 -----------------
@@ -73,19 +75,19 @@ in the ``func`` mode at the typical corner.
    * - Power over the tracking epoch (estimate)
      - 30.23 mW
      -
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Of which the clock network
      - 9.89 mW
      -
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Of which the eight SRAM macros (estimate)
      - 0.23 mW
      -
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Of which the pad cells
      - 0.10 mW
      -
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Power over the whole workload run, set-up included (estimate)
      - 26.1 mW
      -
@@ -93,15 +95,15 @@ in the ``func`` mode at the typical corner.
    * - Static drop on VDD at the tracking epoch's power (estimate)
      - 0.156% (1.87 mV)
      - 1.6%
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Static drop on VSS at the tracking epoch's power (estimate)
      - 0.215% (2.58 mV)
      - 1.6%
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Static drop on VSS at 1.25 times the tracking epoch's power (estimate)
      - 0.269%
      - 2%
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
 
 Both power figures and the drop are estimates, because the macros' share rests
 on the kit's SRAM Liberty (see SRAM models below) and because the activity comes
@@ -627,23 +629,35 @@ to break it.
      - Markers inside kit cells
      - Wall time
      - Run
-   * - The kit's ``antenna.drc``
+   * - The kit's ``antenna.drc``, revision A
      - 0 in 31 rules
      - 0
      - 1,550 s
      - Release 1.0.1 sign-off
-   * - Strict copy
+   * - Strict copy, revision A
      - 0 in 31 rules
      - 0
      - 1,477 s
      - Release 1.0.1 sign-off
+   * - The kit's ``antenna.drc``, revision B
+     - 0 in 31 rules
+     - 0
+     - 1,696 s
+     - Release 1.1 sign-off
+   * - Strict copy, revision B
+     - 0 in 31 rules
+     - 0
+     - 1,430 s
+     - Release 1.1 sign-off
 
 ``make antenna-gds-self-test`` (about 40 s) shows the check failing on its bad
 cases: a Metal3 plate on the ``pps`` pad's ``c2p`` net in a window clipped
 around the pad, wiring joined to a cell's inner net, and broken runs. It also
 shows a gate whose driver joins it only on Metal3 passing the kit's deck and
-failing the strict copy. The two decks in the table ran side by side with four
-threads each, beside ``make signoff``, and used up to 6.5 GB.
+failing the strict copy. Each pair of decks in the table ran side by side with
+four threads each, beside ``make signoff``, and used up to 6.5 GB. On revision B
+the kit's deck and its strict copy ran one after the other, beside revision B's
+sign-off (``make revb-antenna``, ``make revb-antenna-strict``).
 
 Open items
 ----------
@@ -665,29 +679,29 @@ what the sign-off checks.
        control logic 17 of 20 are caught against 14. The chip testbench may
        not reach inside the design, where the two pin-level mutants show. The
        survivors and the input each would need are in the run records
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Routing layer check
      - fails on the 30 signal pads' bond pads. The check counts ports as well
        as wires, as its documentation states, and the chip's ports are its
        bond pads, which lie on TopMetal2 by the kit's pad design. The
        project's own check finds every routed signal wire on Metal1 to Metal5
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Scan capture
      - no capture mode constrained or simulated, no test patterns
      - not run
    * - DRC and LVS inside the SRAM and pad cells
      - taken as the kit's black boxes, and 800 markers where a bond pad meets
        its I/O cell are not counted
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Drop on the I/O rails, package and dynamic drop
      - not analysed
      - not run
    * - Fast-corner timing of the macros
      - the kit's fast SRAM view is at -55 C
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - Crossings inside the 2P macro
      - not seen by the crossing check
-     - Release 1.0.1 sign-off
+     - Release 1.1 sign-off
    * - A dump record 65,536 epochs old whose tag matches again
      - skipped by the filter cycle, as the section *Dump records* of the
        interface document requires. The bench sets the epoch count to 65,534

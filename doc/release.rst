@@ -1,6 +1,93 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 of Lherzolite-VTL is revision B, built from commit 998c556. Revision B is a
+metal-only change of release 1.0.1's final layout, which ``make gds`` still rebuilds exactly,
+and revision A (release 1.0.1) stays the released design of the same base layers. Every figure
+below comes from *Release 1.1 sign-off (revision B)* in the run records, which rebuilt both
+revisions from an empty build in a fresh clone, and revision B a second time on that build
+after the fix that made commit 998c556.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change since release 1.0.1
+     - Where
+   * - Erratum: a half ready that arrives during a filter cycle is dropped, as the RTL of both
+       revisions does; the documents and the model said it was kept. A test on the release RTL
+       at a slowed core clock shows the drop
+     - interface document, "Filter cycle" and "Colliding requests"; ``model/vtl_iss.py``;
+       ``make half-drop``
+   * - Revision B: STATUS[6] is set when a half ready is dropped because a filter cycle runs,
+       and stays set until a chip reset, a filter reset or a BIST run; ID reads 0x564C5402
+     - interface document, "Revisions"; ``eco/revb_rtl.patch``
+   * - The metal-only ECO on the release's final database: 8 spare cells of three groups, 29
+       nets routed again, only Metal1 to Metal5 and Via1 to Via4 changed
+     - ``flow/revb_eco.tcl``, ``make revb``, ``make revb-masks``
+   * - Revision B's testbench: the new ID, and a run at a slowed core clock that drops half
+       readies and checks STATUS[6], its three clears and the epochs that MEAS_PUB publishes
+     - ``eco/revb_tb.patch``, ``make revb-bench-self-test``
+   * - Revision B's own sign-off configuration, with the frozen start, its goals and the
+       fault of revision A's RTL under its testbench
+     - ``signoff/vtl_chip_revb.toml``
+   * - The k-induction proof behind the BIST background flag survivor is kept
+     - ``make bist-bg-proof``, outside CI
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ended in SIGNOFF OPEN for both configurations, with only the routing tool row
+open: 28 groups passed for revision A and 30 for revision B, whose configuration adds the frozen
+start, its goals and the planted fault. Every project check of both revisions passed, the kit's
+antenna deck and its strict copy on revision B's GDS among them. The release runs on the same
+build ended in SIGNOFF FAIL for both configurations, on the same two items: mutants at 24 of 30
+over all modules by the chip testbench alone (17 of 20 in control logic, which passes), and the
+routing tool row.
+
+.. list-table:: Open items
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Routing, top layer, both revisions
+     - 30 nets above Metal5
+     - The check counts ports as well as wires, and the chip's ports are the signal pads'
+       bond pads, which lie on TopMetal2 by the kit's pad design.
+       ``scripts/check_signal_layers.py`` stands in and finds every routed signal wire on
+       Metal1 to Metal5.
+   * - Mutants over all modules at a release, both revisions
+     - 24 of 30, against 26
+     - Two mutants show only at the macro pins in a zero-delay simulation. The macro pin bench
+       catches both, but a release leaves it out, and the design's own bench may not reach
+       inside the design, where the macro pins are.
+
+Known limits
+~~~~~~~~~~~~
+
+* Revision B's flag flop is on no scan chain, as no spare flop is, so scan does not test it or
+  its set term.
+* The ECO's router moved four nets whose pins did not change, and revision B's goal on rerouted
+  nets counts them (29, of which 25 the change needs).
+* Revision B's testbench does not make a drop and a clear meet in one core cycle at the ports.
+  It took 40.4 s in its release run, 0.4 s over its budget of 40 s, which the sign-off notes
+  without failing the bench.
+* The limits of release 1.0.1 below hold for both revisions.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ID once after each chip reset: revision A reads 0x564C5401 and revision B 0x564C5402.
+On revision A, a gap in the MEAS_PUB epoch is the only sign of a dropped half ready. On revision
+B, STATUS[6] flags it, and a filter reset clears the flag. The integration notes, "Telling the
+revisions apart", give the details.
+
 Release 1.0.1
 -------------
 
