@@ -79,7 +79,8 @@
    "+test=dr2",
    "+test=dr5",
    "+test=review +seed=3",
-   "+test=probes"
+   "+test=probes",
+   "+test=half_drop +period_ns=430"
   ]
  },
  "spec": "doc/plan.rst",

@@ -234,6 +234,7 @@ module vtl_core
     .rst_core_n      (rst_core_n),
     .rst_xfer_core_n (rst_xfer_core_n),
     .quiesce_core    (quiesce_core),
+    .test_enable     (test_enable),
     .seq_valid       (seq_xfer_valid),
     .seq_ready       (seq_xfer_ready),
     .seq_index       (seq_xfer_index),
@@ -456,6 +457,7 @@ module vtl_core
   logic [7:0] cov_filt_addr;
   logic [31:0] cov_filt_wdata;
   logic filt_busy;
+  logic filt_half_dropped;
   logic [31:0] filt_cycles;
   logic [11:0] lane_skip;
   logic [15:0] filt_epoch;
@@ -501,6 +503,7 @@ module vtl_core
     .xfer_done      (seq_xfer_done),
     .xfer_dropped   (seq_xfer_dropped),
     .busy           (filt_busy),
+    .half_dropped   (filt_half_dropped),
     .filter_cycles  (filt_cycles),
     .lane_skip      (lane_skip),
     .last_epoch     (filt_epoch),
@@ -596,6 +599,7 @@ module vtl_core
   vtl_host_bridge u_host_bridge (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .test_enable       (test_enable),
     .spi_req_toggle    (spi_req_toggle),
     .spi_req_write     (spi_req_write),
     .spi_req_addr      (spi_req_addr),
@@ -612,6 +616,7 @@ module vtl_core
     .lane_reset_active (lane_reset_active),
     .filt_reset_active (filt_reset_active),
     .filt_busy         (filt_busy),
+    .filt_half_dropped (filt_half_dropped),
     .filt_epoch        (filt_epoch),
     .meas_pub_half     (meas_pub_half),
     .meas_pub_valid    (meas_pub_valid),
@@ -652,6 +657,7 @@ module vtl_core
   vtl_mbist_ctrl u_mbist_ctrl (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .test_enable      (test_enable),
     .mbist_en         (mbist_en_sync),
     .bist_held        (bist_held),
     .bist_hold        (bist_hold),

@@ -5,6 +5,7 @@ module vtl_host_bridge
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   // SPI side, held between toggles
   input  logic              spi_req_toggle,
@@ -27,6 +28,7 @@ module vtl_host_bridge
   input  logic              lane_reset_active,
   input  logic              filt_reset_active,
   input  logic              filt_busy,
+  input  logic              filt_half_dropped,
   input  logic [15:0]       filt_epoch,
   input  logic              meas_pub_half,
   input  logic              meas_pub_valid,
@@ -115,6 +117,22 @@ module vtl_host_bridge
   logic        rate_waiting;
   logic        reset_active_q;
   logic        reset_ended;
+  logic        access_load;
+  logic        rdata_load;
+  logic [31:0] rdata_next;
+  logic [2:0]  capture_load;
+  logic        go_accept;
+  logic        offer_go;
+  logic        offer_ctrl;
+  logic        clk_access;
+  logic        clk_rdata;
+  logic [2:0]  clk_capture;
+  logic        clk_lane_en;
+  logic        clk_lane_band;
+  logic        clk_code_rate;
+  logic        clk_carr_rate;
+  logic        clk_go;
+  logic        clk_offer;
 
   // Synchronize the SPI request toggle
   vtl_sync #(
@@ -160,7 +178,7 @@ module vtl_host_bridge
     case (access_addr)
       REG_ID: reg_rdata = CHIP_ID;
       REG_CTRL: reg_rdata = {27'd0, ctrl_irq_en, ctrl_pps_en, ctrl_filt_rst, ctrl_lane_rst, ctrl_filt_run};
-      REG_STATUS: reg_rdata = {filt_epoch, 10'd0, rate_waiting, mbist_fail, mbist_done, filt_busy, filt_reset_active, lane_reset_active};
+      REG_STATUS: reg_rdata = {filt_epoch, 9'd0, filt_half_dropped, rate_waiting, mbist_fail, mbist_done, filt_busy, filt_reset_active, lane_reset_active};
       REG_LANE_EN: reg_rdata = {20'd0, lane_en};
       REG_LANE_BAND: reg_rdata = {20'd0, lane_band};
       REG_MEAS_PUB: reg_rdata = {meas_pub_epoch, 14'd0, meas_pub_valid, meas_pub_half};
@@ -174,37 +192,26 @@ module vtl_host_bridge
   end
 
   // Serve one SPI request at a time
+  assign access_load = (state == IDLE) && (req_sync != spi_ack_toggle);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       serve_toggle <= 1'b0;
       spi_ack_toggle <= 1'b0;
-      access_write <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
-      spi_rdata <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (req_sync != spi_ack_toggle) begin
+          if (access_load) begin
             serve_toggle <= req_sync;
-            access_write <= spi_req_write;
-            access_addr <= spi_req_addr;
-            access_wdata <= spi_req_wdata;
             state <= DECODE;
           end
         end
 
         DECODE: begin
           if (access_addr[9:8] == 2'd0) begin
-            if (!access_write) begin
-              spi_rdata <= reg_rdata;
-            end
             state <= ANSWER;
           end else if (mem_blocked || (access_write && access_addr[9:8] == 2'd3)) begin
-            if (!access_write) begin
-              spi_rdata <= '0;
-            end
             state <= ANSWER;
           end else begin
             state <= MEM_WAIT;
@@ -213,9 +220,6 @@ module vtl_host_bridge
 
         MEM_WAIT: begin
           if (mem_blocked) begin
-            if (!access_write) begin
-              spi_rdata <= '0;
-            end
             state <= ANSWER;
           end else if (|host_grant) begin
             state <= access_write ? ANSWER : MEM_READ1;
@@ -227,7 +231,6 @@ module vtl_host_bridge
         end
 
         MEM_READ2: begin
-          spi_rdata <= access_capture;
           state <= ANSWER;
         end
 
@@ -240,6 +243,65 @@ module vtl_host_bridge
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Capture the SPI access, clocked only when one is taken
+  vtl_clkgate u_clkgate_access (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (test_enable),
+    .gated_clk   (clk_access)
+  );
+
+  always_ff @(posedge clk_access or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+    end else begin
+      access_write <= spi_req_write;
+      access_addr <= spi_req_addr;
+      access_wdata <= spi_req_wdata;
+    end
+  end
+
+  // Read data: a register, zero for a blocked or refused window read, or the captured macro word
+  always_comb begin
+    rdata_load = 1'b0;
+    rdata_next = '0;
+    case (state)
+      DECODE: begin
+        if (access_addr[9:8] == 2'd0) begin
+          rdata_load = !access_write;
+          rdata_next = reg_rdata;
+        end else if (mem_blocked || (access_write && access_addr[9:8] == 2'd3)) begin
+          rdata_load = !access_write;
+        end
+      end
+      MEM_WAIT: begin
+        rdata_load = mem_blocked && !access_write;
+      end
+      MEM_READ2: begin
+        rdata_load = 1'b1;
+        rdata_next = access_capture;
+      end
+      default: ;
+    endcase
+  end
+
+  vtl_clkgate u_clkgate_rdata (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (test_enable),
+    .gated_clk   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      spi_rdata <= '0;
+    end else begin
+      spi_rdata <= rdata_next;
     end
   end
 
@@ -256,9 +318,26 @@ module vtl_host_bridge
     end
   end
 
-  // Capture read data at the macro pins
-  always_ff @(posedge clk) begin
-    capture <= mem_dout;
+  // Capture read data at the macro pins, clocked only in the cycle after a read of that macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_load <= '0;
+    end else begin
+      capture_load <= mem_men & mem_ren;
+    end
+  end
+
+  for (genvar m = 0; m < 3; m++) begin : g_capture
+    vtl_clkgate u_clkgate_capture (
+      .clk         (clk),
+      .enable      (capture_load[m]),
+      .test_enable (test_enable),
+      .gated_clk   (clk_capture[m])
+    );
+
+    always_ff @(posedge clk_capture[m]) begin
+      capture[m] <= mem_dout[m];
+    end
   end
 
   // Return sequencer read data two cycles after its request
@@ -297,7 +376,15 @@ module vtl_host_bridge
   // Resend the lane control once a lane or filter reset has ended
   assign reset_ended = reset_active_q & ~(lane_reset_active | filt_reset_active);
 
-  // Registers and host transfers
+  // Accept a rate start only for a lane, with no start waiting and no reset under way
+  assign go_accept = write_rate_go && !xfer_blocked && !rate_waiting && access_wdata[31:4] == 28'd0
+                     && access_wdata[3:0] < 4'(MAX_LANES);
+
+  // Offer one transfer at a time, a rate before a lane control
+  assign offer_go = !in_flight && !host_valid && go_pending && !xfer_blocked;
+  assign offer_ctrl = !in_flight && !host_valid && !offer_go && ctrl_dirty && !xfer_blocked;
+
+  // Control bits and host transfers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_filt_run <= 1'b0;
@@ -305,22 +392,12 @@ module vtl_host_bridge
       ctrl_filt_rst <= 1'b0;
       ctrl_pps_en <= 1'b0;
       ctrl_irq_en <= 1'b0;
-      lane_en <= '0;
-      lane_band <= '0;
-      host_code_rate <= '0;
-      host_carr_rate <= '0;
       go_pending <= 1'b0;
-      go_index <= '0;
-      go_code <= '0;
-      go_carr <= '0;
       ctrl_dirty <= 1'b0;
       reset_active_q <= 1'b0;
       host_valid <= 1'b0;
       in_flight <= 1'b0;
       xfer_is_ctrl <= 1'b0;
-      host_index <= '0;
-      host_word0 <= '0;
-      host_word1 <= '0;
     end else begin
       reset_active_q <= lane_reset_active | filt_reset_active;
 
@@ -331,20 +408,7 @@ module vtl_host_bridge
         ctrl_pps_en <= access_wdata[3];
         ctrl_irq_en <= access_wdata[4];
       end
-      if (write_lane_en) begin
-        lane_en <= access_wdata[11:0];
-      end
-      if (write_lane_band) begin
-        lane_band <= access_wdata[11:0];
-      end
-      if (write_code_rate) begin
-        host_code_rate <= access_wdata;
-      end
-      if (write_carr_rate) begin
-        host_carr_rate <= access_wdata;
-      end
 
-      // Offer one transfer at a time, a rate before a lane control
       if (in_flight) begin
         if (host_done) begin
           in_flight <= 1'b0;
@@ -364,19 +428,13 @@ module vtl_host_bridge
             ctrl_dirty <= 1'b1;
           end
         end
-      end else if (go_pending && !xfer_blocked) begin
+      end else if (offer_go) begin
         host_valid <= 1'b1;
         xfer_is_ctrl <= 1'b0;
-        host_index <= go_index;
-        host_word0 <= go_code;
-        host_word1 <= go_carr;
         go_pending <= 1'b0;
-      end else if (ctrl_dirty && !xfer_blocked) begin
+      end else if (offer_ctrl) begin
         host_valid <= 1'b1;
         xfer_is_ctrl <= 1'b1;
-        host_index <= XFER_LANE_CTRL;
-        host_word0 <= {20'd0, lane_en};
-        host_word1 <= {ctrl_irq_en, ctrl_pps_en, 18'd0, lane_band};
         ctrl_dirty <= 1'b0;
       end
 
@@ -385,18 +443,118 @@ module vtl_host_bridge
         go_pending <= 1'b0;
       end
 
-      // Accept a rate start only for a lane, with no start waiting and no reset under way
-      if (write_rate_go && !xfer_blocked && !rate_waiting && access_wdata[31:4] == 28'd0
-          && access_wdata[3:0] < 4'(MAX_LANES)) begin
+      if (go_accept) begin
         go_pending <= 1'b1;
-        go_index <= access_wdata[3:0];
-        go_code <= host_code_rate;
-        go_carr <= host_carr_rate;
       end
 
       if (ctrl_change || reset_ended) begin
         ctrl_dirty <= 1'b1;
       end
+    end
+  end
+
+  // Registers of eight bits or more, each clocked only by its own write or load
+  vtl_clkgate u_clkgate_lane_en (
+    .clk         (clk),
+    .enable      (write_lane_en),
+    .test_enable (test_enable),
+    .gated_clk   (clk_lane_en)
+  );
+
+  always_ff @(posedge clk_lane_en or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_en <= '0;
+    end else begin
+      lane_en <= access_wdata[11:0];
+    end
+  end
+
+  vtl_clkgate u_clkgate_lane_band (
+    .clk         (clk),
+    .enable      (write_lane_band),
+    .test_enable (test_enable),
+    .gated_clk   (clk_lane_band)
+  );
+
+  always_ff @(posedge clk_lane_band or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_band <= '0;
+    end else begin
+      lane_band <= access_wdata[11:0];
+    end
+  end
+
+  vtl_clkgate u_clkgate_code_rate (
+    .clk         (clk),
+    .enable      (write_code_rate),
+    .test_enable (test_enable),
+    .gated_clk   (clk_code_rate)
+  );
+
+  always_ff @(posedge clk_code_rate or negedge rst_n) begin
+    if (!rst_n) begin
+      host_code_rate <= '0;
+    end else begin
+      host_code_rate <= access_wdata;
+    end
+  end
+
+  vtl_clkgate u_clkgate_carr_rate (
+    .clk         (clk),
+    .enable      (write_carr_rate),
+    .test_enable (test_enable),
+    .gated_clk   (clk_carr_rate)
+  );
+
+  always_ff @(posedge clk_carr_rate or negedge rst_n) begin
+    if (!rst_n) begin
+      host_carr_rate <= '0;
+    end else begin
+      host_carr_rate <= access_wdata;
+    end
+  end
+
+  // The accepted rate start
+  vtl_clkgate u_clkgate_go (
+    .clk         (clk),
+    .enable      (go_accept),
+    .test_enable (test_enable),
+    .gated_clk   (clk_go)
+  );
+
+  always_ff @(posedge clk_go or negedge rst_n) begin
+    if (!rst_n) begin
+      go_index <= '0;
+      go_code <= '0;
+      go_carr <= '0;
+    end else begin
+      go_index <= access_wdata[3:0];
+      go_code <= host_code_rate;
+      go_carr <= host_carr_rate;
+    end
+  end
+
+  // The offer to the rate transfer
+  vtl_clkgate u_clkgate_offer (
+    .clk         (clk),
+    .enable      (offer_go | offer_ctrl),
+    .test_enable (test_enable),
+    .gated_clk   (clk_offer)
+  );
+
+  always_ff @(posedge clk_offer or negedge rst_n) begin
+    if (!rst_n) begin
+      host_index <= '0;
+      host_word0 <= '0;
+      host_word1 <= '0;
+    end else if (offer_go) begin
+      host_index <= go_index;
+      host_word0 <= go_code;
+      host_word1 <= go_carr;
+    end else begin
+      host_index <= XFER_LANE_CTRL;
+      host_word0 <= {20'd0, lane_en};
+      host_word1 <= {ctrl_irq_en, ctrl_pps_en, 18'd0, lane_band};
     end
   end
 

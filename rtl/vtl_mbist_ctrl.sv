@@ -3,6 +3,7 @@
 module vtl_mbist_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             mbist_en,
   input  logic             bist_held,
   output logic             bist_hold,
@@ -54,11 +55,45 @@ module vtl_mbist_ctrl (
   logic        dump_ren;
   logic [7:0]  dump_addr;
 
-  // Run once for each rising edge of the synchronized pin
+  // The rising edge of the synchronized pin, its request and the clock enable run on the free clock.
+  // The request is set by the edge while the controller is idle and cleared once it has left IDLE,
+  // so that the controller starts on its first gated edge, which comes after the edge is over.
+  logic        detect;
+  logic        start_request;
+  logic        clk_enable;
+  logic        clk_bist;
+
+  assign detect = mbist_en & ~mbist_en_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       mbist_en_q <= 1'b0;
+      start_request <= 1'b0;
+      clk_enable <= 1'b0;
+    end else begin
+      mbist_en_q <= mbist_en;
+      if (state != IDLE) begin
+        start_request <= 1'b0;
+      end else if (detect) begin
+        start_request <= 1'b1;
+      end
+      clk_enable <= start_request | (state != IDLE);
+    end
+  end
+
+  // Controller and engine clock, stopped while the controller is idle with no request. It stops
+  // one edge after the controller has returned to IDLE, so every output holds its idle value.
+  vtl_clkgate u_clkgate (
+    .clk         (clk),
+    .enable      (clk_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_bist)
+  );
+
+  // Run once for each request
+  always_ff @(posedge clk_bist or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       count <= '0;
       start <= 1'b0;
       engine_started <= '0;
@@ -69,12 +104,11 @@ module vtl_mbist_ctrl (
       mbist_fail_bits <= '0;
       mbist_misr_fail <= 1'b0;
     end else begin
-      mbist_en_q <= mbist_en;
       start <= 1'b0;
 
       case (state)
         IDLE: begin
-          if (mbist_en && !mbist_en_q) begin
+          if (start_request) begin
             bist_hold <= 1'b1;
             mbist_busy <= 1'b1;
             mbist_done <= 1'b0;
@@ -135,8 +169,10 @@ module vtl_mbist_ctrl (
   // One engine per single-port macro
   for (genvar m = 0; m < 7; m++) begin : g_sp
     vtl_mbist_engine u_engine (
-      .clk       (clk),
-      .rst_n     (rst_n),
+      .clk         (clk),
+      .clk_enable  (clk_enable),
+      .test_enable (test_enable),
+      .rst_n       (rst_n),
       .start     (start),
       .dout      (sp_dout[m]),
       .bist_en   (sp_bist_en[m]),
@@ -153,8 +189,10 @@ module vtl_mbist_ctrl (
 
   // Engine for the two-port macro: writes go to port A, reads to port B
   vtl_mbist_engine u_engine_dump (
-    .clk       (clk),
-    .rst_n     (rst_n),
+    .clk         (clk),
+    .clk_enable  (clk_enable),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
     .start     (start),
     .dout      (dump_b_dout),
     .bist_en   (dump_bist_en),

@@ -2,6 +2,8 @@
 
 module vtl_mbist_engine (
   input  logic        clk,
+  input  logic        clk_enable,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        start,
   input  logic [31:0] dout,
@@ -68,6 +70,17 @@ module vtl_mbist_engine (
   logic [31:0] misr_data;
   logic [31:0] signature;
 
+  // Engine clock, from the controller's enable: open from the start request until the
+  // controller is back in IDLE
+  logic        clk_engine;
+
+  vtl_clkgate u_clkgate (
+    .clk         (clk),
+    .enable      (clk_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_engine)
+  );
+
   // Decode the March C- element: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
   assign element_read = (element != 3'd0);
   assign element_write = (element != 3'd5);
@@ -80,7 +93,7 @@ module vtl_mbist_engine (
   assign pattern = background ? 32'd0 : CHECKERBOARD;
 
   // Step through the elements, one operation a cycle with one idle cycle between elements
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       count <= '0;
@@ -208,12 +221,12 @@ module vtl_mbist_engine (
   end
 
   // Capture read data at the macro pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     capture <= dout;
   end
 
   // Align the expected value with the captured data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       pipe_read <= '0;
       pipe_inverted <= '0;
@@ -228,7 +241,7 @@ module vtl_mbist_engine (
   assign expected = (pipe_background[1] ? 32'd0 : CHECKERBOARD) ^ {32{pipe_inverted[1]}};
 
   // Compare every word so that a failing macro is named even with a faulty MISR
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       compare_fail <= 1'b0;
     end else if (state == IDLE && start) begin
@@ -246,7 +259,7 @@ module vtl_mbist_engine (
   assign misr_data = pipe_read[1] ? capture : 32'd0;
 
   vtl_misr_not u_misr (
-    .clk       (clk),
+    .clk       (clk_engine),
     .rst_n     (rst_n),
     .clear     (misr_clear),
     .step      (misr_step),

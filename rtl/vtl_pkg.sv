@@ -32,6 +32,6 @@ package vtl_pkg;
   localparam logic [9:0] REG_HOST_CODE_RATE = 10'h010;
   localparam logic [9:0] REG_HOST_CARR_RATE = 10'h011;
   localparam logic [9:0] REG_HOST_RATE_GO = 10'h012;
-  localparam logic [31:0] CHIP_ID = 32'h564C5401;
+  localparam logic [31:0] CHIP_ID = 32'h564C5402;
 
 endpackage

@@ -9,6 +9,7 @@ module vtl_rate_xfer
   input  logic               rst_core_n,
   input  logic               rst_xfer_core_n,
   input  logic               quiesce_core,
+  input  logic               test_enable,
 
   input  logic               seq_valid,
   output logic               seq_ready,
@@ -84,14 +85,22 @@ module vtl_rate_xfer
     end
   end
 
-  // Hold the data until the acknowledge returns. It has no reset, so that a reset cannot tear it.
-  always_ff @(posedge clk_core) begin
-    if (accept) begin
-      held_index <= offer_index;
-      xfer_seq <= offer_seq;
-      xfer_word0 <= (offer_index < 4'(MAX_LANES)) ? clamped_code : offer_word0;
-      xfer_word1 <= offer_word1;
-    end
+  // Hold the data until the acknowledge returns, clocked only when a request is accepted. It has
+  // no reset, so that a reset cannot tear it.
+  logic        clk_held;
+
+  vtl_clkgate u_clkgate_held (
+    .clk         (clk_core),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_index <= offer_index;
+    xfer_seq <= offer_seq;
+    xfer_word0 <= (offer_index < 4'(MAX_LANES)) ? clamped_code : offer_word0;
+    xfer_word1 <= offer_word1;
   end
 
   // Launch the request and watch the acknowledge

@@ -45,6 +45,7 @@ module vtl_sequencer #(
 
   // Status for the host bridge
   output logic        busy,
+  output logic        half_dropped,
   output logic [31:0] filter_cycles,
   output logic [11:0] lane_skip,
   output logic [15:0] last_epoch,
@@ -412,6 +413,15 @@ module vtl_sequencer #(
       if (state == EXEC && opcode == OP_MTS && immediate[3:0] == 4'd3) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Flag a half ready that arrives during a running cycle
+  always_ff @(posedge clk_core or negedge rst_filt_n) begin
+    if (!rst_filt_n) begin
+      half_dropped <= 1'b0;
+    end else if ((toggle_sync ^ toggle_seen) & busy & filt_run & ~mbist_active) begin
+      half_dropped <= 1'b1;
     end
   end
 

@@ -4,7 +4,7 @@
   localparam real SCLK_PERIOD_NS = 100.0;
   localparam int  SAMPLES_PER_EPOCH = 35000;
   localparam int  FILTER_CYCLE_LIMIT = 70000;
-  localparam logic [31:0] CHIP_ID = 32'h564C5401;
+  localparam logic [31:0] CHIP_ID = 32'h564C5402;
   localparam logic [31:0] CODE_RATE_NOMINAL = 32'd125413045;
   localparam logic [31:0] CODE_RATE_MIN = CODE_RATE_NOMINAL - (CODE_RATE_NOMINAL >> 4);
   localparam logic [31:0] CODE_RATE_MAX = CODE_RATE_NOMINAL + (CODE_RATE_NOMINAL >> 4);
@@ -36,6 +36,7 @@
   localparam int ST_FILT_RST = 1;
   localparam int ST_BUSY = 2;
   localparam int ST_GO_PENDING = 5;
+  localparam int ST_HALF_DROPPED = 6;
 
   // Minimum reset lengths
   localparam real RST_N_MIN_NS = 60.0;
@@ -53,6 +54,7 @@
   real   fe_phase;
   real   watchdog_ns = 30.0e6;
   bit    clocks_on = 1'b0;
+  bit    half_drop_expected = 1'b0;
 
   // Read plusargs and start the clocks
   task automatic setup_run();

@@ -79,8 +79,12 @@
     if (data !== expected) fail($sformatf("%s: 0x%03h read %h, expected %h", what, address, data, expected));
   endtask
 
+  // Every run but the one that slows the core clock must see STATUS[6] clear
   task automatic read_status(output logic [31:0] status);
     spi_read(REG_STATUS, status);
+    if (!half_drop_expected && status[ST_HALF_DROPPED] === 1'b1) begin
+      fail($sformatf("STATUS %h: a half ready was dropped", status));
+    end
   endtask
 
   // Poll STATUS until the given bit reaches the given value

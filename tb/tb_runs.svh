@@ -316,6 +316,7 @@
     real last_error_sum;
     real error_now;
     int pps_epoch_target;
+    logic [31:0] status;
     watchdog_ns = 8.0e6;
     default_filter();
     setup_constellation(MAX_LANES, 0.12, 0, 1'b0);
@@ -398,6 +399,10 @@
                       ((pps_rise_sample - irq_rise_sample) % SAMPLES_PER_EPOCH), int'(filter_pps_base)));
       check(pps_width_last == 3500, $sformatf("PPS pulse %0d samples wide, expected 3500", pps_width_last));
     end
+
+    // Every half ready of the workload started a cycle
+    spi_read(REG_STATUS, status);
+    check(!status[ST_HALF_DROPPED], $sformatf("STATUS %h after the workload: a half ready was dropped", status));
   endtask
 
   // Registers, memory windows and frames of every length

@@ -58,6 +58,7 @@ module vtl_chip_tb;
   `include "tb_runs.svh"
   `include "tb_cases.svh"
   `include "tb_probes.svh"
+  `include "tb_half_drop.svh"
 
   // Select the run
   initial begin
@@ -72,6 +73,7 @@ module vtl_chip_tb;
       "dr5": run_dr5();
       "review": run_review();
       "probes": run_probes();
+      "half_drop": run_half_drop();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
