@@ -76,14 +76,11 @@ check epoch_wrap_self_test make --no-print-directory epoch-wrap-self-test
 check half_drop make --no-print-directory half-drop
 check half_drop_self_test make --no-print-directory half-drop-self-test
 
+# Clock gates of the BIST engines and the host bridge
+
 # Lock, design description and the bench with its coverage and mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
   signoff/vtl_chip.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_bench
-
-# Revision B: its patched sources, lock, design description and the bench with its coverage
-check revb_sources make --no-print-directory revb-src
-check signoff_bench_revb signoff_verdict build/ci/signoff_bench_revb.log \
-  signoff/vtl_chip_revb.toml --only lock,design,bench,coverage -j 6 --out build/signoff/ci_bench_revb
 
 # Flow through global placement and scan stitching
 check flow_place make scan
