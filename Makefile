@@ -103,18 +103,11 @@ clean-layout:
 -include tests/epoch_wrap/epoch_wrap.mk
 -include tests/half_drop/half_drop.mk
 -include tests/bist_bg_proof/bist_bg_proof.mk
--include eco/revb.mk
--include eco/masks.mk
--include eco/revb_checks.mk
 
-# Rebuild the release and revision B, then run each one's sign-off and the project's own checks
-# Revision B's checks run even where the release's fail, and either failing fails the target.
+# Rebuild the chip, then run its sign-off and the project's own checks
 .PHONY: signoff
-signoff: gds views revb
-	LAYOUT_DIR=$(LAYOUT_DIR) bash scripts/signoff_all.sh; release=$$?; \
-	bash scripts/signoff_revb.sh; revision_b=$$?; \
-	echo "signoff: release exit $$release, revision B exit $$revision_b"; \
-	[ $$release -eq 0 ] && [ $$revision_b -eq 0 ]
+signoff: gds views
+	LAYOUT_DIR=$(LAYOUT_DIR) bash scripts/signoff_all.sh
 
 # Checks that CI runs on every landing
 .PHONY: ci

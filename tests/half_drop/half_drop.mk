@@ -1,6 +1,6 @@
 # Half ready during a filter cycle
 
-.PHONY: half-drop half-drop-self-test revb-bench-self-test
+.PHONY: half-drop half-drop-self-test
 
 # Run the release RTL with a slowed core clock: a half ready that arrives during a filter cycle is dropped
 half-drop:
@@ -9,7 +9,3 @@ half-drop:
 # Show that a copy of the RTL that keeps such a half ready and starts it after the running cycle fails
 half-drop-self-test:
 	bash tests/half_drop/run.sh --self-test
-
-# Show that revision B's half-drop run fails on revision A's RTL and on two wrong flags, and passes on revision B's
-revb-bench-self-test:
-	bash tests/half_drop/revb_bench.sh

@@ -1,194 +1,0 @@
-# Lherzolite-VTL chip, revision B: sign-off configuration of the metal-only change
-include = "signoff/vtl_chip.limits.toml"
-name = "vtl_chip_revb"
-design = "eco/vtl_chip_revb.json"
-patience = 4
-
-[files]
-synth = "build/revb/synth/vtl_chip.v"
-def = "build/revb/layout/6_final.def"
-gds = "build/revb/layout/vtl_chip.gds"
-
-# The layout is built on the flow platform's views of the kit (its technology LEF names the
-# generated via rules that the power grid uses), and on the kit's pad and memory views
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
-
-# Pad Liberty beside each locked corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vtl_chip_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vtl_chip_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/vtl_chip_mbist.sdc"]
-
-# The release's layout is the start; only the spare cells' connections and the wires of the nets
-# they touch may change
-[frozen]
-start = "build/layout/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_16_flop_0"]
-reason = "the spare flop that holds STATUS[6] joins a clk_core leaf net as a new sink of the tree; no tree cell is added, moved or resized"
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-
-# Metal-only change: every cell stays as it is, and only the nets that the change reconnects
-# are routed again (25 nets whose pins change, and 4 that the router moved to make way, as
-# runs/16_revision_b.rst derives)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 29
-
-# Bench that watches the macro pins at every domain reset and injects a BIST fault into a kit model
-[[extra_bench]]
-top = "vtl_chip_pins_tb"
-files = ["tests/pins/pins_watch.sv", "tests/pins/vtl_chip_pins_tb.sv"]
-inc = ["build/revb/src/tb"]
-plusargs = ["+test=filter_reset", "+test=filter_reset_stopped", "+test=lane_reset", "+test=bist_hold", "+test=bist_fault +fault_word=0", "+test=bist_fault +fault_word=128"]
-
-# Scan chains are stitched after placement
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by placement after global placement"
-
-# Scan lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, open while the launching clock is low, where a chain passes from one clock tree to another; their reset pin is tied high"
-
-# Clock-domain crossings
-# rst_n also clears the SPI frame logic, so its entry comes before the reset synchronizers'
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.header", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.shift_out", "u_core.u_spi_slave.miso_q"]
-modes = ["func", "mbist"]
-reason = "the SPI frame logic is cleared by rst_n and by spi_cs_n high; the host keeps spi_cs_n high while rst_n rises, so the frame logic is released by the fall of spi_cs_n, which is timed for recovery and removal against clk_spi, and not by rst_n"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage1", "u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage2"]
-modes = ["func", "mbist"]
-reason = "chip reset, asserted at once in every domain and released through the two-flop reset synchronizer of each domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_clkrst.u_rst_ctrl.lane_clear", "u_core.u_clkrst.u_rst_ctrl.dump_clear", "u_core.u_clkrst.u_rst_ctrl.xfer_clear"]
-modes = ["func", "mbist"]
-reason = "host lane reset, host filter reset and BIST hold: the core-domain reset controller asserts the sample-domain resets at once, after both domains are quiesced, and each is released through its own two-flop reset synchronizer on clk_smp"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_clkrst.u_rst_sync_lane.u_sync_release.stage2", "u_core.u_clkrst.u_rst_sync_dump.u_sync_release.stage2", "u_core.u_clkrst.u_rst_sync_xfer_smp.u_sync_release.stage2"]
-to = ["u_core.u_clkrst.u_rst_ctrl.u_sync_smp_status.stage1"]
-reason = "the released sample-domain resets, ANDed, return to the reset controller through a two-flop synchronizer; all three only fall while asserted and only rise while released, so the AND does not pulse"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "static mode pin, synchronized into clk_core before it starts a BIST run"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_clkrst.u_rst_ctrl.quiesce_core", "u_core.u_clkrst.u_rst_ctrl.smp_wait[1]"]
-reason = "quiesce request of the reset controller and its sample-domain acknowledge, levels held for the whole reset sequence"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_dump_writer.half_toggle", "u_core.u_rate_xfer.request_toggle", "u_core.u_rate_xfer.request_seen", "u_core.u_spi_slave.req_toggle", "u_core.u_host_bridge.spi_ack_toggle"]
-reason = "request and acknowledge toggles of the half-ready, rate-transfer and SPI handshakes; each changes at most once per transfer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_dump_writer.half_index", "u_core.u_dump_writer.half_epoch", "u_core.u_dump_writer.half_written"]
-to = ["u_core.u_sequencer.half_sel", "u_core.u_sequencer.epoch_sel", "u_core.u_sequencer.written_sel"]
-reason = "loaded with half_toggle and held until its next change, an epoch later; the sequencer captures them on a change of the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi_slave.req_write", "u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata"]
-to = ["u_core.u_host_bridge.access_write", "u_core.u_host_bridge.access_addr", "u_core.u_host_bridge.access_wdata"]
-reason = "loaded with req_toggle and held until the next request, at least 16 SCLK edges later; the bridge captures them when the synchronized toggle differs from its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_host_bridge.spi_rdata"]
-to = ["u_core.u_spi_slave.miso_q", "u_core.u_spi_slave.shift_out"]
-reason = "read data is loaded before spi_ack_toggle changes and held until the next request; the SPI slave loads it at edge 32 only when the synchronized acknowledge equals its request toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_rate_xfer.held_index", "u_core.u_rate_xfer.xfer_seq", "u_core.u_rate_xfer.xfer_word0", "u_core.u_rate_xfer.xfer_word1"]
-reason = "loaded with request_toggle and held until the acknowledge returns; the sample side takes them, through the lane-control enables and the pending-rate clock gates, only in the clock in which the synchronized request toggle differs from request_seen"
-
-# Power over the workload's filter cycles with every lane tracking, which the run brackets
-# with its own figures, so that set-up and acquisition do not dilute the peak
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "track_start_ns"
-to_ns = "track_end_ns"
-
-# Tester budgets for the scan pads in shift mode
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-# The board load lies beyond the output pads' own Liberty limits
-[[timing.macro_pin]]
-name = ["u_padring.u_pad_e02_mbist_done/pad", "u_padring.u_pad_e03_mbist_fail/pad", "u_padring.u_pad_e09_spi_miso/pad", "u_padring.u_pad_e11_pps/pad", "u_padring.u_pad_e12_epoch_irq/pad", "u_padring.u_pad_s11_scan_out0/pad", "u_padring.u_pad_s12_scan_out1/pad", "u_padring.u_pad_s13_scan_out2/pad", "u_padring.u_pad_s14_scan_out3/pad"]
-reason = "every output drives the specification's 10 pF board load, above the pad pin's max_capacitance of 2.1, 4.2 and 6.5 pF at the slow, typical and fast corners; the cell's delay and transition tables reach 15 pF at every corner, so the SDC's 10 pF is timed inside their range"
-
-# Revision A's RTL under revision B's testbench: the new ID and the STATUS[6] test must fail it
-[[fault]]
-name = "revision_a_rtl"
-build = "make --no-print-directory revb-src && cp rtl/*.sv build/revb/src/rtl/"
-fails = "bench"
