@@ -77,6 +77,8 @@ module half_drop_tb;
   int          dropped_epoch [$];
   realtime     dropped_time [$];
   int          ignored = 0;
+  bit          flag_expected = 1'b0;
+  int          flag_errors = 0;
 
   // Sample the sequencer between core clock edges, where every register has settled
   always @(negedge clk_core) begin
@@ -85,6 +87,15 @@ module half_drop_tb;
     if (watching) begin
       arrival = dut.u_sequencer.toggle_sync ^ dut.u_sequencer.toggle_seen;
       busy = dut.u_sequencer.busy;
+
+      // The flag behind STATUS[6] rises in the core cycle after the first dropped half ready and stays
+      if (dut.u_sequencer.half_dropped !== flag_expected) begin
+        flag_errors++;
+        if (flag_errors == 1) begin
+          fail($sformatf("STATUS[6] flag %b at %.1f us after %0d dropped half readies, expected %b",
+                         dut.u_sequencer.half_dropped, $realtime / 1000.0, dropped_epoch.size(), flag_expected));
+        end
+      end
 
       // A cycle may start only in the core cycle after a half ready arrives while idle
       if (busy && !busy_before) begin
@@ -111,6 +122,7 @@ module half_drop_tb;
         end else if (busy) begin
           dropped_epoch.push_back(int'(dut.half_epoch));
           dropped_time.push_back($realtime);
+          flag_expected = 1'b1;
           $display("HALF half ready of epoch %0d arrived at %.1f us while the cycle of epoch %0d ran", dut.half_epoch,
                    $realtime / 1000.0, dut.u_sequencer.epoch_sel);
         end else begin
@@ -139,6 +151,7 @@ module half_drop_tb;
   initial begin
     logic [31:0] published;
     logic [31:0] previous;
+    logic [31:0] status;
     int expected;
     real length;
     watchdog_ns = 20.0e6;
@@ -150,6 +163,10 @@ module half_drop_tb;
     $display("HALF clk_core %.1f ns, SCLK %.1f ns, %0d lanes", core_period, sclk_period, LANES);
     power_up();
     watching = 1'b1;
+
+    // See STATUS[6] clear before any cycle runs
+    spi_read_known(REG_STATUS, status, "STATUS");
+    check(status[ST_HALF_DROPPED] == 1'b0, $sformatf("STATUS %h has bit 6 set before the filter started", status));
 
     // Start the filter in epoch 0 with every lane disabled
     spi_write(WIN_FILT + 10'd255, 32'd1);
@@ -185,6 +202,13 @@ module half_drop_tb;
     check(dropped_epoch.size() >= CYCLES - 1,
           $sformatf("%0d half readies dropped, expected at least %0d", dropped_epoch.size(), CYCLES - 1));
     check(ignored == 0, $sformatf("%0d half readies arrived with FILT_RUN clear", ignored));
+
+    // See the drops in STATUS[6] through the register interface
+    spi_read_known(REG_STATUS, status, "STATUS");
+    $display("HALF STATUS %h after %0d dropped half readies", status, dropped_epoch.size());
+    check(status[ST_HALF_DROPPED] == 1'b1,
+          $sformatf("STATUS %h has bit 6 clear after %0d dropped half readies", status, dropped_epoch.size()));
+    check(flag_errors == 0, $sformatf("the STATUS[6] flag was wrong in %0d core cycles", flag_errors));
 
     // Nothing is kept: the cycle after a drop starts with the later half ready, on its epoch
     foreach (dropped_epoch[d]) begin

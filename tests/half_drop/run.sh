@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-work=${HALF_DROP_WORK:-build/tests_revb/half_drop}
+work=${HALF_DROP_WORK:-build/half_drop}
 seeds=(1 2 3)
 parallel=4
 run_seconds=60
@@ -166,8 +166,8 @@ if [ "$mode" = test ]; then
 fi
 
 # Self-test: a copy of the RTL that keeps one half ready arriving during a cycle and starts the
-# next cycle on it as soon as the running one ends, as the interface document wrongly describes
-faults=(good kept)
+# next cycle on it as soon as the running one ends, and a copy whose STATUS[6] flag never rises
+faults=(good kept no_flag)
 for fault in "${faults[@]}"; do
   rm -rf "$work/selftest/$fault/rtl"
   mkdir -p "$work/selftest/$fault/rtl"
@@ -200,7 +200,19 @@ open(path, "w").write(text.replace(accept, kept))
 EOF
 grep -q "event_kept) & ~busy" "$work/selftest/kept/rtl/vtl_sequencer.sv" || fail "the kept-event edit did not take"
 
-# Build both copies at once on two compile jobs each
+# Hold the flag at its reset value in the no_flag copy
+python3 - "$work/selftest/no_flag/rtl/vtl_sequencer.sv" <<'EOF' || fail "the no-flag edit did not apply"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+setting = "      half_dropped <= 1'b1;\n"
+if text.count(setting) != 1:
+    sys.exit(f"the flag's set line is not in {path} exactly once")
+open(path, "w").write(text.replace(setting, "      half_dropped <= 1'b0;\n"))
+EOF
+grep -q "half_dropped <= 1'b1;" "$work/selftest/no_flag/rtl/vtl_sequencer.sv" && fail "the no-flag edit did not take"
+
+# Build the copies at once on two compile jobs each
 for fault in "${faults[@]}"; do
   build "$work/selftest/$fault/rtl" "$work/selftest/$fault" 2 &
 done
@@ -215,7 +227,7 @@ for fault in "${faults[@]}"; do
 done
 wait
 
-# The good copy must pass, and the kept copy must fail on the lines that name its fault
+# The good copy must pass, and every other copy must fail on the lines that name its fault
 wrong=()
 expect() {
   local fault=$1
@@ -243,9 +255,11 @@ expect() {
 expect good
 expect kept "^ERROR .*a filter cycle started at .* with no half ready arriving" \
   "^ERROR .*MEAS_PUB 0001000[0-3] after cycle 1, expected epoch 2"
+expect no_flag "^ERROR .*STATUS\\[6\\] flag 0 at .* after 1 dropped half readies, expected 1" \
+  "^ERROR .*STATUS [0-9a-f]* has bit 6 clear after [0-9]* dropped half readies"
 elapsed=$(( $(date +%s) - started ))
 if [ ${#wrong[@]} -eq 0 ]; then
-  echo "half-drop self-test: PASS, the good copy passed and the copy that keeps a half ready failed ($elapsed s)"
+  echo "half-drop self-test: PASS, the good copy passed, and the copy that keeps a half ready and the one without the flag failed ($elapsed s)"
   exit 0
 fi
 for line in "${wrong[@]}"; do
