@@ -34,37 +34,41 @@ module bist_bg_miter #(
   logic        mutant_misr_fail;
   logic        first_cycle = 1'b1;
 
-  // Both engines on the same clock, reset and inputs
+  // Both engines on the same clock, reset and inputs, with their gates open
   vtl_mbist_engine u_original (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start),
-    .dout      (dout),
-    .bist_en   (original_bist_en),
-    .bist_men  (original_bist_men),
-    .bist_wen  (original_bist_wen),
-    .bist_ren  (original_bist_ren),
-    .bist_addr (original_bist_addr),
-    .bist_din  (original_bist_din),
-    .done      (original_done),
-    .fail      (original_fail),
-    .misr_fail (original_misr_fail)
+    .clk         (clk),
+    .clk_enable  (1'b1),
+    .test_enable (1'b0),
+    .rst_n       (rst_n),
+    .start       (start),
+    .dout        (dout),
+    .bist_en     (original_bist_en),
+    .bist_men    (original_bist_men),
+    .bist_wen    (original_bist_wen),
+    .bist_ren    (original_bist_ren),
+    .bist_addr   (original_bist_addr),
+    .bist_din    (original_bist_din),
+    .done        (original_done),
+    .fail        (original_fail),
+    .misr_fail   (original_misr_fail)
   );
 
   vtl_mbist_engine_mutant u_mutant (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (start),
-    .dout      (dout),
-    .bist_en   (mutant_bist_en),
-    .bist_men  (mutant_bist_men),
-    .bist_wen  (mutant_bist_wen),
-    .bist_ren  (mutant_bist_ren),
-    .bist_addr (mutant_bist_addr),
-    .bist_din  (mutant_bist_din),
-    .done      (mutant_done),
-    .fail      (mutant_fail),
-    .misr_fail (mutant_misr_fail)
+    .clk         (clk),
+    .clk_enable  (1'b1),
+    .test_enable (1'b0),
+    .rst_n       (rst_n),
+    .start       (start),
+    .dout        (dout),
+    .bist_en     (mutant_bist_en),
+    .bist_men    (mutant_bist_men),
+    .bist_wen    (mutant_bist_wen),
+    .bist_ren    (mutant_bist_ren),
+    .bist_addr   (mutant_bist_addr),
+    .bist_din    (mutant_bist_din),
+    .done        (mutant_done),
+    .fail        (mutant_fail),
+    .misr_fail   (mutant_misr_fail)
   );
 
   // Start from reset

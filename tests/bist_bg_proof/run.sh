@@ -29,11 +29,12 @@ fail() {
 # Check the tools and sources before any run
 engine=rtl/vtl_mbist_engine.sv
 misr=rtl/vtl_misr_not.sv
+gate=tests/bist_bg_proof/bist_bg_clkgate.sv
 miter=tests/bist_bg_proof/bist_bg_miter.sv
 for tool in yosys sby yosys-smtbmc yices-smt2 python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in "$engine" "$misr" "$miter"; do
+for file in "$engine" "$misr" "$gate" "$miter"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -88,7 +89,7 @@ EOF
 # equal, the flag included.
 cross_check() {
   local folder=$1
-  local elaborate="read_slang -j 1 --top vtl_mbist_engine $misr $engine; proc; flatten"
+  local elaborate="read_slang -j 1 --top vtl_mbist_engine $gate $misr $engine; proc; flatten"
   elaborate="$elaborate; opt_expr -mux_undef -mux_bool; opt_clean; wreduce; opt_clean"
   if ! yosys -q -l "$folder/elaborate.log" -p "$elaborate; write_json $folder/engine.json" > /dev/null 2>&1; then
     echo "the engine could not be elaborated, log $folder/elaborate.log"
@@ -137,7 +138,7 @@ EOF
     echo "pmuxtree"
     echo "rename vtl_mbist_engine select_inverted"
     echo "design -stash select_inverted"
-    echo "read_slang -j 1 --top vtl_mbist_engine_mutant $misr $folder/vtl_mbist_engine_mutant.sv; proc; flatten"
+    echo "read_slang -j 1 --top vtl_mbist_engine_mutant $gate $misr $folder/vtl_mbist_engine_mutant.sv; proc; flatten"
     echo "design -copy-from select_inverted -as select_inverted select_inverted"
     echo "async2sync"
     echo "equiv_make select_inverted vtl_mbist_engine_mutant equiv"
@@ -168,10 +169,11 @@ timeout $seconds
 smtbmc yices
 
 [script]
-read_slang -j 1 --top bist_bg_miter -G STATE_INVARIANTS=$invariants vtl_misr_not.sv vtl_mbist_engine.sv vtl_mbist_engine_mutant.sv bist_bg_miter.sv
+read_slang -j 1 --top bist_bg_miter -G STATE_INVARIANTS=$invariants bist_bg_clkgate.sv vtl_misr_not.sv vtl_mbist_engine.sv vtl_mbist_engine_mutant.sv bist_bg_miter.sv
 prep -top bist_bg_miter
 
 [files]
+$root/$gate
 $root/$misr
 $root/$engine
 $root/$folder/vtl_mbist_engine_mutant.sv
