@@ -103,6 +103,7 @@ clean-layout:
 -include tests/epoch_wrap/epoch_wrap.mk
 -include tests/half_drop/half_drop.mk
 -include tests/bist_bg_proof/bist_bg_proof.mk
+-include flow/release.mk
 
 # Rebuild the chip, then run its sign-off and the project's own checks
 .PHONY: signoff
