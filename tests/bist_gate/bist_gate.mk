@@ -4,12 +4,13 @@ SIM_NETLIST ?= build/views/vtl_chip.v
 
 .PHONY: bist-gate bist-gate-self-test bist-gate-netlist bist-gate-netlist-self-test
 
-# Start runs after a long idle, around the chip reset, from a one-cycle pulse and with second rises
+# Start runs after a long idle, around the chip reset, from a one-cycle pulse and with second rises,
+# and hold a failing result
 bist-gate:
 	bash tests/bist_gate/run.sh
 
-# Show that copies of the RTL that start from the detect, let a rise in RELEASE set the request
-# or close the gates in RELEASE all fail
+# Show that copies of the RTL that start from the detect, let a rise in RELEASE set the request,
+# close the gates in RELEASE or clear the fail bits in IDLE all fail
 bist-gate-self-test:
 	bash tests/bist_gate/run.sh --self-test
 

@@ -59,6 +59,7 @@ module bist_gate_tb;
   localparam int HOLD_CYCLES = 2000;
   localparam int RESET_CYCLES = 9;
   localparam logic [9:0] MBIST_GOOD = 10'h100;
+  localparam logic [9:0] MBIST_FP0_FAIL = 10'h104;
 
   // Second rises during a run, in core cycles after the first synchronized rise
   localparam int HOLD_RISE_OFFSET = 8;
@@ -71,6 +72,7 @@ module bist_gate_tb;
   localparam logic [2:0] STATE_RELEASE = 3'd4;
 
   // Probes
+  logic       stuck = 1'b0;
   logic [8:0] gated_clk;
   logic       bist_enable;
   logic       internal;
@@ -83,6 +85,7 @@ module bist_gate_tb;
   logic [3:0] count;
 
   bist_gate_probes probes (
+    .stuck         (stuck),
     .gated_clk     (gated_clk),
     .bist_enable   (bist_enable),
     .internal      (internal),
@@ -111,6 +114,8 @@ module bist_gate_tb;
   longint  rise_count[GATES];
   longint  done_change_edge[$];
   logic    done_change_value[$];
+  longint  fail_change_edge[$];
+  logic    fail_change_value[$];
   longint  done_rise_edge = -1;
   longint  bist_enable_rises[$];
   longint  sync_rise_edge[$];
@@ -121,10 +126,10 @@ module bist_gate_tb;
   logic    sync_rise_request[$];
   longint  core_release_edges[$];
   logic    done_last = 1'b0;
+  logic    fail_last = 1'b0;
   logic    enable_last = 1'b0;
   logic    sync_last = 1'b0;
   logic    core_last = 1'b0;
-  bit      fail_reported = 1'b0;
   bit      unknown_reported = 1'b0;
 
   initial begin : edge_monitor
@@ -164,9 +169,10 @@ module bist_gate_tb;
       fail($sformatf("edge %0d: mbist_done %b, mbist_fail %b", edge_index, mbist_done, mbist_fail));
       unknown_reported = 1'b1;
     end
-    if (mbist_fail === 1'b1 && !fail_reported) begin
-      fail($sformatf("edge %0d: mbist_fail high", edge_index));
-      fail_reported = 1'b1;
+    if (mbist_fail !== fail_last) begin
+      fail_change_edge.push_back(edge_index);
+      fail_change_value.push_back(mbist_fail);
+      fail_last = mbist_fail;
     end
     if (mbist_done !== done_last) begin
       done_change_edge.push_back(edge_index);
@@ -211,11 +217,12 @@ module bist_gate_tb;
   // Rises of the pin
   // Each rise is kept with the core edge k at which the synchronized pin goes high and whether a run
   // must start from it. A run must pass its first gated edge at k + 3, raise mbist_done at an edge r
-  // and pass its last gated edge at r + 1.
+  // and pass its last gated edge at r + 1. A run made with the stuck bit must fail u_mem_fp0.
   typedef struct {
     string  label;
     longint sync_edge;
     bit     accepted;
+    bit     fail_expected;
     longint enable_edge;
     longint done_edge;
   } rise_t;
@@ -228,6 +235,7 @@ module bist_gate_tb;
     rise.label = label;
     rise.sync_edge = sync_edge;
     rise.accepted = accepted;
+    rise.fail_expected = stuck;
     rise.enable_edge = -1;
     rise.done_edge = -1;
     rises.push_back(rise);
@@ -296,6 +304,8 @@ module bist_gate_tb;
     longint cycles;
     logic [31:0] mbist;
     logic [31:0] status;
+    logic [9:0]  expect_mbist;
+    logic        expect_fail;
     string label;
 
     sync_edge = rises[index].sync_edge;
@@ -333,18 +343,22 @@ module bist_gate_tb;
     end
 
     // The result holds at the pins and in the registers
+    expect_fail = rises[index].fail_expected;
+    expect_mbist = expect_fail ? MBIST_FP0_FAIL : MBIST_GOOD;
     for (int reading = 0; reading < 2; reading++) begin
-      check(mbist_done === 1'b1 && mbist_fail === 1'b0,
-            $sformatf("%s: mbist_done %b, mbist_fail %b", label, mbist_done, mbist_fail));
+      check(mbist_done === 1'b1 && mbist_fail === expect_fail,
+            $sformatf("%s: mbist_done %b, mbist_fail %b, expected 1 and %b", label, mbist_done, mbist_fail, expect_fail));
       spi_read(REG_MBIST, mbist);
       spi_read(REG_STATUS, status);
-      check(mbist[9:0] === MBIST_GOOD, $sformatf("%s: MBIST reads %h, expected %h", label, mbist, MBIST_GOOD));
-      check(status[4:3] === 2'b01, $sformatf("%s: STATUS[4:3] reads %b, expected 01", label, status[4:3]));
+      check(mbist[9:0] === expect_mbist, $sformatf("%s: MBIST reads %h, expected %h", label, mbist, expect_mbist));
+      check(status[4:3] === {expect_fail, 1'b1}, $sformatf("%s: STATUS[4:3] reads %b, expected %b1", label, status[4:3], expect_fail));
       $display("bist_gate_tb: %s: MBIST %h, STATUS[4:3] %b, pins done %b fail %b%s", label, mbist, status[4:3],
                mbist_done, mbist_fail, reading ? ", held" : "");
       if (reading == 0) core_cycles(HOLD_CYCLES);
     end
-    if (pass_last[$] != rises[index].done_edge + 1) fail($sformatf("%s: a gate passed an edge while the result was held", label));
+    if (pass_last.size() == 0 || pass_last[$] != rises[index].done_edge + 1) begin
+      fail($sformatf("%s: a gate passed an edge while the result was held", label));
+    end
   endtask
 
   // Wait until u_mem_cov0's BIST enable rises in this run and predict the edge of mbist_done
@@ -378,14 +392,57 @@ module bist_gate_tb;
           $sformatf("%s: the rise was not detected %s", rises[index].label, what));
   endtask
 
+  // Compare the changes of mbist_done (with_fail 0) or mbist_fail (1) with the rises and resets
+  task automatic compare_pin_changes(input string pin, input bit with_fail, input longint change_edge[$],
+                                     input logic change_value[$]);
+    longint expect_edge[$];
+    logic   expect_value[$];
+    logic   value;
+    logic   result;
+    int     reset_next;
+
+    value = 1'b0;
+    reset_next = 0;
+    foreach (rises[i]) begin
+      while (reset_next < reset_marks.size() && reset_marks[reset_next] <= rises[i].sync_edge) begin
+        if (value) begin
+          expect_edge.push_back(reset_marks[reset_next]);
+          expect_value.push_back(1'b0);
+        end
+        value = 1'b0;
+        reset_next++;
+      end
+      if (!rises[i].accepted) continue;
+      if (value) begin
+        expect_edge.push_back(rises[i].sync_edge + 3);
+        expect_value.push_back(1'b0);
+      end
+      result = with_fail ? rises[i].fail_expected : 1'b1;
+      if (result) begin
+        expect_edge.push_back(rises[i].done_edge);
+        expect_value.push_back(1'b1);
+      end
+      value = result;
+    end
+    while (reset_next < reset_marks.size()) begin
+      if (value) begin
+        expect_edge.push_back(reset_marks[reset_next]);
+        expect_value.push_back(1'b0);
+      end
+      value = 1'b0;
+      reset_next++;
+    end
+    if (expect_edge != change_edge || expect_value != change_value) begin
+      fail($sformatf("%s changed at %p to %p, expected at %p to %p", pin, change_edge, change_value, expect_edge, expect_value));
+    end else begin
+      $display("bist_gate_tb: %s changed %0d times, as expected", pin, change_edge.size());
+    end
+  endtask
+
   // Compare the whole record with the rises
   task automatic final_checks();
     longint expect_first[$];
     longint expect_last[$];
-    longint expect_change_edge[$];
-    logic   expect_change_value[$];
-    logic   done;
-    int     reset_next;
 
     // Gated edges: from k + 3 to r + 1 of every run, and none elsewhere
     foreach (rises[i]) begin
@@ -418,41 +475,9 @@ module bist_gate_tb;
     end
     $display("bist_gate_tb: %0d gates passed %0d edges each, %0d rises in all", GATES, pass_count[0], rise_count.sum());
 
-    // mbist_done: cleared by a reset and at the first gated edge of a run, set at r
-    done = 1'b0;
-    reset_next = 0;
-    foreach (rises[i]) begin
-      while (reset_next < reset_marks.size() && reset_marks[reset_next] <= rises[i].sync_edge) begin
-        if (done) begin
-          expect_change_edge.push_back(reset_marks[reset_next]);
-          expect_change_value.push_back(1'b0);
-        end
-        done = 1'b0;
-        reset_next++;
-      end
-      if (!rises[i].accepted) continue;
-      if (done) begin
-        expect_change_edge.push_back(rises[i].sync_edge + 3);
-        expect_change_value.push_back(1'b0);
-      end
-      expect_change_edge.push_back(rises[i].done_edge);
-      expect_change_value.push_back(1'b1);
-      done = 1'b1;
-    end
-    while (reset_next < reset_marks.size()) begin
-      if (done) begin
-        expect_change_edge.push_back(reset_marks[reset_next]);
-        expect_change_value.push_back(1'b0);
-      end
-      done = 1'b0;
-      reset_next++;
-    end
-    if (expect_change_edge != done_change_edge || expect_change_value != done_change_value) begin
-      fail($sformatf("mbist_done changed at %p to %p, expected at %p to %p", done_change_edge, done_change_value,
-                     expect_change_edge, expect_change_value));
-    end else begin
-      $display("bist_gate_tb: mbist_done changed %0d times, as expected", done_change_edge.size());
-    end
+    // mbist_done and mbist_fail: cleared by a reset and at the first gated edge of a run, set at r
+    compare_pin_changes("mbist_done", 1'b0, done_change_edge, done_change_value);
+    compare_pin_changes("mbist_fail", 1'b1, fail_change_edge, fail_change_value);
 
     // Start logic of the RTL: the reset and the pin synchronized where the bench timed them
     if (internal === 1'b1) begin
@@ -473,6 +498,22 @@ module bist_gate_tb;
   endtask
 
   // Cases
+
+  // A run that fails u_mem_fp0 and a good run after it, each result held with the gates closed
+  task automatic case_fail_hold();
+    int run;
+    power_up_bench();
+    core_cycles(200);
+    stuck = 1'b1;
+    start_run("run with a stuck bit in u_mem_fp0", run);
+    complete_run(run, 1'b1);
+    stuck = 1'b0;
+    mbist_en = 1'b0;
+    core_cycles(20);
+    start_run("run after the stuck bit is released", run);
+    complete_run(run, 1'b1);
+    mbist_en = 1'b0;
+  endtask
 
   // Long idle with the gates closed, then one run
   task automatic case_idle();
@@ -647,6 +688,7 @@ module bist_gate_tb;
       "reset_release": case_reset_release();
       "reset_held": case_reset_held();
       "pulse": case_pulse();
+      "fail_hold": case_fail_hold();
       "rise_during_run": case_rise_during_run();
       "return_release": case_return(0);
       "return_idle": case_return(1);

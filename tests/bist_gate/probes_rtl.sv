@@ -1,6 +1,7 @@
 // BIST gate probes of the RTL
 
 module bist_gate_probes (
+  input  logic       stuck,
   output logic [8:0] gated_clk,
   output logic       bist_enable,
   output logic       internal,
@@ -36,5 +37,14 @@ module bist_gate_probes (
   assign clk_enable = bist_gate_tb.dut.u_core.u_mbist_ctrl.clk_enable;
   assign state = bist_gate_tb.dut.u_core.u_mbist_ctrl.state;
   assign count = bist_gate_tb.dut.u_core.u_mbist_ctrl.count;
+
+  // Read data bit 5 of u_mem_fp0 stuck at 1 while stuck is high
+  always @(stuck) begin
+    if (stuck) begin
+      force bist_gate_tb.dut.u_core.u_mem_fp0.u_macro.A_DOUT[5] = 1'b1;
+    end else begin
+      release bist_gate_tb.dut.u_core.u_mem_fp0.u_macro.A_DOUT[5];
+    end
+  end
 
 endmodule

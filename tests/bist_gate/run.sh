@@ -8,7 +8,7 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 bench=tests/bist_gate/bist_gate_tb.sv
 design=design.json
-cases=(idle reset_release reset_held pulse rise_during_run return_release return_idle return_idle_late)
+cases=(idle reset_release reset_held pulse rise_during_run return_release return_idle return_idle_late fail_hold)
 parallel=4
 case_timeout=180
 started=$(date +%s)
@@ -67,7 +67,8 @@ for file in "${libraries[@]}"; do
   library_args+=(--lib "$file")
 done
 for file in "$bench" "$probes" tb/tb_common.svh tb/tb_host.svh tools/simulate.sh tests/bist_gate/tie_pin.py \
-    tests/bist_gate/detect_start.patch tests/bist_gate/request_priority.patch tests/bist_gate/release_gate.patch; do
+    tests/bist_gate/detect_start.patch tests/bist_gate/request_priority.patch tests/bist_gate/release_gate.patch \
+    tests/bist_gate/idle_clear.patch; do
   [ -f "$file" ] || abort "missing $file"
 done
 rm -rf "$work"
@@ -87,7 +88,7 @@ if [ -n "$netlist" ]; then
   awk '/^[ \t]*bondpad_70x70[ \t]/ {skip = 1} !skip {print} skip && /;/ {skip = 0}' "$netlist" > "$work/netlist.v" \
     || abort "cannot copy $netlist"
   missing=0
-  for cell in "${gate_cells[@]}" u_core.u_mem_cov0.u_macro; do
+  for cell in "${gate_cells[@]}" u_core.u_mem_cov0.u_macro u_core.u_mem_fp0.u_macro; do
     count=$(awk -v name="\\$cell" '$2 == name' "$work/netlist.v" | wc -l)
     if [ "$count" -ne 1 ]; then
       echo "bist_gate: $count instances $cell in the netlist"
@@ -95,7 +96,7 @@ if [ -n "$netlist" ]; then
     fi
   done
   [ "$missing" -eq 0 ] || abort "$missing probed instances are not in the netlist once"
-  echo "bist_gate: $(grep -c -E '^\s*bondpad_70x70\s' "$netlist") bond pads dropped, 9 gate cells and u_mem_cov0's macro found"
+  echo "bist_gate: $(grep -c -E '^\s*bondpad_70x70\s' "$netlist") bond pads dropped, 9 gate cells and the macros of u_mem_cov0 and u_mem_fp0 found"
   design_sources=("$work/netlist.v")
 else
   rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
@@ -223,6 +224,7 @@ else
   copies+=("detect_start idle tests/bist_gate/detect_start.patch")
   copies+=("request_priority return_release tests/bist_gate/request_priority.patch")
   copies+=("release_gate idle tests/bist_gate/release_gate.patch")
+  copies+=("idle_clear fail_hold tests/bist_gate/idle_clear.patch")
 fi
 
 # The unchanged design must pass the same seed, so that a failure belongs to its copy
