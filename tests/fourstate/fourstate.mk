@@ -1,6 +1,6 @@
 # Testbench runs in four states
 
-.PHONY: four-state-test four-state-self-test four-state-netlist four-state-netlist-self-test reset-xcheck
+.PHONY: four-state-test four-state-self-test four-state-netlist four-state-netlist-self-test reset-xcheck reset-xcheck-rtl
 
 # Run the resets and workload runs from unknown memories and registers
 four-state-test:
@@ -22,7 +22,12 @@ four-state-netlist-self-test:
 
 RESET_XCHECK_DIR ?= build/netsim/xcheck
 
-# Check every pin through reset and a BIST run on the delivered netlist, and on a copy with one reset cut
+# Check every pin and clock gate enable through reset and a BIST run on the RTL and the delivered
+# netlist, and on copies with one reset cut
 reset-xcheck:
 	$(call sim_netlist_check,reset-xcheck)
 	python3 scripts/reset_xcheck.py --netlist $(SIM_NETLIST) --work $(RESET_XCHECK_DIR)
+
+# Run the same check on the RTL alone, which needs no layout
+reset-xcheck-rtl:
+	python3 scripts/reset_xcheck.py --work $(RESET_XCHECK_DIR)_rtl

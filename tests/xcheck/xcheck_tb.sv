@@ -1,4 +1,4 @@
-// Chip pins through reset and a BIST run, four-state
+// Chip pins and clock gate enables through reset and a BIST run, four-state
 
 `timescale 1ns/1ps
 
@@ -77,6 +77,12 @@ module xcheck_tb;
   bit  run_bist;
   bit  scan_out_tied;
 
+  // Filled in by the probe bound into every clock gate cell
+  bit   released = 1'b0;
+  int   gates_found = 0;
+  int   gates_unknown = 0;
+  event report;
+
   // Report one failed check, the first few in full
   task automatic fail(input string what, input string pin = "");
     errors++;
@@ -127,6 +133,7 @@ module xcheck_tb;
     checking = 1'b1;
     repeat (RESET_CYCLES - CHECK_FROM_CYCLES) @(posedge clk_core);
     #1.0 rst_n = 1'b1;
+    released = 1'b1;
     $display("xcheck: reset released at %0t", $time);
     repeat (AFTER_RESET_CYCLES) @(posedge clk_core);
     $display("xcheck: %0d cycles checked after release, %0d errors", AFTER_RESET_CYCLES, errors);
@@ -157,6 +164,17 @@ module xcheck_tb;
 
     foreach (pin_errors[pin]) begin
       $display("xcheck: %s failed in %0d cycles", pin, pin_errors[pin]);
+    end
+
+    // List every clock gate, and fail on none or on one whose enable was unknown after release
+    -> report;
+    #1;
+    $display("xcheck: %0d clock gates, %0d with an unknown enable or gated clock after release", gates_found, gates_unknown);
+    if (gates_found == 0) begin
+      fail("no clock gate found");
+    end
+    if (gates_unknown > 0) begin
+      fail($sformatf("%0d clock gates with an unknown enable or gated clock after release", gates_unknown));
     end
     if (errors == 0) begin
       $display("XCHECK PASS");
