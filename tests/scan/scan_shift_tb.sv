@@ -1,4 +1,4 @@
-// Scan shift through every chain
+// Scan shift through every chain and clock gate
 
 `timescale 1ns/1ps
 
@@ -61,6 +61,12 @@ module scan_shift_tb;
   logic seen[CHAINS][$];
   logic [31:0] lfsr[CHAINS];
 
+  // Filled in by the probe bound into every clock gate cell
+  bit   shifting = 1'b0;
+  int   gates_found = 0;
+  int   gates_failed = 0;
+  event report;
+
   // Step one chain's pattern: a 0011 run opens every block, pseudo-random bits fill the rest
   function automatic bit next_bit(input int chain, input int step);
     if (step % BLOCK_BITS < RUN_BITS) begin
@@ -102,7 +108,9 @@ module scan_shift_tb;
     #(SHIFT_PERIOD_NS / 2.0) rst_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge clk_core);
 
-    // Sample scan_out late in each cycle, then drive the next scan_in bit
+    // Sample scan_out late in each cycle, then drive the next scan_in bit. The gate probes count
+    // the clock edges of the loop alone, so the flag changes away from any edge.
+    #1.0 shifting = 1'b1;
     for (int step = 0; step < cycles; step++) begin
       @(posedge clk_core);
       #(SHIFT_PERIOD_NS * 0.8);
@@ -116,6 +124,12 @@ module scan_shift_tb;
         $display("scan_shift: %0d of %0d cycles at %0t", step + 1, cycles, $time);
       end
     end
+    shifting = 1'b0;
+
+    // List every clock gate, each of which must pass every shift edge through its test enable
+    -> report;
+    #1.0;
+    $display("scan_shift: %0d clock gates, %0d stopped a shift edge", gates_found, gates_failed);
 
     // Judge every chain over the cycles after its own length
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -176,10 +190,16 @@ module scan_shift_tb;
       end
     end
 
-    if (failed_chains == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains", CHAINS);
+    if (gates_found == 0) begin
+      $error("scan_shift: no clock gate found");
+    end
+    if (gates_failed > 0) begin
+      $error("scan_shift: %0d clock gates stopped a shift edge", gates_failed);
+    end
+    if (failed_chains == 0 && gates_found > 0 && gates_failed == 0) begin
+      $display("SCAN SHIFT PASS: %0d chains, %0d clock gates", CHAINS, gates_found);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failed_chains, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d of %0d clock gates", failed_chains, CHAINS, gates_failed, gates_found);
     end
     $finish;
   end
