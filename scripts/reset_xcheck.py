@@ -24,8 +24,10 @@ GATE_CELL = "sg13g2_slgcp_1"
 # The pin whose flop loses its reset in the faulty copy; it holds its value when idle
 FAULT_PIN = "mbist_done"
 
-# Registers in the cone of a gate enable whose reset the faulty copies cut. Each holds its own
-# value while idle, so it stays unknown without a reset although the clocks run through the reset.
+# Registers within two stages of a gate enable whose reset the faulty copies cut. Each holds its
+# own value while idle, so it stays unknown without a reset although the clocks run through the
+# reset. The BIST start request feeds the registered enable, which alone would take a known value
+# at the first clock edge inside the reset.
 GATE_FAULTS = [
     ("gate_bist", "u_core.u_mbist_ctrl.start_request"),
     ("gate_host", "u_core.u_host_bridge.spi_ack_toggle"),
@@ -36,6 +38,10 @@ GATE_FAULTS = [
 RTL_FAULT_FILE = "rtl/vtl_mbist_ctrl.sv"
 RTL_FAULT_REGISTER = "start_request"
 RTL_FAULT_GATES = "u_core.u_mbist_ctrl."
+
+# Clock pins that make a cell a register, and asynchronous pins that a cone does not follow
+SEQUENTIAL_PINS = ("CLK", "GATE", "GATE_N")
+ASYNC_PINS = ("RESET_B", "SET_B")
 
 # Cells of the layout without a function or a model
 PHYSICAL_CELLS = ["bondpad_70x70"]
@@ -113,8 +119,9 @@ def cell_outputs(models):
     return outputs
 
 
-def gate_cones(text, models):
-    # Map each clock gate to the flops and latches in the cone of its GATE pin
+def gate_cones(text, models, stages=2):
+    # Map each clock gate to the flops and latches that reach its GATE pin through at most STAGES
+    # registers, with the register stage at which each one was met
     outputs = cell_outputs(models)
     drivers = {}
     cells = list(instances(text))
@@ -126,21 +133,24 @@ def gate_cones(text, models):
     for match, cell, pins in cells:
         if cell != GATE_CELL:
             continue
-        found = set()
+        found = {}
         seen = set()
-        stack = [plain(pins.get("GATE", ""))]
+        stack = [(plain(pins.get("GATE", "")), 1)]
         while stack:
-            net = stack.pop()
-            if net in seen or net not in drivers:
+            net, stage = stack.pop()
+            if (net, stage) in seen or net not in drivers:
                 continue
-            seen.add(net)
+            seen.add((net, stage))
             name, driver, driver_pins = drivers[net]
-            if "CLK" in driver_pins or "GATE" in driver_pins:
-                found.add(name)
-                continue
+            sequential = any(pin in driver_pins for pin in SEQUENTIAL_PINS)
+            if sequential:
+                found[name] = min(stage, found.get(name, stage))
+                if stage == stages:
+                    continue
             for pin, source in driver_pins.items():
-                if pin not in outputs.get(driver, ()):
-                    stack.append(plain(source))
+                if pin in outputs.get(driver, ()) or (sequential and pin in SEQUENTIAL_PINS + ASYNC_PINS):
+                    continue
+                stack.append((plain(source), stage + 1 if sequential else stage))
         cones[plain(match.group(2))] = found
     return cones
 
@@ -317,7 +327,7 @@ def check_netlist(arguments, rtl_gates, verdicts):
     netlist = os.path.join(arguments.work, "netlist.v")
     open(netlist, "w").write(text)
 
-    # List the clock gates of the netlist and the flops in each enable's cone
+    # List the clock gates of the netlist and the registers within two stages of each enable
     cones = gate_cones(text, kit_models())
     log(f"{len(cones)} {GATE_CELL} cells in the netlist")
     verdicts["gates_found"] = bool(cones)
@@ -368,8 +378,9 @@ def check_netlist(arguments, rtl_gates, verdicts):
         targets = sorted(gate for gate, cone in cones.items() if flop in cone)
         path = os.path.join(arguments.work, f"{name}.v")
         open(path, "w").write(copy_text)
-        log(f"{name}: reset of {flop} ({cell}) tied high; it is in the enable cone of "
-            f"{len(targets)} gates: {', '.join(targets) or 'none'}")
+        stages = sorted({cones[gate][flop] for gate in targets})
+        log(f"{name}: reset of {flop} ({cell}) tied high; it reaches the enable of {len(targets)} gates "
+            f"through {' or '.join(map(str, stages)) or 'no'} register stages: {', '.join(targets) or 'none'}")
         log(f"{name}: simulating")
         passed, errors, log_path, gates = simulate(name, [path], arguments.work, plusargs)
         verdicts[name] = judge_gate_fault(name, passed, log_path, gates, targets)
