@@ -18,7 +18,8 @@ SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: scan-sim
 
-# Shift a pattern through every chain of the netlist, and through a copy with two chains crossed
+# Shift a pattern through every chain and clock gate of the netlist, through a copy with two chains
+# crossed and through two copies with one gate's test enable tied low
 scan-sim:
 	$(call sim_netlist_check,scan-sim)
 	@test -f $(SCAN_ORDER) || { echo "scan-sim: FAIL, no chain order $(SCAN_ORDER)"; exit 1; }
