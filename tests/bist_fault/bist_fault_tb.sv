@@ -12,7 +12,7 @@ module bist_fault_tb;
   localparam int  HOLD_CYCLES = 200;
   localparam real WATCHDOG_NS = 1.0e6;
 
-  localparam logic [31:0] CHIP_ID = 32'h564C5401;
+  localparam logic [31:0] CHIP_ID = 32'h564C5402;
   localparam logic [9:0]  REG_ID = 10'h000;
   localparam logic [9:0]  REG_STATUS = 10'h002;
   localparam logic [9:0]  REG_MBIST = 10'h008;
