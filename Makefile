@@ -102,6 +102,8 @@ clean-layout:
 -include tests/recip_exhaustive/recip_exhaustive.mk
 -include tests/epoch_wrap/epoch_wrap.mk
 -include tests/half_drop/half_drop.mk
+-include tests/bist_gate/bist_gate.mk
+-include tests/host_gate/host_gate.mk
 -include tests/bist_bg_proof/bist_bg_proof.mk
 -include flow/release.mk
 

@@ -77,6 +77,10 @@ check half_drop make --no-print-directory half-drop
 check half_drop_self_test make --no-print-directory half-drop-self-test
 
 # Clock gates of the BIST engines and the host bridge
+check bist_gate make --no-print-directory bist-gate
+check bist_gate_self_test make --no-print-directory bist-gate-self-test
+check host_gate make --no-print-directory host-gate
+check host_gate_self_test make --no-print-directory host-gate-self-test
 
 # Lock, design description and the bench with its coverage and mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
