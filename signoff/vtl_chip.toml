@@ -51,6 +51,13 @@ files = ["tests/pins/pins_watch.sv", "tests/pins/vtl_chip_pins_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=filter_reset", "+test=filter_reset_stopped", "+test=lane_reset", "+test=bist_hold", "+test=bist_fault +fault_word=0", "+test=bist_fault +fault_word=128"]
 
+# Bench that times MEAS_PUB's publication and the dump records around a tick at the ports
+[[extra_bench]]
+top = "vtl_chip_timing_tb"
+files = ["tests/mutants/vtl_chip_timing_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=publish", "+test=half_order"]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -153,3 +160,8 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_padring.u_pad_e02_mbist_done/pad", "u_padring.u_pad_e03_mbist_fail/pad", "u_padring.u_pad_e09_spi_miso/pad", "u_padring.u_pad_e11_pps/pad", "u_padring.u_pad_e12_epoch_irq/pad", "u_padring.u_pad_s11_scan_out0/pad", "u_padring.u_pad_s12_scan_out1/pad", "u_padring.u_pad_s13_scan_out2/pad", "u_padring.u_pad_s14_scan_out3/pad"]
 reason = "every output drives the specification's 10 pF board load, above the pad pin's max_capacitance of 2.1, 4.2 and 6.5 pF at the slow, typical and fast corners; the cell's delay and transition tables reach 15 pF at every corner, so the SDC's 10 pF is timed inside their range"
+
+# Revision C's power recovery: 30% below release 1.1's 30.23 mW over the tracking epoch
+[[goal]]
+figure = "power_mw"
+max = 21.0
