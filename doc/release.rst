@@ -5,11 +5,18 @@ Release 1.1
 -----------
 
 Release 1.1 of Lherzolite-VTL is revision B, built from commit 998c556. Revision B is a
-metal-only change of release 1.0.1's final layout, which ``make gds`` still rebuilds exactly,
-and revision A (release 1.0.1) stays the released design of the same base layers. Every figure
-below comes from *Release 1.1 sign-off (revision B)* in the run records, which rebuilt both
-revisions from an empty build in a fresh clone, and revision B a second time on that build
-after the fix that made commit 998c556.
+metal-only change of release 1.0.1's final layout, which ``make gds`` of that commit rebuilds
+exactly, and revision A (release 1.0.1) stays the released design of the same base layers.
+Every figure below comes from the release's run record, *Release 1.1 sign-off (revision B)*
+(``runs/16_release_1_1.rst``), which rebuilt both revisions from an empty build in a fresh
+clone, and revision B a second time on that build after the fix that made commit 998c556.
+
+Revision B's ECO files are no longer among the design's sources: its RTL and testbench patches,
+make includes and design description in ``eco/``, the ECO and picture stages, its sign-off
+configuration with its pending row and sign-off script, and the scripts that only it used.
+They stay in commit 998c556. ``make release-1.1`` takes that commit out of the repository's
+history into ``build/release_1_1/src`` and runs its own ``make gds`` and ``make revb`` there,
+and the commit's other targets can be run in that folder.
 
 Contents
 ~~~~~~~~
@@ -18,7 +25,7 @@ Contents
    :header-rows: 1
 
    * - Change since release 1.0.1
-     - Where
+     - Where, in commit 998c556
    * - Erratum: a half ready that arrives during a filter cycle is dropped, as the RTL of both
        revisions does; the documents and the model said it was kept. A test on the release RTL
        at a slowed core clock shows the drop
