@@ -18,7 +18,9 @@ The chip is not signed off. Unless a table names another source, every measured
 figure below comes from *Release 1.1 sign-off (revision B)* in the run records,
 which measured both revisions. Revision A's figures there equal those of release
 1.0.1, and revision B's equal them wherever a table gives no figure of its own.
-The items that keep the chip open are listed at the end.
+The items that keep the chip open are listed at the end. Revision C is not yet
+released, and no figure below is its own. Where it differs from revision B on a
+board or a tester is given in "Telling the revisions apart".
 
 Supplies and pads
 -----------------
@@ -398,8 +400,9 @@ with ``test_mode`` and ``scan_en`` low, ``clk_core`` at 140 MHz and ``rst_n``
 high:
 
 1. If the filter runs, clear CTRL.FILT_RUN and wait for STATUS[2] to fall.
-2. Raise ``mbist_en``. It is synchronized into ``clk_core``, and each rise
-   starts a new run.
+2. Raise ``mbist_en``. It is synchronized into ``clk_core``, and its rise
+   starts a run. A rise that reaches the controller while a run is under way
+   is ignored (*Lherzolite-VTL interface*, section "Memory BIST").
 3. Wait for ``mbist_done``. The specification's bound is 20,000 core cycles.
 4. Read ``mbist_fail`` at the pad, or the MBIST register (0x08) over SPI.
 5. Lower ``mbist_en``. The result holds until the next run or chip reset.
@@ -464,7 +467,7 @@ With CTRL.IRQ_EN set, ``epoch_irq`` is high for the first 64 sample clocks
 set, ``pps`` is high for 100 us once a second. A short bring-up runs as follows:
 
 1. Release the chip reset and read ID (0x00), which returns 0x564C5401 on
-   revision A and 0x564C5402 on revision B.
+   revision A and 0x564C5402 on revisions B and C.
 2. Run memory BIST now if you want it, because it clears every macro.
 3. Write the lane records and the filter constants as *Filter sequencer*,
    section "Host setup", describes.
@@ -481,7 +484,7 @@ room for at twelve lanes.
 Telling the revisions apart
 ---------------------------
 
-Revision B differs from revision A, the released chip, only in ID and in
+Revision B differs from revision A (release 1.0.1) only in ID and in
 STATUS[6], as *Lherzolite-VTL interface*, section "Revisions", gives. Host
 software that must run on both reads ID once after each chip reset, before it
 sets CTRL.FILT_RUN, and keeps the result. Revision A reads 0x564C5401 and
@@ -499,6 +502,22 @@ How you detect it depends on the revision:
   count losses again you clear it with a filter reset (CTRL.FILT_RST written 1
   and then 0). Note that the filter reset also clears MEAS_PUB and makes the
   next filter cycle initialize the filter again.
+
+Revision C, which is not yet released, has revision B's programming model and
+reads the same ID, so host software treats it as revision B and no register
+tells the two apart. They differ only outside the programming model:
+
+* A tester tells them apart by the lengths of the scan chains. Revision B keeps
+  release 1.0.1's four chains of 2,577 flops. On revision C's current layout
+  ``scripts/check_chains.py`` counts 2,579, 2,579, 2,578 and 2,578 flops on
+  chains 0 to 3, and revision C's release record gives the final lengths.
+* A board tells them apart by the core supply current over the tracking epoch,
+  which is lower in revision C because its idle core-clock logic is gated.
+* A BIST run starts two core cycles later in revision C, because the start
+  request and the enable of the BIST clock gates each take a register stage
+  before the first gated edge reaches the controller. ``mbist_done`` rises two
+  core cycles later for the same rise of ``mbist_en``, within the same bound of
+  20,000 core cycles, and no host access can see the difference.
 
 SRAM models
 -----------
@@ -657,7 +676,7 @@ shows a gate whose driver joins it only on Metal3 passing the kit's deck and
 failing the strict copy. Each pair of decks in the table ran side by side with
 four threads each, beside ``make signoff``, and used up to 6.5 GB. On revision B
 the kit's deck and its strict copy ran one after the other, beside revision B's
-sign-off (``make revb-antenna``, ``make revb-antenna-strict``).
+sign-off.
 
 Open items
 ----------
