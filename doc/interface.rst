@@ -244,7 +244,7 @@ Registers
    * - 0x00
      - ID
      - RO
-     - 0x564C5401 (A), 0x564C5402 (B)
+     - 0x564C5401 (A), 0x564C5402 (B and C)
      - chip identifier, which gives the revision
    * - 0x01
      - CTRL
@@ -257,7 +257,7 @@ Registers
      - 0
      - [0] lane reset active, [1] filter reset active, [2] filter busy, [3] BIST done,
        [4] BIST failed, [5] host rate transfer pending, [6] half ready dropped
-       (revision B, 0 in revision A), [31:16] filter epoch of the last completed
+       (revisions B and C, 0 in revision A), [31:16] filter epoch of the last completed
        filter cycle
    * - 0x03
      - LANE_EN
@@ -483,7 +483,7 @@ because a cycle takes 21,655 core cycles at eight lanes (the testbench's workloa
 run) and an epoch lasts 140,000. If the core clock runs slow enough, or stops
 long enough, for a cycle to outlast an epoch, whole epochs are lost. Revision A
 shows such a loss to the host only as a gap in the epoch of MEAS_PUB, and
-revision B also flags it in STATUS[6] (see Revisions).
+revisions B and C also flag it in STATUS[6] (see Revisions).
 
 Measurements
 ------------
@@ -516,7 +516,14 @@ STATUS[2] to fall. The run holds the filter in reset and the dump writer idle
 from its start until after its end, so STATUS[1] is high for the whole run. A
 filter cycle still under way is abandoned as by a filter reset, and the run and
 its result are unaffected. ``mbist_done`` rises within 20,000 core cycles of the
-rise of ``mbist_en``, and a new run starts at each rise.
+rise of ``mbist_en``.
+
+A run is started by a rise of ``mbist_en`` as its synchronizer passes it into
+``clk_core``. Every later rise that is passed before the core cycle in which
+``mbist_done`` rises is ignored, and it is not kept for a later run. This
+includes a rise in the last core cycle of the run. A rise that is passed in the
+core cycle in which ``mbist_done`` rises, or later, starts a new run. To run
+BIST again, lower ``mbist_en`` once ``mbist_done`` is high and raise it again.
 
 .. list-table::
    :header-rows: 1
@@ -660,8 +667,8 @@ Colliding requests
        mid-epoch dumps nothing for that epoch
    * - half ready while a filter cycle runs
      - dropped, and its epoch is not filtered. The running cycle completes, and
-       the next one starts with the first half ready after it. Revision B sets
-       STATUS[6]
+       the next one starts with the first half ready after it. Revisions B and C
+       set STATUS[6]
    * - clearing FILT_RUN during a filter cycle
      - the cycle completes, no new one starts
    * - ``mbist_en`` rises during a filter cycle
@@ -677,9 +684,12 @@ Colliding requests
 Revisions
 ---------
 
-Two revisions of the chip exist. Revision A is the released chip (release
-1.0.1). Revision B adds STATUS[6] and changes ID, and nothing else changes at the
-ports or registers. You tell the revisions apart by reading ID.
+Revision A of the chip is release 1.0.1 and revision B is release 1.1. Revision B
+adds STATUS[6] and changes ID, and nothing else changes at the ports or registers.
+Revision C, which is not yet released, has revision B's ports, registers and ID.
+You tell revision A from the others by reading ID. How revisions B and C differ
+outside this document is given in the integration notes, section "Telling the
+revisions apart".
 
 .. list-table::
    :header-rows: 1
@@ -690,11 +700,11 @@ ports or registers. You tell the revisions apart by reading ID.
    * - A
      - 0x564C5401
      - reads 0
-   * - B
+   * - B and C
      - 0x564C5402
      - half ready dropped
 
-In revision B, STATUS[6] is set in the core cycle in which a half ready is
+In revisions B and C, STATUS[6] is set in the core cycle in which a half ready is
 dropped because a filter cycle runs while FILT_RUN is 1 and no BIST run is under
 way. The bit is sticky. Only a chip reset, a filter reset (CTRL.FILT_RST) or a
 BIST run clears it, because each of them holds the sequencer in reset. A half
