@@ -209,8 +209,8 @@ which the mark is set, and clears the mark. Because the event is taken while
 the program is still on its way back to ``WAITH``, none is lost between two
 filter cycles.
 
-Revision B adds the register ``half_dropped``, which is set in the cycle in
-which an event is dropped with ``busy`` at 1, ``filt_run`` at 1 and
+Revisions B and C add the register ``half_dropped``, which is set in the cycle
+in which an event is dropped with ``busy`` at 1, ``filt_run`` at 1 and
 ``mbist_active`` at 0. Only ``rst_filt_n`` clears it. The output of the same
 name is ``STATUS[6]``.
 
@@ -692,7 +692,7 @@ Port                                       Dir   Function
 ``xfer_word0[31:0]``, ``xfer_word1[31:0]`` out   rate words
 ``xfer_done``, ``xfer_dropped``            in    end of the accepted transfer
 ``busy``                                   out   filter cycle running (``STATUS[2]``)
-``half_dropped``                           out   revision B only, event dropped during a cycle (``STATUS[6]``)
+``half_dropped``                           out   revisions B and C, event dropped during a cycle (``STATUS[6]``)
 ``filter_cycles[31:0]``                    out   ``FILT_CYCLES``
 ``lane_skip[11:0]``                        out   ``LANE_SKIP``
 ``last_epoch[15:0]``                       out   ``STATUS[31:16]``
