@@ -217,6 +217,42 @@ The second review's cases are numbered on from the first.
        in a running filter cycle (``fe_clk`` running and stopped), a lane
        reset in a dump burst and the BIST hold, and its runs pass
 
+Third review
+------------
+
+The plan's revision C, which gates the idle core-clock logic, was reviewed in the same way.
+Its case is numbered on from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - DR-15
+     - A run started from the one-cycle detect of the synchronized ``mbist_en`` rising at
+       core edge k. Behind a registered gate enable the first gated edge reaches the
+       controller at k + 2, when the detect has been 0 since k + 1, so the controller stayed
+       in IDLE and no run started, also with ``mbist_en`` high as ``rst_n`` is released.
+     - high
+     - A start request flop on the free clock is set by the detect while the controller is
+       in IDLE and cleared once it has left IDLE. The controller starts from the request, and
+       the gates' enable is the registered "request set or controller not idle". A rise
+       during a run is ignored.
+     - BIST start test (``tests/bist_gate``) on the RTL and the delivered netlist: runs after
+       a 5,000-cycle idle with the gates closed, a rise in the first cycle after the chip
+       reset, the pin held high through it, one-cycle pulses, and second rises during a run
+       and in the cycles around the controller's return to IDLE. The sign-off's planted fault
+       (``tests/faults/bist_start_detect.patch``) starts the controller from the detect, and
+       the chip testbench's bist run must fail it.
+     - tested on the RTL: ``make bist-gate`` passes and its self-test fails all four bad
+       copies. The run on the final netlist and the planted fault wait for revision C's
+       sign-off run
+
 Open points
 -----------
 
@@ -328,3 +364,33 @@ reuses the release's layout, as *Lherzolite-VTL interface*, section "Revisions",
   idle. The model's unit check covers both, without cycle timing.
 * Revision B's testbench takes 37.9 s of its 40 s budget, so a later test needs time taken
   from another run.
+
+Revision C
+----------
+
+These points were found while revision C's clock gates were added and tested.
+
+* The plan, section "Clock structure", has a clock gate stop the BIST engines outside the
+  ``mbist`` mode since release 1.0, but releases 1.0 to 1.1 clocked the controller and all
+  eight engines from the free core clock, and no document listed the gap. In the release 1.1
+  run the controller and its engines took 7.13 mW of the 30.23 mW over the tracking epoch, by
+  the sign-off's power table summed by unit. Revision C adds the gates and the start request
+  of DR-15.
+* The host access test (``tests/host_gate``) cannot see HOST_CODE_RATE's gate open one cycle
+  late, nor HOST_CARR_RATE's, which is built the same way. The late edge ends ANSWER instead
+  of DECODE, and the write data is still held in the access capture then. Only a later read
+  or HOST_RATE_GO uses the register, and its DECODE comes at least three core cycles after
+  the write's, so no port shows the late load. A gate left open one cycle too long loads the
+  same write data again and changes no value. The test checks values, not the gate, and has no
+  bad copy for either case.
+* Mutant 17, ``mbist_misr_fail`` not cleared at the start of a run, survives every bench.
+  The flag is written again when the engines finish, before ``mbist_fail`` is formed, so the
+  mutant differs only in MBIST[9] read during a run, and only after a run whose signature
+  register failed its own check. That needs a faulty compactor, which the chip testbench has
+  no way to make. This rests on reading the RTL, not on a proof.
+* Mutant 29, the core end of the transfer reset left out of ``core_released``, survives as in
+  release 1.0. It would need the core end released after the sample end is seen released.
+  Both clears fall on one core edge and the core end is released two core edges later,
+  together with the filter reset when that is selected. The sample end's release passes two
+  sample-clock flops and a two-flop core synchronizer, so it is seen no earlier, and the
+  255-cycle time-out comes far later. This too rests on reading the RTL.
