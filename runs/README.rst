@@ -159,3 +159,8 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - none added (incremental global route of the 25 touched nets)
      - 0 router markers; DRC 0
      - 1,173,400
+
+``vtl_chip_revb_eco.png`` stays as release 1.1's record of revision B's metal-only ECO on the
+release layout. Its generator, ``flow/revb_picture.tcl``, is in commit 998c556 and no longer
+in the design's sources. ``make revb-picture`` draws it again in that commit's checkout, which
+``make release-1.1`` sets up in ``build/release_1_1/src``.
