@@ -47,6 +47,37 @@ foreach iterm $test_inputs {
 }
 puts "cts: [llength $test_inputs] clock mux test inputs set aside"
 
+# Move each clock gate to the centre of its sinks
+# The tree behind a gate is built from the gate, so a gate at the centre of its registers keeps
+# that tree short and balanced against the ungated leaves, and all of its buffers stop with it.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "cts: clock gate [$inst getName] drives no sinks"
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($sum_x / $count - $width / 2)}] [expr {round($sum_y / $count - $height / 2)}]
+    incr gates_moved
+}
+detailed_placement
+check_placement
+puts "cts: $gates_moved clock gates moved to the centre of their sinks"
+
 # Build the trees
 # The library's fanout limit of 8 holds on clocks too, so leaf clusters take 8 sinks at most.
 # Only the two strongest buffers, a slew aim of 0.2 ns and a tree built without regard to the
@@ -231,6 +262,138 @@ foreach mode {func mbist shift} {
 set_mode func
 estimate_parasitics -placement
 report_clock_latency -scenes func_slow -digits 3
+
+# Size the buffers behind the late clock gates
+# The builder hangs a gate on the tree as if it were a register, and puts the strongest buffer
+# behind it. The gate cell is weak, and the large input of that buffer makes it the slowest stage
+# of the branch (0.26 to 0.30 ns at the slow corner), so the registers of the small gated branches
+# come up to 140 ps after the median one (the BIST engines and the host registers). Each late
+# gate's first buffer is tried at smaller sizes, and the buffers below it at the largest size, and
+# the sizes that bring its registers nearest the median are kept; the wires stay as they are.
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
+    if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc core_sink_spread {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+proc gate_sinks {gate} {
+    set sinks {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+                lappend pending [[$load findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+proc sink_mean {gate} {
+    set total 0.0
+    set count 0
+    foreach sink [gate_sinks $gate] {
+        set arrival [clock_arrival [sta::db_to_sta_pin $sink]]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+lassign [core_sink_spread] median earliest latest
+puts "cts: clk_core registers from [format %.3f $earliest] to [format %.3f $latest] ns, median [format %.3f $median]"
+
+# Measure each core gate's registers against the median
+set gate_offsets {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gate_arrival [clock_arrival [sta::db_to_sta_pin [$inst findITerm CLK]]]
+    if {$gate_arrival eq ""} {
+        continue
+    }
+    set offset [expr {[sink_mean $inst] - $median}]
+    dict set gate_offsets [$inst getName] $offset
+    puts "cts: [$inst getName] clock [format %.3f $gate_arrival] ns, registers\
+        [format %+.0f [expr {$offset * 1000}]] ps off the median"
+}
+
+proc branch_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+            lappend buffers $buffer {*}[branch_buffers [[$buffer findITerm X] getNet]]
+        }
+    }
+    return $buffers
+}
+set resized 0
+dict for {name offset} $gate_offsets {
+    if {$offset < 0.02} {
+        continue
+    }
+    set gate [$block findInst $name]
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    set below [branch_buffers [[$first findITerm X] getNet]]
+    set original [list [[$first getMaster] getName] [lmap buffer $below {[$buffer getMaster] getName}]]
+    set target [expr {[sink_mean $gate] - $offset}]
+    set best_error [expr {abs($offset)}]
+    set best $original
+    foreach lower {keep sg13g2_buf_16} {
+        foreach buffer $below master [lindex $original 1] {
+            $buffer swapMaster [[ord::get_db] findMaster [expr {$lower eq "keep" ? $master : $lower}]]
+        }
+        foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+            $first swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set error [expr {abs([sink_mean $gate] - $target)}]
+            if {$error < $best_error - 0.005} {
+                set best_error $error
+                set best [list $size [lmap buffer $below {[$buffer getMaster] getName}]]
+            }
+        }
+    }
+    $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    foreach buffer $below master [lindex $best 1] {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {$best ne $original} {
+        incr resized
+    }
+    puts "cts: $name first buffer [lindex $best 0], [format %+.0f [expr {$offset * 1000}]] ps off before,\
+        [format %.0f [expr {$best_error * 1000}]] ps after"
+}
+detailed_placement
+check_placement
+estimate_parasitics -placement
+lassign [core_sink_spread] median earliest latest
+puts "cts: $resized gated branches resized, clk_core registers from [format %.3f $earliest] to [format %.3f $latest] ns,\
+    median [format %.3f $median]"
 
 # Repair timing behind the tree
 # Hold is padded by 0.1 ns because the SRAM inputs need it and extraction takes some away.
