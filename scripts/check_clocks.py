@@ -42,6 +42,8 @@ MODES = {
     "mbist": "constraints/vtl_chip_mbist.sdc",
     "shift": "constraints/vtl_chip_shift.sdc",
 }
+# Modes in which every clock gate's enable must be timed and met
+GATED_MODES = ("func", "mbist")
 # Limits of the clock plan, as clock, corner, modes, skew and insertion in ns
 TREE_LIMITS = [("clk_core", "slow", ("func", "mbist"), 0.150, 1.5)]
 
@@ -118,6 +120,7 @@ def measure(def_file, corners, modes, spefs, placement, log_dir, jobs, tree_limi
                 problems.append(f"{mode}/{corner}: the measurement did not finish, see {log}")
                 continue
             limits = {fields["clock"]: float(fields["slew"]) for kind, fields in results if kind == "limit"}
+            gates = []
             for kind, fields in results:
                 if kind == "clock":
                     name = fields["name"]
@@ -137,6 +140,15 @@ def measure(def_file, corners, modes, spefs, placement, log_dir, jobs, tree_limi
                             if insertion > insertion_limit + 1e-6:
                                 problems.append(f"{mode}/{corner}: {name} insertion {insertion:.3f} ns over "
                                                 f"{insertion_limit:.3f} ns")
+                elif kind == "group":
+                    if fields["sinks"] == "0":
+                        print(f"check_clocks:   {fields['clock']} {fields['kind']}: no sinks")
+                        continue
+                    print(f"check_clocks:   {fields['clock']} {fields['kind']}: {fields['sinks']} sinks, insertion "
+                          f"{float(fields['insertion']):.3f} ns, arrivals {float(fields['early']):.3f} to "
+                          f"{float(fields['late']):.3f} ns, skew {float(fields['skew']) * 1000:.0f} ps")
+                elif kind == "gate":
+                    gates.append(fields)
                 elif kind == "unclocked":
                     problems.append(f"{mode}/{corner}: no clock arrival at {fields['pin']}")
                 elif kind == "slews":
@@ -154,6 +166,22 @@ def measure(def_file, corners, modes, spefs, placement, log_dir, jobs, tree_limi
                     if int(fields["over"]) > 0:
                         problems.append(f"{mode}/{corner}: {fields['over']} clock pins over the slew limit "
                                         f"{tightest:.3f} ns, worst {fields['worst_pin']}")
+            # Judge the gates' enables where the mode runs the gated logic
+            if gates:
+                timed = [g for g in gates if g["setup"] != "none" and g["hold"] != "none"]
+                worst_setup = min(timed, key=lambda g: float(g["setup"]), default=None)
+                worst_hold = min(timed, key=lambda g: float(g["hold"]), default=None)
+                if worst_setup:
+                    print(f"check_clocks:   gate enables: {len(gates)} gates, {len(timed)} timed, worst setup "
+                          f"{float(worst_setup['setup']):+.3f} ns at {worst_setup['name']}, worst hold "
+                          f"{float(worst_hold['hold']):+.3f} ns at {worst_hold['name']}")
+                if mode in GATED_MODES:
+                    for gate in gates:
+                        if gate not in timed:
+                            problems.append(f"{mode}/{corner}: the enable of {gate['name']} is not timed")
+                        elif min(float(gate["setup"]), float(gate["hold"])) < 0:
+                            problems.append(f"{mode}/{corner}: the enable of {gate['name']} misses by "
+                                            f"{min(float(gate['setup']), float(gate['hold'])):.3f} ns")
             for clock, limit_corner, limit_modes, _, _ in tree_limits:
                 if corner == limit_corner and mode in limit_modes and not any(
                         kind == "clock" and fields["name"] == clock and fields["sinks"] != "0"

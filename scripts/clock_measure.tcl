@@ -52,6 +52,36 @@ if {$::env(CLOCK_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# Find the register clock pins behind each clock gate, through buffers and inverters
+set gate_of {}
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
+foreach gate $gates {
+    set pending [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $pending]} {
+        set pending [lassign $pending driver]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[regexp {^sg13g2_(buf|inv)} [get_property $cell ref_name]]} {
+                lappend pending {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } else {
+                dict set gate_of [get_full_name $load] [get_full_name $gate]
+            }
+        }
+    }
+}
+
+# Time each gate's enable against its clock, late and early, with the constraints' derates
+foreach gate $gates {
+    set slacks {}
+    foreach delay {max min} {
+        set path [find_timing_paths -to [get_pins -of_objects $gate -filter "lib_pin_name == GATE"] \
+            -path_delay $delay -group_path_count 1]
+        lappend slacks [expr {[llength $path] ? [format %.4f [get_property [lindex $path 0] slack]] : "none"}]
+    }
+    set behind [llength [lsearch -all -exact [dict values $gate_of] [get_full_name $gate]]]
+    result gate name [get_full_name $gate] sinks $behind setup [lindex $slacks 0] hold [lindex $slacks 1]
+}
+
 # Time the trees without derates, so that skew is that of the tree alone
 unset_timing_derate
 
@@ -81,6 +111,26 @@ foreach clock [all_clocks] {
         insertion [format %.4f [lindex $latest 1]] insertion_pin [lindex $latest 2] \
         skew [format %.4f [expr {[lindex $mids end 0] - [lindex $mids 0 0]}]] \
         early_pin [lindex $mids 0 2] late_pin [lindex $mids end 2]
+}
+
+# Split each clock's sinks into those behind a gate and the rest
+foreach clock [dict keys $sinks] {
+    set groups [dict create gated {} ungated {}]
+    foreach sink [dict get $sinks $clock] {
+        dict lappend groups [expr {[dict exists $gate_of [lindex $sink 2]] ? "gated" : "ungated"}] $sink
+    }
+    foreach kind {gated ungated} {
+        set mids [lsort -real -index 0 [dict get $groups $kind]]
+        if {![llength $mids]} {
+            result group clock $clock kind $kind sinks 0
+            continue
+        }
+        set latest [lindex [lsort -real -index 1 $mids] end]
+        result group clock $clock kind $kind sinks [llength $mids] \
+            insertion [format %.4f [lindex $latest 1]] \
+            early [format %.4f [lindex $mids 0 0]] late [format %.4f [lindex $mids end 0]] \
+            skew [format %.4f [expr {[lindex $mids end 0] - [lindex $mids 0 0]}]]
+    }
 }
 
 # Read the slew at every pin of the clock networks
