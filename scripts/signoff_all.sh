@@ -40,6 +40,10 @@ else
   failures+=("signoff: ${verdict:-no verdict}")
 fi
 
+# Sum the power table by unit for the run record; this reports and judges nothing
+python3 scripts/power_by_unit.py "$out/power/instances.tsv" > build/signoff/power_by_unit.md \
+  && cat build/signoff/power_by_unit.md
+
 # Measure the checklist figures that the command does not
 check checklist make --no-print-directory checklist LAYOUT_DIR="$layout"
 check signal_layers python3 scripts/check_signal_layers.py "$layout/6_final.def"
@@ -51,6 +55,10 @@ check bist_netlist env BIST_FAULT_WORK=build/signoff/bist_fault \
   make --no-print-directory bist-fault-netlist LAYOUT_DIR="$layout"
 check bist_netlist_self_test env BIST_FAULT_WORK=build/signoff/bist_fault_self_test \
   make --no-print-directory bist-fault-netlist-self-test LAYOUT_DIR="$layout"
+check bist_gate_netlist env BIST_GATE_WORK=build/signoff/bist_gate \
+  make --no-print-directory bist-gate-netlist LAYOUT_DIR="$layout"
+check bist_gate_netlist_self_test env BIST_GATE_WORK=build/signoff/bist_gate_self_test \
+  make --no-print-directory bist-gate-netlist-self-test LAYOUT_DIR="$layout"
 check four_state_netlist env FOURSTATE_WORK=build/signoff/fourstate \
   make --no-print-directory four-state-netlist LAYOUT_DIR="$layout"
 check four_state_netlist_self_test env FOURSTATE_WORK=build/signoff/fourstate_self_test \
