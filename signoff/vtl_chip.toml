@@ -165,3 +165,8 @@ reason = "every output drives the specification's 10 pF board load, above the pa
 [[goal]]
 figure = "power_mw"
 max = 21.0
+
+# A BIST controller that starts from the one-cycle detect never sees it behind its gate
+[[fault]]
+patch = "tests/faults/bist_start_detect.patch"
+fails = "bench:run/test=bist"
