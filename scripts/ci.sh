@@ -56,6 +56,7 @@ check covloop_self_test make --no-print-directory covloop-self-test
 # Testbench runs in four states, and the test's own failure on bad runs
 check four_state make --no-print-directory four-state-test
 check four_state_self_test make --no-print-directory four-state-self-test
+check reset_xcheck_rtl make --no-print-directory reset-xcheck-rtl RESET_XCHECK_DIR=build/ci/xcheck_rtl
 
 # Filter cycle at the lane-count range, and the test's own failure on bad logs
 check lanes make --no-print-directory lanes-test
