@@ -160,6 +160,18 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 0 router markers; DRC 0
      - 1,173,400
 
+   * - Release 2.0 sign-off, revision C (17)
+     - GDS, views, antenna decks, whole sign-off and release run
+     - +0.507
+     - 0
+     - +0.044
+     - 466
+     - 0 router markers; DRC 0
+     - 1,165,124
+
+``vtl_chip_final.png`` is release 2.0's final layout, drawn by ``make picture
+PICTURE_STAGE=9_eco``, which the ECO stage of ``make gds`` runs.
+
 ``vtl_chip_revb_eco.png`` stays as release 1.1's record of revision B's metal-only ECO on the
 release layout. Its generator, ``flow/revb_picture.tcl``, is in commit 998c556 and no longer
 in the design's sources. ``make revb-picture`` draws it again in that commit's checkout, which
