@@ -249,9 +249,9 @@ Its case is numbered on from the second review.
        and in the cycles around the controller's return to IDLE. The sign-off's planted fault
        (``tests/faults/bist_start_detect.patch``) starts the controller from the detect, and
        the chip testbench's bist run must fail it.
-     - tested on the RTL: ``make bist-gate`` passes and its self-test fails all four bad
-       copies. The run on the final netlist and the planted fault wait for revision C's
-       sign-off run
+     - closed: ``make bist-gate`` passes on the RTL and its self-test fails all four bad
+       copies. In the release 2.0 run the netlist run passed, its self-test failed both
+       damaged netlists, and the planted fault failed the bench's bist run
 
 Open points
 -----------
@@ -383,6 +383,16 @@ These points were found while revision C's clock gates were added and tested.
   the write's, so no port shows the late load. A gate left open one cycle too long loads the
   same write data again and changes no value. The test checks values, not the gate, and has no
   bad copy for either case.
+* The core clock tree misses the clock plan's skew and insertion targets in release 2.0,
+  with 242 ps and 1.634 ns at the slow corner against 150 ps and 1.5 ns. The tree builder hangs
+  a clock gate on the tree as if it were a register. It balances the filter datapath's large
+  gated branch, but hangs the small gates of the BIST engines and host registers two or three
+  trunk levels down, and behind each of them the weak gate cell and a root buffer put the
+  registers 50 to 140 ps after the median one. The routed ECO resizes only buffers above a
+  gate's registers, and its own extraction reads these paths up to 150 ps earlier than the
+  checklist's. The trials and their figures are in the run record *Release 2.0 sign-off
+  (revision C)*. A tree that gives the small gated branches taps of their own near the top, or
+  an ECO that balances on the checklist's extraction, has not been built.
 * Mutant 17, ``mbist_misr_fail`` not cleared at the start of a run, survives every bench.
   The flag is written again when the engines finish, before ``mbist_fail`` is formed, so the
   mutant differs only in MBIST[9] read during a run, and only after a run whose signature

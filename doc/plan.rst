@@ -568,8 +568,23 @@ registers, so they are kept close to the mean arrival of the tree. ``clk_spi``
 enters at mid-east through its test mux and covers about 130 registers.
 
 Clock gates (``vtl_clkgate``, test enable from ``test_mode`` or ``scan_en``)
-stop the filter datapath between filter cycles, each disabled lane, and the
-BIST engines outside the ``mbist`` mode.
+stop the filter datapath between filter cycles and each disabled lane. From
+revision C they also stop the BIST controller and each of its engines outside a
+run, each host register of eight bits or more but for its writes, the host
+bridge's access capture, read data and macro captures but for their loads, and
+the rate transfer's held data but for its accept. Each gate's enable comes from
+registers on ``clk_core``, so no crossing ends at a gate. The BIST gates open on
+a start request that the synchronized rise of ``mbist_en`` sets on the free
+clock, and close on the second edge after the controller is back in IDLE.
+
+Each gate is placed at the centre of its registers before the trees are built,
+and the tree behind it is built from the gate. The tree builder hangs a gate
+on the tree as if it were a register. It balances the filter datapath's large
+gated branch, but the branches of the BIST engines and host registers, with
+the gate cell's own 0.26 to 0.30 ns and a root buffer behind it, reach their
+registers 50 to 140 ps after the median register. In release 2.0 the skew and
+insertion targets above are missed (242 ps and 1.634 ns at the slow corner);
+the run record, *Release 2.0 sign-off (revision C)*, gives the trials.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
