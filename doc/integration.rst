@@ -18,9 +18,11 @@ The chip is not signed off. Unless a table names another source, every measured
 figure below comes from *Release 1.1 sign-off (revision B)* in the run records,
 which measured both revisions. Revision A's figures there equal those of release
 1.0.1, and revision B's equal them wherever a table gives no figure of its own.
-The items that keep the chip open are listed at the end. Revision C is not yet
-released, and no figure below is its own. Where it differs from revision B on a
-board or a tester is given in "Telling the revisions apart".
+The items that keep the chip open are listed at the end. Revision C is release
+2.0, and its figures, from *Release 2.0 sign-off (revision C)*, are given where
+it differs from revision B: its power and static drop, its clock tree and its
+scan chains. How a board or a tester tells the two apart is given in "Telling
+the revisions apart".
 
 Supplies and pads
 -----------------
@@ -75,37 +77,37 @@ in the ``func`` mode at the typical corner.
      - Limit (specification)
      - Run
    * - Power over the tracking epoch (estimate)
-     - 30.23 mW
+     - 16.03 mW (revision B 30.23 mW)
      -
-     - Release 1.1 sign-off
+     - Release 2.0 sign-off
    * - Of which the clock network
-     - 9.89 mW
+     - 5.47 mW (revision B 9.89 mW)
      -
-     - Release 1.1 sign-off
+     - Release 2.0 sign-off
    * - Of which the eight SRAM macros (estimate)
      - 0.23 mW
      -
-     - Release 1.1 sign-off
+     - Release 2.0 sign-off
    * - Of which the pad cells
      - 0.10 mW
      -
-     - Release 1.1 sign-off
-   * - Power over the whole workload run, set-up included (estimate)
+     - Release 2.0 sign-off
+   * - Power over the whole workload run, set-up included (estimate), revision A
      - 26.1 mW
      -
      - Whole sign-off with every bench run passing
    * - Static drop on VDD at the tracking epoch's power (estimate)
-     - 0.156% (1.87 mV)
+     - 0.167% (2.00 mV); revision B 0.156%
      - 1.6%
-     - Release 1.1 sign-off
+     - Release 2.0 sign-off
    * - Static drop on VSS at the tracking epoch's power (estimate)
-     - 0.215% (2.58 mV)
+     - 0.098% (1.17 mV); revision B 0.215%
      - 1.6%
-     - Release 1.1 sign-off
-   * - Static drop on VSS at 1.25 times the tracking epoch's power (estimate)
-     - 0.269%
+     - Release 2.0 sign-off
+   * - Largest static drop at 1.25 times the tracking epoch's power (estimate)
+     - 0.208% on VDD; revision B 0.269% on VSS
      - 2%
-     - Release 1.1 sign-off
+     - Release 2.0 sign-off
 
 Both power figures and the drop are estimates, because the macros' share rests
 on the kit's SRAM Liberty (see SRAM models below) and because the activity comes
@@ -179,11 +181,15 @@ checklist measured them on the final layout, for reference.
 ========================== ============= ============= =============
 Clock tree insertion       Slow          Typical       Fast
 ========================== ============= ============= =============
-``clk_core``               1.476 ns      1.016 ns      0.757 ns
-``clk_smp``                2.054 ns      1.330 ns      0.905 ns
-``clk_spi``                0.967 ns      0.625 ns      0.428 ns
-``clk_scan`` (``shift``)   3.073 ns      2.022 ns      1.407 ns
+``clk_core``               1.634 ns      1.153 ns      0.865 ns
+``clk_smp``                1.914 ns      1.254 ns      0.859 ns
+``clk_spi``                0.926 ns      0.607 ns      0.421 ns
+``clk_scan`` (``shift``)   3.116 ns      2.067 ns      1.450 ns
 ========================== ============= ============= =============
+
+These are release 2.0's figures. Its ``clk_core`` tree misses the plan's targets
+of 150 ps of skew and 1.5 ns of insertion delay at the slow corner (242 ps and
+1.634 ns); release 1.1's met them with 128 ps and 1.476 ns.
 
 Reset sequence
 --------------
@@ -358,15 +364,16 @@ Scan
 Every flop except the spare flops sits on one of four chains, stitched by
 placement from ``scan_in[i]`` to ``scan_out[i]``. A lockup latch joins two flops
 wherever a chain passes from one clock tree to another. The layout writes the
-order of every chain to ``scan_chains.txt`` in its build folder.
+order of every chain to ``scan_chains.txt`` in its build folder. The table
+gives revision C's chains (release 2.0).
 
 ======= ======= ===============
 Chain   Flops   Lockup latches
 ======= ======= ===============
-0       2,577   0
-1       2,577   1
-2       2,577   0
-3       2,577   1
+0       2,579   0
+1       2,579   1
+2       2,578   0
+3       2,578   1
 ======= ======= ===============
 
 =============================== ===================================================
@@ -385,11 +392,12 @@ Pin                             Value during shift
 To shift, hold ``rst_n`` low, set the pins as above, release ``rst_n`` and
 clock ``clk_core`` at 20 MHz. Drive ``scan_in`` within 10 ns after each rising
 edge, and sample ``scan_out`` between 40 ns after a rising edge and the next
-rising edge. A chain returns its input after 2,577 clocks, so a full load takes
-about 129 us. Apply a chip reset after you leave the mode.
+rising edge. A chain returns its input after 2,579 clocks at most (2,577 in
+revisions A and B), so a full load takes about 129 us. Apply a chip reset after you leave the mode.
 
 The scan shift simulation of the final netlist passed on every chain, with
-2,833 bits compared on each. No capture mode is constrained or simulated, and
+2,835 or 2,836 bits compared on each and every clock gate passing the shift
+clock through its test enable. No capture mode is constrained or simulated, and
 no test patterns have been generated, so only shifting is covered.
 
 Memory BIST
@@ -503,16 +511,18 @@ How you detect it depends on the revision:
   and then 0). Note that the filter reset also clears MEAS_PUB and makes the
   next filter cycle initialize the filter again.
 
-Revision C, which is not yet released, has revision B's programming model and
+Revision C (release 2.0) has revision B's programming model and
 reads the same ID, so host software treats it as revision B and no register
 tells the two apart. They differ only outside the programming model:
 
 * A tester tells them apart by the lengths of the scan chains. Revision B keeps
-  release 1.0.1's four chains of 2,577 flops. On revision C's current layout
-  ``scripts/check_chains.py`` counts 2,579, 2,579, 2,578 and 2,578 flops on
-  chains 0 to 3, and revision C's release record gives the final lengths.
+  release 1.0.1's four chains of 2,577 flops. Revision C's chains 0 to 3 hold
+  2,579, 2,579, 2,578 and 2,578 flops (``scripts/check_chains.py`` on the final
+  layout of release 2.0).
 * A board tells them apart by the core supply current over the tracking epoch,
-  which is lower in revision C because its idle core-clock logic is gated.
+  which is lower in revision C because its idle core-clock logic is gated. At the
+  typical corner the sign-off puts the core power at 16.03 mW in revision C and
+  30.23 mW in revision B, about 13 mA and 25 mA at 1.2 V.
 * A BIST run starts two core cycles later in revision C, because the start
   request and the enable of the BIST clock gates each take a register stage
   before the first gated edge reaches the controller. ``mbist_done`` rises two
@@ -668,6 +678,16 @@ to break it.
      - 0
      - 1,430 s
      - Release 1.1 sign-off
+   * - The kit's ``antenna.drc``, revision C
+     - 0 in 31 rules
+     - 0
+     - 1,397 s
+     - Release 2.0 sign-off
+   * - Strict copy, revision C
+     - 0 in 31 rules
+     - 0
+     - 1,328 s
+     - Release 2.0 sign-off
 
 ``make antenna-gds-self-test`` (about 40 s) shows the check failing on its bad
 cases: a Metal3 plate on the ``pps`` pad's ``c2p`` net in a window clipped
@@ -676,7 +696,8 @@ shows a gate whose driver joins it only on Metal3 passing the kit's deck and
 failing the strict copy. Each pair of decks in the table ran side by side with
 four threads each, beside ``make signoff``, and used up to 6.5 GB. On revision B
 the kit's deck and its strict copy ran one after the other, beside revision B's
-sign-off.
+sign-off. On revision C they ran side by side with two threads each, beside
+``make signoff``.
 
 Open items
 ----------
@@ -698,13 +719,18 @@ what the sign-off checks.
        control logic 17 of 20 are caught against 14. The chip testbench may
        not reach inside the design, where the two pin-level mutants show. The
        survivors and the input each would need are in the run records
-     - Release 1.1 sign-off
+     - Release 1.1 and 2.0 sign-offs
+   * - ``clk_core`` skew and insertion delay at the slow corner (own check)
+     - 242 ps and 1.634 ns in revision C against the plan's 150 ps and 1.5 ns.
+       The tree builder hangs the small gated branches of the BIST engines and
+       host registers too deep
+     - Release 2.0 sign-off
    * - Routing layer check
      - fails on the 30 signal pads' bond pads. The check counts ports as well
        as wires, as its documentation states, and the chip's ports are its
        bond pads, which lie on TopMetal2 by the kit's pad design. The
        project's own check finds every routed signal wire on Metal1 to Metal5
-     - Release 1.1 sign-off
+     - Release 1.1 and 2.0 sign-offs
    * - Scan capture
      - no capture mode constrained or simulated, no test patterns
      - not run

@@ -686,7 +686,7 @@ Revisions
 
 Revision A of the chip is release 1.0.1 and revision B is release 1.1. Revision B
 adds STATUS[6] and changes ID, and nothing else changes at the ports or registers.
-Revision C, which is not yet released, has revision B's ports, registers and ID.
+Revision C (release 2.0) has revision B's ports, registers and ID.
 You tell revision A from the others by reading ID. How revisions B and C differ
 outside this document is given in the integration notes, section "Telling the
 revisions apart".
