@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Lherzolite-VTL is revision C, built from commit 7e01fc5 (tag v2.0). It keeps
+revision B's programming model and ID, and is built again on every layer with the idle
+core-clock logic behind clock gates. Every figure below comes from its run record, *Release
+2.0 sign-off (revision C)* (``runs/17_release_2_0.rst``).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change since release 1.1
+     - Where
+   * - Revision B's flag and ID in the RTL; the flag is a flop on a scan chain
+     - ``rtl/vtl_sequencer.sv``, ``rtl/vtl_host_bridge.sv``, ``rtl/vtl_pkg.sv``
+   * - Clock gates for the BIST controller and each engine, behind a start request on the free
+       clock (design review, DR-15); a BIST run starts two core cycles later
+     - ``rtl/vtl_mbist_ctrl.sv``, ``rtl/vtl_mbist_engine.sv``
+   * - Clock gates for the host registers of eight bits or more, the access capture, read data
+       and macro captures, the accepted rate start and its offer, and the rate transfer's held
+       data
+     - ``rtl/vtl_host_bridge.sv``, ``rtl/vtl_rate_xfer.sv``
+   * - Each gate at the centre of its registers, and the buffers behind late gates sized
+     - ``flow/6_cts.tcl``
+   * - Tests of the gates: BIST start on the RTL and the netlist, host accesses at each reset's
+       end, the reset X check and the scan shift through every gate, a planted fault
+     - ``tests/bist_gate``, ``tests/host_gate``, ``tests/xcheck``, ``tests/scan``,
+       ``tests/faults``
+   * - A port-level bench for two control mutants
+     - ``tests/mutants``
+   * - The power goal, 21.0 mW, and the power table summed by unit
+     - ``signoff/vtl_chip.toml``, ``scripts/power_by_unit.py``
+   * - Revision B's ECO machinery leaves the sources; ``make release-1.1`` rebuilds release 1.1
+     - ``flow/release.mk``
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``make signoff`` ended in SIGNOFF OPEN with 29 groups passing and only the routing tool row
+open. Power over the tracking epoch is 16.03 mW, against 30.23 mW in release 1.1. Of the
+project's own checks, the checklist failed on the core clock tree's skew and insertion delay,
+and every other check passed, the BIST start test on the delivered netlist among them. The
+kit's antenna deck and its strict copy found no marker on the final GDS. The release run on the
+same build ended in SIGNOFF FAIL with 29 groups passing and two failing.
+
+.. list-table:: Open items
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Routing, top layer
+     - 30 nets above Metal5
+     - As in release 1.1: the check counts the signal pads' bond pads, which lie on TopMetal2 by
+       the kit's pad design. ``scripts/check_signal_layers.py`` stands in.
+   * - Mutants over all modules at a release
+     - 24 of 30, against 26
+     - As in release 1.1: two mutants show only at the macro pins, and a release counts the
+       chip testbench alone, which is locked.
+   * - clk_core skew and insertion delay at the slow corner (own check)
+     - 242 ps and 1.634 ns, against 150 ps and 1.5 ns
+     - The tree builder hangs the small gated branches of the BIST engines and host registers
+       too deep; the run record gives the trials and the design review the finding.
+   * - Testbench time
+     - 41.5 s in the release run, against 40 s
+     - The ten runs of the locked testbench took 1.5 s more than in release 1.1's run.
+
 Release 1.1
 -----------
 
