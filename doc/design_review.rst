@@ -393,6 +393,10 @@ These points were found while revision C's clock gates were added and tested.
   checklist's. The trials and their figures are in the run record *Release 2.0 sign-off
   (revision C)*. A tree that gives the small gated branches taps of their own near the top, or
   an ECO that balances on the checklist's extraction, has not been built.
+* No host write can be decoded in the first core cycle after the chip reset ends, because the
+  SPI request's synchronizer is reset with the bridge. The host access test makes each gated
+  register's first write at the earliest decode, in the third core cycle, and for the rate
+  transfer also in the first cycle after a lane or filter reset's transfer reset ends.
 * Mutant 17, ``mbist_misr_fail`` not cleared at the start of a run, survives every bench.
   The flag is written again when the engines finish, before ``mbist_fail`` is formed, so the
   mutant differs only in MBIST[9] read during a run, and only after a run whose signature
