@@ -191,6 +191,11 @@ agrees with the checklist's routed figures within about 30 ps:
    * - Trunk nets at single width and double spacing, through routing
      - routed 259 ps and 1.654 ns
      - no gain on the checklist
+   * - After the release run: late gates on a new buffer beside the driver of a net higher
+       up, each net and size timed, a trial that makes the latest register later undone
+     - 1.408 to 1.631
+     - the capture and lane register gates within 10 ps, the engines and three host gates
+       no nearer; the tree stage's setup slack fell to +0.05 ns
    * - The first buffer behind each late gate tried smaller, those below it larger (kept)
      - 1.392 to 1.615
      - late gates +20 to +40 ps earlier
