@@ -263,140 +263,289 @@ set_mode func
 estimate_parasitics -placement
 report_clock_latency -scenes func_slow -digits 3
 
-# Size the buffers behind the late clock gates
-# The builder hangs a gate on the tree as if it were a register, and puts the strongest buffer
-# behind it. The gate cell is weak, and the large input of that buffer makes it the slowest stage
-# of the branch (0.26 to 0.30 ns at the slow corner), so the registers of the small gated branches
-# come up to 140 ps after the median one (the BIST engines and the host registers). Each late
-# gate's first buffer is tried at smaller sizes, and the buffers below it at the largest size, and
-# the sizes that bring its registers nearest the median are kept; the wires stay as they are.
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
-    if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        return ""
-    }
-    return [expr {($early + $late) / 2.0}]
+# Feed the late clock gates from taps, and balance the core tree on global routes
+# The builder hangs a gate on the tree as if it were a register, so the registers of the small
+# gated branches (the BIST engines and the host registers) came up to 140 ps after the median
+# one, behind the gate cell, a root buffer and two levels of branches. Each gate whose registers
+# come late gets a tap: a new buffer beside the tree buffer whose output comes early enough by
+# up to 0.3 ns and that lies nearest the gate, on that buffer's input net, so that the net only
+# gains a pin beside one it has. Gates of one such buffer within 500 um whose needs differ by less
+# than 60 ps share a tap, six at most.
+# The trees are then timed on global routes, with the technology LEF's via resistance and the
+# extraction rules. On release 2.0's layout these read each branch 30 to 50 ps before this tool's
+# extraction of the routed wires, where the placement estimate was off by -20 to +90 ps from branch
+# to branch. Each tap is sized for its registers, and the tree buffers above outlying registers
+# are resized.
+source [file join [file dirname [info script]] clock_balance.tcl]
+puts "cts: [use_lef_via_resistance $tech_lef] via layers at the technology LEF's resistance"
+set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+proc route_and_estimate {} {
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
 }
-proc core_sink_spread {} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins] {
-        set arrival [clock_arrival $pin]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    set arrivals [lsort -real $arrivals]
-    return [list [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals 0] [lindex $arrivals end]]
+proc report_core_spread {what} {
+    lassign [core_clock_spread] median earliest latest
+    puts "cts: $what: clk_core registers from [format %.3f $earliest] to [format %.3f $latest] ns,\
+        median [format %.3f $median] on global routes"
 }
-proc gate_sinks {gate} {
-    set sinks {}
-    set pending [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set load [$iterm getInst]
-            if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
-                lappend pending [[$load findITerm X] getNet]
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
-proc sink_mean {gate} {
-    set total 0.0
-    set count 0
-    foreach sink [gate_sinks $gate] {
-        set arrival [clock_arrival [sta::db_to_sta_pin $sink]]
-        if {$arrival ne ""} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$total / $count}]
-}
-lassign [core_sink_spread] median earliest latest
-puts "cts: clk_core registers from [format %.3f $earliest] to [format %.3f $latest] ns, median [format %.3f $median]"
+route_and_estimate
+report_core_spread "tree as built"
 
-# Measure each core gate's registers against the median
-set gate_offsets {}
+# The window on global routes: 1.45 ns stands for the plan's 1.5 ns on the routed layout, and
+# a width of 135 ps for its 150 ps of skew
+set clock_high 1.43
+set clock_low 1.30
+set clock_aim 1.39
+
+# Find the late gates and the clock arrival that each one needs
+# The filter datapath's gate, with over a thousand registers, sits next to the root already.
+set late_gates {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
         continue
     }
-    set gate_arrival [clock_arrival [sta::db_to_sta_pin [$inst findITerm CLK]]]
-    if {$gate_arrival eq ""} {
+    set clock [core_clock_arrival [sta::db_to_sta_pin [$inst findITerm CLK]]]
+    set pins [clock_cell_sinks $inst]
+    if {$clock eq "" || [llength $pins] > 1000} {
         continue
     }
-    set offset [expr {[sink_mean $inst] - $median}]
-    dict set gate_offsets [$inst getName] $offset
-    puts "cts: [$inst getName] clock [format %.3f $gate_arrival] ns, registers\
-        [format %+.0f [expr {$offset * 1000}]] ps off the median"
+    lassign [arrival_range $pins] earliest latest mean
+    if {$mean - $clock_aim > 0.03} {
+        lappend late_gates [list $inst [expr {$clock - ($mean - $clock_aim)}]]
+        puts "cts: [$inst getName] clock [format %.3f $clock] ns, registers [format %.3f $earliest] to\
+            [format %.3f $latest] ns, needs [format %.3f [expr {$clock - ($mean - $clock_aim)}]] ns"
+    }
 }
 
-proc branch_buffers {net} {
-    set buffers {}
+# The tree buffers above the gates, with their output arrivals
+set tree_buffers {}
+set pending [list $core_root]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-            set buffer [$iterm getInst]
-            lappend buffers $buffer {*}[branch_buffers [[$buffer findITerm X] getNet]]
+            set inst [$iterm getInst]
+            lappend tree_buffers [list $inst [core_clock_arrival [sta::db_to_sta_pin [$inst findITerm X]]]]
+            lappend pending [[$inst findITerm X] getNet]
         }
     }
-    return $buffers
 }
-set resized 0
-dict for {name offset} $gate_offsets {
-    if {$offset < 0.02} {
-        continue
-    }
-    set gate [$block findInst $name]
-    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        continue
-    }
-    set first [[lindex $loads 0] getInst]
-    set below [branch_buffers [[$first findITerm X] getNet]]
-    set original [list [[$first getMaster] getName] [lmap buffer $below {[$buffer getMaster] getName}]]
-    set target [expr {[sink_mean $gate] - $offset}]
-    set best_error [expr {abs($offset)}]
-    set best $original
-    foreach lower {keep sg13g2_buf_16} {
-        foreach buffer $below master [lindex $original 1] {
-            $buffer swapMaster [[ord::get_db] findMaster [expr {$lower eq "keep" ? $master : $lower}]]
+
+# Pick each gate's tree buffer: the nearest whose output comes 0.05 to 0.35 ns before the gate's need
+set by_buffer [dict create]
+foreach entry $late_gates {
+    lassign $entry gate need
+    lassign [$gate getLocation] gx gy
+    set best ""
+    set best_distance 1e30
+    foreach buffer $tree_buffers {
+        lassign $buffer inst out
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
+        if {$out <= $need - 0.05 && $out >= $need - 0.35 && $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
         }
-        foreach size {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
-            $first swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -placement
-            set error [expr {abs([sink_mean $gate] - $target)}]
-            if {$error < $best_error - 0.005} {
-                set best_error $error
-                set best [list $size [lmap buffer $below {[$buffer getMaster] getName}]]
+    }
+    if {$best eq ""} {
+        puts "cts: no tree buffer comes early enough for [$gate getName]"
+        continue
+    }
+    dict lappend by_buffer $best $entry
+}
+
+# Put the taps in
+# Taps beside a buffer on the root buffer's own net hang on a second root buffer beside the first:
+# on that net, 1.2 mm long, their loads slowed the edge at the filter datapath's gate, whose branch
+# is the longest, by 70 ps. The second root's input on the clock pad makes the pad's edge 22 ps
+# later and the root buffer's 20 ps later at every register; a small buffer before it made the
+# taps 0.12 ns later, too late for the BIST engines.
+set tap_root_net ""
+set taps 0
+dict for {buffer entries} $by_buffer {
+    lassign [$buffer getLocation] bx by
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq $trunk} {
+        if {$tap_root_net eq ""} {
+            lassign [$root_buffer getLocation] root_x root_y
+            set tap_root [odb::dbInst_create $block [$root_buffer getMaster] clkbuf_tap_root]
+            $tap_root setLocation $root_x $root_y
+            $tap_root setPlacementStatus PLACED
+            set tap_root_net [odb::dbNet_create $block clknet_tap_root]
+            $tap_root_net setSigType CLOCK
+            [$tap_root findITerm A] connect $core_root
+            [$tap_root findITerm X] connect $tap_root_net
+            puts "cts: clkbuf_tap_root beside [$root_buffer getName] feeds the taps beside [$buffer getName]"
+        }
+        set input $tap_root_net
+    }
+    set left [lsort -real -index 2 [lmap entry $entries {
+        lassign [[lindex $entry 0] getLocation] x y
+        list {*}$entry [expr {abs($x - $bx) + abs($y - $by)}]
+    }]]
+    while {[llength $left]} {
+        set left [lassign $left seed]
+        lassign [[lindex $seed 0] getLocation] sx sy
+        set group [list $seed]
+        set rest {}
+        foreach entry $left {
+            lassign [[lindex $entry 0] getLocation] x y
+            if {[llength $group] < 6 && abs($x - $sx) + abs($y - $sy) < 500 * $dbu
+                    && abs([lindex $entry 1] - [lindex $seed 1]) < 0.06} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
             }
         }
+        set left $rest
+        set tap [odb::dbInst_create $block [$buffer getMaster] clkbuf_tap_$taps]
+        $tap setLocation $bx $by
+        $tap setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_tap_$taps]
+        $net setSigType CLOCK
+        [$tap findITerm A] connect $input
+        [$tap findITerm X] connect $net
+        foreach entry $group {
+            set clock [[lindex $entry 0] findITerm CLK]
+            $clock disconnect
+            $clock connect $net
+        }
+        puts "cts: clkbuf_tap_$taps beside [$buffer getName] feeds\
+            [join [lmap entry $group {[lindex $entry 0] getName}] {, }]"
+        incr taps
     }
-    $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    foreach buffer $below master [lindex $best 1] {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-    }
-    if {$best ne $original} {
-        incr resized
-    }
-    puts "cts: $name first buffer [lindex $best 0], [format %+.0f [expr {$offset * 1000}]] ps off before,\
-        [format %.0f [expr {$best_error * 1000}]] ps after"
 }
 detailed_placement
-check_placement
-estimate_parasitics -placement
-lassign [core_sink_spread] median earliest latest
-puts "cts: $resized gated branches resized, clk_core registers from [format %.3f $earliest] to [format %.3f $latest] ns,\
-    median [format %.3f $median]"
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_tap_* [$inst getName]]} {
+        set net [[$inst findITerm X] getNet]
+        if {[span $net] >= 200 * $dbu} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+        }
+    }
+}
+route_and_estimate
+report_core_spread "$taps taps"
+
+# Split the heavy tree buffers above late registers
+# The longest branches of the filter datapath's tree run through buffers that drive seven others
+# over long wires, 0.2 ns a stage. A copy of such a buffer beside it, on the same input net,
+# takes over the half of the loads that lie furthest along the wider side of their spread. Each
+# split is timed on new global routes and kept only if the latest register comes earlier by 5 ps
+# or more; else it is taken back.
+clock_tune_taps cts $clock_aim $clock_high
+proc split_buffer {buffer index} {
+    set block [ord::get_db_block]
+    set output [[$buffer findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$index]
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_split_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm X] connect $net
+    foreach load $moved {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+    }
+    return [list $copy $net [lmap load $moved {lindex $load 0}] $output]
+}
+proc unsplit_buffer {split} {
+    lassign $split copy net moved output
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm X] disconnect
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $net
+}
+set splits 0
+set tried {}
+for {set round 0} {$round < 12} {incr round} {
+    lassign [core_clock_spread] median earliest latest
+    # The heavy buffer above the latest register that has not been tried
+    set candidate ""
+    set pins [lsort -real -decreasing -index 0 [lmap pin [dict values [core_clock_sinks]] {
+        list [core_clock_arrival $pin] $pin
+    }]]
+    foreach item [lrange $pins 0 199] {
+        set cell [clock_driver [sta::sta_to_db_pin [lindex $item 1]]]
+        while {$cell ne "" && [string match sg13g2_buf* [[$cell getMaster] getName]]} {
+            set fanout [expr {[llength [[[$cell findITerm X] getNet] getITerms]] - 1}]
+            if {$fanout >= 6 && [lsearch -exact $tried [$cell getName]] < 0
+                    && ![string match clkbuf_leaf_* [$cell getName]]} {
+                set candidate $cell
+                break
+            }
+            set cell [clock_driver [$cell findITerm A]]
+        }
+        if {$candidate ne ""} {
+            break
+        }
+    }
+    if {$candidate eq ""} {
+        break
+    }
+    lappend tried [$candidate getName]
+    set split [split_buffer $candidate $splits]
+    route_and_estimate
+    lassign [core_clock_spread] new_median new_earliest new_latest
+    if {$new_latest < $latest - 0.005} {
+        puts "cts: [$candidate getName] split, clk_core registers up to [format %.3f $new_latest] ns from [format %.3f $latest]"
+        incr splits
+    } else {
+        unsplit_buffer $split
+        route_and_estimate
+        puts "cts: [$candidate getName] not split, registers up to [format %.3f $new_latest] ns with it"
+    }
+}
+report_core_spread "$splits buffers split"
+
+# Pull the outlying registers into the window, and size the taps again
+clock_window_resize cts $clock_low $clock_high
+puts "cts: [clock_relieve_late cts 50 3] tree buffers made smaller above the latest registers"
+clock_tune_taps cts $clock_aim $clock_high
+report_core_spread "balanced"
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        set clock [core_clock_arrival [sta::db_to_sta_pin [$inst findITerm CLK]]]
+        if {$clock ne ""} {
+            lassign [arrival_range [clock_cell_sinks $inst]] earliest latest
+            puts "cts: [$inst getName] clock [format %.3f $clock] ns, registers [format %.3f $earliest] to [format %.3f $latest] ns"
+        }
+    }
+}
 
 # Repair timing behind the tree
 # Hold is padded by 0.1 ns because the SRAM inputs need it and extraction takes some away.
+# The repairs work on the placement estimate, as the stages before.
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1

@@ -26,6 +26,9 @@ foreach mode {func mbist shift} {
 }
 set_mode func
 source $rc_script
+# Time vias at the technology LEF's resistance, as sign-off does
+source [file join [file dirname [info script]] clock_balance.tcl]
+puts "route: [use_lef_via_resistance $tech_lef] via layers at the technology LEF's resistance"
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set_extraction_rules_file $extraction_rules
 

@@ -26,6 +26,9 @@ foreach mode {func mbist shift} {
 }
 set_mode func
 source $rc_script
+# Time vias at the technology LEF's resistance, as sign-off and the checklist do
+source [file join [file dirname [info script]] clock_balance.tcl]
+puts "eco: [use_lef_via_resistance $tech_lef] via layers at the technology LEF's resistance"
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set_extraction_rules_file $extraction_rules
 set_routing_layers -signal $signal_layers
@@ -43,166 +46,40 @@ set roots [reset_roots rst_n *.u_rst_sync_*.u_bypass.*]
 set scenes {func_slow func_fast mbist_slow mbist_fast shift_slow shift_fast}
 report_resets route $roots $scenes
 
-# Read where each core tree sink lies against the median arrival
-# On this tool's extraction the sinks arrive about 35 ps earlier than on OpenRCX, which
-# sign-off and the checklist use, but the spread is the same within 20 ps.
-set arrivals [dict create]
-set sink_iterms [dict create]
-set ::sink_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-    with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
-    if {[regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        set iterm [sta::sta_to_db_pin $pin]
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        dict set arrivals $name [expr {($early + $late) / 2.0}]
-        dict set sink_iterms $name $iterm
-        dict set ::sink_pins $name $pin
-    }
-}
-set ordered [lsort -real [dict values $arrivals]]
-set median [lindex $ordered [expr {[llength $ordered] / 2}]]
-set window 0.045
-puts "eco: clk_core sinks from [format %.3f [lindex $ordered 0]] to [format %.3f [lindex $ordered end]] ns,\
-    median [format %.3f $median]"
-
-# Walk the tree: the cell that drives a pin's net, and the sinks below a tree cell
-proc tree_driver {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-        return ""
-    }
-    return [[$net getFirstOutput] getInst]
-}
-proc tree_sinks {inst} {
-    set sinks {}
-    set pending [list $inst]
-    while {[llength $pending]} {
-        set pending [lassign $pending cell]
-        foreach output [$cell getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                continue
-            }
-            foreach iterm [[$output getNet] getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set load [$iterm getInst]
-                if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[$load getMaster] getName]]} {
-                    lappend pending $load
-                } else {
-                    lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
-                }
-            }
-        }
-    }
-    return $sinks
-}
-
-# Time one sink, and the earliest and latest of a group of sinks
-proc sink_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene func_slow -digits 6 $pin]
-    if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        return ""
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-proc group_range {names} {
-    set earliest 1e9
-    set latest -1e9
-    foreach name $names {
-        if {[dict exists $::sink_pins $name]} {
-            set arrival [sink_arrival [dict get $::sink_pins $name]]
-            set earliest [expr {min($earliest, $arrival)}]
-            set latest [expr {max($latest, $arrival)}]
-        }
-    }
-    return [list $earliest $latest]
-}
-
-# Resize tree buffers to pull the outlying sinks into the window about the median
+# Pull the core tree's outlying sinks into a window about the median
 # Resizing keeps every wire, so the extracted parasitics still hold and each step is timed
-# exactly before it is kept. A late sink gets the buffers above it upsized, leaf first, as
-# long as no sink below them falls out of the window's early side. An early sink's leaf buffer
-# is downsized one step at a time, as long as no sink on it falls out of the late side.
+# exactly before it is kept (flow/clock_balance.tcl): the taps of the late gates are sized for
+# the median, the buffers above late sinks are upsized and the leaf buffers of
+# early ones downsized, and the taps are sized again.
+lassign [core_clock_spread] median earliest latest
+puts "eco: clk_core sinks from [format %.3f $earliest] to [format %.3f $latest] ns, median [format %.3f $median]"
+set window 0.045
 set low [expr {$median - $window}]
 set high [expr {$median + $window}]
 
-# Hold the latest sink under the insertion target as well
-# The target is 1.5 ns on OpenRCX at the slow corner, which reads up to 56 ps later than this
-# extraction, and a sink's late arrival lies up to 15 ps after its mean.
-set insertion_cap 1.42
+# Hold the latest sink under the insertion target as well, and let the window then reach
+# 100 ps below it, within the plan's 150 ps of skew less the spread between this extraction
+# and OpenRCX
+# The target is 1.5 ns on OpenRCX at the slow corner. With the LEF's via resistance this
+# extraction reads the core tree 5 to 45 ps later than OpenRCX, the clock pad's own delay most.
+set insertion_cap 1.48
 if {$high > $insertion_cap} {
     set high $insertion_cap
-    set low [expr {min($low, $high - 2.0 * $window)}]
+    set low [expr {min($low, $high - 0.10)}]
 }
-set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set late_sinks {}
-set early_leaves {}
-dict for {name arrival} $arrivals {
-    if {$arrival > $high} {
-        lappend late_sinks [list $arrival $name]
-    } elseif {$arrival < $low} {
-        set leaf [tree_driver [dict get $sink_iterms $name]]
-        if {$leaf ne "" && [lsearch -exact $early_leaves $leaf] < 0} {
-            lappend early_leaves $leaf
-        }
-    }
-}
-puts "eco: window [format %.3f $low] to [format %.3f $high] ns, [llength $late_sinks] sinks after it,\
-    [llength $early_leaves] leaf buffers with sinks before it"
+# The taps aim at the median, which the filter datapath's branch, the largest, sets
+set tap_aim [expr {min($median, $high - 0.03)}]
+clock_tune_taps eco $tap_aim $high
+set lone_early [clock_window_resize eco $low $high]
+puts "eco: [clock_relieve_late eco 50 3] tree buffers made smaller above the latest sinks"
+clock_tune_taps eco $tap_aim $high
 set delay_step 0.10
-set resizes {}
-foreach item [lsort -real -decreasing -index 0 $late_sinks] {
-    set name [lindex $item 1]
-    set cell [tree_driver [dict get $sink_iterms $name]]
-    while {$cell ne "" && [sink_arrival [dict get $sink_pins $name]] > $high} {
-        set master [[$cell getMaster] getName]
-        set step [lsearch -exact $ladder $master]
-        if {$step < 0} {
-            break
-        }
-        if {$step < [llength $ladder] - 1} {
-            replace_cell [$cell getName] sg13g2_buf_16
-            lassign [group_range [tree_sinks $cell]] earliest latest
-            if {$earliest < $low} {
-                replace_cell [$cell getName] $master
-            } else {
-                lappend resizes "[$cell getName] $master to sg13g2_buf_16"
-            }
-        }
-        set cell [tree_driver [$cell findITerm A]]
-    }
-}
 set delay_pins {}
-foreach leaf $early_leaves {
-    set names [tree_sinks $leaf]
-    set floor [expr {[llength $names] > 2 ? 1 : 0}]
-    set step [lsearch -exact $ladder [[$leaf getMaster] getName]]
-    while {$step > $floor} {
-        set master [lindex $ladder $step]
-        incr step -1
-        replace_cell [$leaf getName] [lindex $ladder $step]
-        lassign [group_range $names] earliest latest
-        if {$latest > $high} {
-            replace_cell [$leaf getName] $master
-            break
-        }
-        lappend resizes "[$leaf getName] $master to [lindex $ladder $step]"
-        if {$earliest >= $low} {
-            break
-        }
+foreach pin $lone_early {
+    set arrival [core_clock_arrival $pin]
+    if {$arrival < $low && $arrival + $delay_step <= $high} {
+        lappend delay_pins $pin
     }
-    # A delay buffer before one sink adds about 0.1 ns, so it goes only where that stays in the window
-    set name [lindex $names 0]
-    if {[llength $names] == 1 && [dict exists $sink_pins $name]} {
-        set arrival [sink_arrival [dict get $sink_pins $name]]
-        if {$arrival < $low && $arrival + $delay_step <= $high} {
-            lappend delay_pins [dict get $sink_pins $name]
-        }
-    }
-}
-foreach resize $resizes {
-    puts "eco: resize clock buffer $resize"
 }
 
 # Give a delay buffer only to an early sink alone on its leaf buffer
@@ -210,9 +87,9 @@ foreach resize $resizes {
 # eight early sinks on one leaf made them the latest sinks, at 1.488 ns on OpenRCX. The scan lockup
 # latch, alone on a leaf, stayed 150 ps before the median with that leaf at sg13g2_buf_1.
 puts "eco: [llength $delay_pins] early sinks alone on their leaf buffers get a delay buffer"
-set ordered [lsort -real [lmap pin [dict values $sink_pins] {sink_arrival $pin}]]
-puts "eco: clk_core sinks from [format %.3f [lindex $ordered 0]] to [format %.3f [lindex $ordered end]] ns after resizing,\
-    [llength $delay_pins] early sinks left for delay buffers"
+lassign [core_clock_spread] median earliest latest
+puts "eco: clk_core sinks from [format %.3f $earliest] to [format %.3f $latest] ns after resizing,\
+    median [format %.3f $median]"
 
 # Free the filler and decap sites, so that repairs have room near the paths they mend
 set freed 0
@@ -271,4 +148,6 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_latency -scenes func_slow -digits 3
+lassign [core_clock_spread] median earliest latest
+puts "eco: final clk_core sinks from [format %.3f $earliest] to [format %.3f $latest] ns, median [format %.3f $median]"
 report_resets final $roots $scenes

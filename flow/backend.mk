@@ -21,7 +21,7 @@ resets: scan
 	    $(LAYOUT_DIR)/5_reset.odb,$(LAYOUT_ENV) $(PNR) flow/5_reset.tcl > $(LAYOUT_DIR)/5_reset.log 2>&1 && grep "^reset:" $(LAYOUT_DIR)/5_reset.log)
 
 cts: resets
-	$(call stage,cts,$(STAMPS)/resets.sha flow/6_cts.tcl flow/reset_report.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
+	$(call stage,cts,$(STAMPS)/resets.sha flow/6_cts.tcl flow/clock_balance.tcl flow/reset_report.tcl $(BACKEND_SETTINGS) $(SDC_MODES),\
 	    $(LAYOUT_DIR)/6_cts.odb,$(LAYOUT_ENV) $(PNR) flow/6_cts.tcl > $(LAYOUT_DIR)/6_cts.log 2>&1 && grep "^cts:\|^reset:\|^worst\|^tns" $(LAYOUT_DIR)/6_cts.log)
 	$(call stage,picture_cts,$(STAMPS)/cts.sha flow/picture.tcl,$(LAYOUT_DIR)/6_cts.png,\
 	    $(MAKE) --no-print-directory picture PICTURE_STAGE=6_cts)
@@ -31,12 +31,12 @@ spares: cts
 	    $(LAYOUT_DIR)/7_spares.odb,$(LAYOUT_ENV) $(PNR) flow/7_spares.tcl > $(LAYOUT_DIR)/7_spares.log 2>&1 && grep "^spares:" $(LAYOUT_DIR)/7_spares.log)
 
 route: spares
-	$(call stage,route,$(STAMPS)/spares.sha flow/8_route.tcl flow/decap_fill.tcl $(ROUTE_FINISH_HOOK) $(BACKEND_SETTINGS) $(SDC_MODES),\
+	$(call stage,route,$(STAMPS)/spares.sha flow/8_route.tcl flow/clock_balance.tcl flow/decap_fill.tcl $(ROUTE_FINISH_HOOK) $(BACKEND_SETTINGS) $(SDC_MODES),\
 	    $(LAYOUT_DIR)/8_route.odb,$(LAYOUT_ENV) $(PNR) flow/8_route.tcl > $(LAYOUT_DIR)/8_route.log 2>&1 && grep "^route:\|^decap:\|^worst\|^tns" $(LAYOUT_DIR)/8_route.log)
 
 # The ECO's database is the final layout, under the name that sign-off reads
 eco: route
-	$(call stage,eco,$(STAMPS)/route.sha flow/9_eco.tcl flow/decap_fill.tcl flow/reset_report.tcl $(ROUTE_FINISH_HOOK) $(BACKEND_SETTINGS) $(SDC_MODES),\
+	$(call stage,eco,$(STAMPS)/route.sha flow/9_eco.tcl flow/clock_balance.tcl flow/decap_fill.tcl flow/reset_report.tcl $(ROUTE_FINISH_HOOK) $(BACKEND_SETTINGS) $(SDC_MODES),\
 	    $(FINAL_DEF),$(LAYOUT_ENV) $(PNR) flow/9_eco.tcl > $(LAYOUT_DIR)/9_eco.log 2>&1 && grep "^eco:\|^reset:\|^decap:\|^worst\|^tns" $(LAYOUT_DIR)/9_eco.log \
 	    && cp $(LAYOUT_DIR)/9_eco.def $(FINAL_DEF) && cp $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_DIR)/6_final.odb)
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=9_eco
