@@ -272,10 +272,10 @@ report_clock_latency -scenes func_slow -digits 3
 # gains a pin beside one it has. Gates of one such buffer within 500 um whose needs differ by less
 # than 60 ps share a tap, six at most.
 # The trees are then timed on global routes, with the technology LEF's via resistance and the
-# extraction rules. On release 2.0's layout these read each branch 30 to 50 ps before this tool's
-# extraction of the routed wires, where the placement estimate was off by -20 to +90 ps from branch
-# to branch. Each tap is sized for its registers, and the tree buffers above outlying registers
-# are resized.
+# extraction rules. On release 2.0's layout these read each branch 26 to 55 ps before this tool's
+# extraction of the routed wires, where the placement estimate was off by -100 to +60 ps from
+# branch to branch. Each tap is sized for its registers, and the tree buffers above outlying
+# registers are resized.
 source [file join [file dirname [info script]] clock_balance.tcl]
 puts "cts: [use_lef_via_resistance $tech_lef] via layers at the technology LEF's resistance"
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -296,8 +296,8 @@ proc report_core_spread {what} {
 route_and_estimate
 report_core_spread "tree as built"
 
-# The window on global routes: 1.45 ns stands for the plan's 1.5 ns on the routed layout, and
-# a width of 135 ps for its 150 ps of skew
+# The window on global routes: 1.43 ns stands for the plan's 1.5 ns on the routed layout, and
+# a width of 130 ps for its 150 ps of skew
 set clock_high 1.43
 set clock_low 1.30
 set clock_aim 1.39
@@ -336,35 +336,100 @@ while {[llength $pending]} {
     }
 }
 
-# Pick each gate's tree buffer: the nearest whose output comes 0.05 to 0.35 ns before the gate's need
-set by_buffer [dict create]
-foreach entry $late_gates {
-    lassign $entry gate need
-    lassign [$gate getLocation] gx gy
-    set best ""
-    set best_distance 1e30
-    foreach buffer $tree_buffers {
-        lassign $buffer inst out
-        lassign [$inst getLocation] bx by
-        set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
-        if {$out <= $need - 0.05 && $out >= $need - 0.35 && $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+# Pick each gate's tree buffer: the nearest whose output comes 0.05 to 0.35 ns before the gate's
+# need. Gates of one buffer within 500 um whose needs differ by less than 60 ps share a tap, six at
+# most. A tap is a load on its buffer's input net, which the fanout limit of 8 holds; where a net
+# has no room left for its taps, the gates of its last taps take their next buffer. Taps beside
+# buffers on the root buffer's own net hang on a second root buffer, eight at most.
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    return $loads
+}
+proc tap_groups {buffer entries} {
+    lassign [$buffer getLocation] bx by
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set left [lsort -real -index 2 [lmap entry $entries {
+        lassign [[lindex $entry 0] getLocation] x y
+        list {*}$entry [expr {abs($x - $bx) + abs($y - $by)}]
+    }]]
+    set groups {}
+    while {[llength $left]} {
+        set left [lassign $left seed]
+        lassign [[lindex $seed 0] getLocation] sx sy
+        set group [list $seed]
+        set rest {}
+        foreach entry $left {
+            lassign [[lindex $entry 0] getLocation] x y
+            if {[llength $group] < 6 && abs($x - $sx) + abs($y - $sy) < 500 * $dbu
+                    && abs([lindex $entry 1] - [lindex $seed 1]) < 0.06} {
+                lappend group $entry
+            } else {
+                lappend rest $entry
+            }
+        }
+        set left $rest
+        lappend groups $group
+    }
+    return $groups
+}
+set banned [dict create]
+while 1 {
+    set by_buffer [dict create]
+    foreach entry $late_gates {
+        lassign $entry gate need
+        lassign [$gate getLocation] gx gy
+        set best ""
+        set best_distance 1e30
+        foreach buffer $tree_buffers {
+            lassign $buffer inst out
+            lassign [$inst getLocation] bx by
+            set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
+            if {$out <= $need - 0.05 && $out >= $need - 0.35 && $distance < $best_distance
+                    && ![dict exists $banned "[$gate getName] [$inst getName]"]} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "cts: no tree buffer comes early enough for [$gate getName]"
+            continue
+        }
+        dict lappend by_buffer $best $entry
+    }
+    # Count the taps on each input net, and send the gates of the taps over the limit elsewhere
+    set net_taps [dict create]
+    dict for {buffer entries} $by_buffer {
+        set input [[$buffer findITerm A] getNet]
+        foreach group [tap_groups $buffer $entries] {
+            dict lappend net_taps [expr {$input eq $trunk ? "" : [$input getName]}] [list $buffer $group]
         }
     }
-    if {$best eq ""} {
-        puts "cts: no tree buffer comes early enough for [$gate getName]"
-        continue
+    set over 0
+    dict for {key taps_on_net} $net_taps {
+        set room [expr {8 - ($key eq "" ? 0 : [net_loads [$block findNet $key]])}]
+        foreach tap [lrange $taps_on_net $room end] {
+            lassign $tap buffer group
+            foreach entry $group {
+                dict set banned "[[lindex $entry 0] getName] [$buffer getName]" 1
+            }
+            incr over
+        }
     }
-    dict lappend by_buffer $best $entry
+    if {$over == 0} {
+        break
+    }
+    puts "cts: $over taps over the fanout limit, their gates take their next buffer"
 }
 
 # Put the taps in
 # Taps beside a buffer on the root buffer's own net hang on a second root buffer beside the first:
 # on that net, 1.2 mm long, their loads slowed the edge at the filter datapath's gate, whose branch
 # is the longest, by 70 ps. The second root's input on the clock pad makes the pad's edge 22 ps
-# later and the root buffer's 20 ps later at every register; a small buffer before it made the
-# taps 0.12 ns later, too late for the BIST engines.
+# later and the root buffer's 19 ps later at every register; a small buffer before it made the
+# engines' registers about 0.15 ns later, too late.
 set tap_root_net ""
 set taps 0
 dict for {buffer entries} $by_buffer {
@@ -384,25 +449,7 @@ dict for {buffer entries} $by_buffer {
         }
         set input $tap_root_net
     }
-    set left [lsort -real -index 2 [lmap entry $entries {
-        lassign [[lindex $entry 0] getLocation] x y
-        list {*}$entry [expr {abs($x - $bx) + abs($y - $by)}]
-    }]]
-    while {[llength $left]} {
-        set left [lassign $left seed]
-        lassign [[lindex $seed 0] getLocation] sx sy
-        set group [list $seed]
-        set rest {}
-        foreach entry $left {
-            lassign [[lindex $entry 0] getLocation] x y
-            if {[llength $group] < 6 && abs($x - $sx) + abs($y - $sy) < 500 * $dbu
-                    && abs([lindex $entry 1] - [lindex $seed 1]) < 0.06} {
-                lappend group $entry
-            } else {
-                lappend rest $entry
-            }
-        }
-        set left $rest
+    foreach group [tap_groups $buffer $entries] {
         set tap [odb::dbInst_create $block [$buffer getMaster] clkbuf_tap_$taps]
         $tap setLocation $bx $by
         $tap setPlacementStatus PLACED
@@ -434,10 +481,10 @@ report_core_spread "$taps taps"
 
 # Split the heavy tree buffers above late registers
 # The longest branches of the filter datapath's tree run through buffers that drive seven others
-# over long wires, 0.2 ns a stage. A copy of such a buffer beside it, on the same input net,
-# takes over the half of the loads that lie furthest along the wider side of their spread. Each
-# split is timed on new global routes and kept only if the latest register comes earlier by 5 ps
-# or more; else it is taken back.
+# over long wires, 0.2 ns a stage. A copy of such a buffer on the same input net, placed at the
+# centre of the loads it takes over, takes the half of them that lie furthest along the wider side
+# of their spread. Each split is timed on new global routes and kept only if the latest register comes earlier by 5 ps
+# or more; else it is taken back. A buffer whose input net has eight loads is not copied.
 clock_tune_taps cts $clock_aim $clock_high
 proc split_buffer {buffer index} {
     set block [ord::get_db_block]
@@ -499,7 +546,8 @@ for {set round 0} {$round < 12} {incr round} {
         while {$cell ne "" && [string match sg13g2_buf* [[$cell getMaster] getName]]} {
             set fanout [expr {[llength [[[$cell findITerm X] getNet] getITerms]] - 1}]
             if {$fanout >= 6 && [lsearch -exact $tried [$cell getName]] < 0
-                    && ![string match clkbuf_leaf_* [$cell getName]]} {
+                    && ![string match clkbuf_leaf_* [$cell getName]]
+                    && [net_loads [[$cell findITerm A] getNet]] < 8} {
                 set candidate $cell
                 break
             }
