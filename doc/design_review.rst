@@ -391,8 +391,13 @@ These points were found while revision C's clock gates were added and tested.
   registers 50 to 140 ps after the median one. The routed ECO resizes only buffers above a
   gate's registers, and its own extraction reads these paths up to 150 ps earlier than the
   checklist's. The trials and their figures are in the run record *Release 2.0 sign-off
-  (revision C)*. A tree that gives the small gated branches taps of their own near the top, or
-  an ECO that balances on the checklist's extraction, has not been built.
+  (revision C)*. After the release both were built, as the run record *Core clock tree after
+  release 2.0* gives: the routed ECO had timed vias at the platform RC script's 2 ohm a cut,
+  where the technology LEF that sign-off and the checklist extract with gives 20, and now takes
+  the LEF's value; the late gates get taps of their own higher in the tree, and the tree stage
+  balances on global routes. The layout at the head of the repository still misses both
+  targets, narrowly: 150.5 ps of skew and 1.530 ns of insertion delay. Its latest registers are
+  in the filter datapath's branch, behind five buffer levels after its gate.
 * No host write can be decoded in the first core cycle after the chip reset ends, because the
   SPI request's synchronizer is reset with the bridge. The host access test makes each gated
   register's first write at the earliest decode, in the third core cycle, and for the rate

@@ -552,13 +552,15 @@ file comes next. In the layout run that introduced the wide nets, the latest
 sink's 1.47 ns were 0.126 ns in the input pad, 0.138 ns in the root buffer,
 75 ps of trunk wire and 0.16 to 0.23 ns in each of the five levels below.
 
-The routed ECO pulls outlying sinks into a window of 45 ps about the median,
-capped at 1.42 ns on the router's own extraction, which reads 35 to 56 ps
-earlier than the checklist's. It resizes the tree buffers above late sinks and
-the leaf buffers of early ones, and puts a delay buffer only before an early
-sink that is alone on its leaf, such as a scan lockup latch. A spread that the
-sinks of one leaf share is left to the tree. The checklist's figures of the
-signed-off layout are in the README's table.
+The routed ECO pulls outlying sinks into a window about the median, capped at
+1.48 ns on the router's own extraction, which times vias at the technology LEF's
+20 ohm a cut, as sign-off does, and reads the tree 5 to 45 ps after the
+checklist's. It sizes the taps described below, resizes the tree buffers above
+late sinks where the other loads of their driver come no later, and the leaf
+buffers of early ones, and puts a delay buffer only before an early sink that
+is alone on its leaf, such as a scan lockup latch. A spread that the sinks of
+one leaf share is left to the tree. The checklist's figures of the signed-off
+layout are in the README's table.
 
 ``clk_smp`` enters at mid-west through its test mux and covers the lanes (611
 registers each), the epoch timer, the dump writer, the sample end of the rate
@@ -581,10 +583,17 @@ Each gate is placed at the centre of its registers before the trees are built,
 and the tree behind it is built from the gate. The tree builder hangs a gate
 on the tree as if it were a register. It balances the filter datapath's large
 gated branch, but the branches of the BIST engines and host registers, with
-the gate cell's own 0.26 to 0.30 ns and a root buffer behind it, reach their
-registers 50 to 140 ps after the median register. In release 2.0 the skew and
-insertion targets above are missed (242 ps and 1.634 ns at the slow corner);
-the run record, *Release 2.0 sign-off (revision C)*, gives the trials.
+the gate cell's own 0.26 to 0.30 ns and a root buffer behind it, reached their
+registers 50 to 140 ps after the median register, and in release 2.0 the skew
+and insertion targets above are missed (242 ps and 1.634 ns at the slow
+corner). After release 2.0, each late gate gets a tap: a buffer of its own
+beside a tree buffer higher up whose output comes early enough, sized for the
+gate's registers. Taps beside a buffer on the trunk hang on a second root
+buffer on the clock pad, so that their loads do not slow the trunk. The tree
+stage balances on global routes, and copies the heavy buffers above the latest
+registers. The layout at the head of the repository misses the skew target by
+0.5 ps and the insertion delay target by 30 ps, in the filter datapath's
+branch; the run record *Core clock tree after release 2.0* gives the trials.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

@@ -66,7 +66,9 @@ same build ended in SIGNOFF FAIL with 29 groups passing and two failing.
    * - clk_core skew and insertion delay at the slow corner (own check)
      - 242 ps and 1.634 ns, against 150 ps and 1.5 ns
      - The tree builder hangs the small gated branches of the BIST engines and host registers
-       too deep; the run record gives the trials and the design review the finding.
+       too deep; the run record gives the trials and the design review the finding. After the
+       release, the head of the repository reaches 150.5 ps and 1.530 ns with taps for the late
+       gates (run record *Core clock tree after release 2.0*); that layout is not released.
    * - Testbench time
      - 41.5 s in the release run, against 40 s
      - The ten runs of the locked testbench took 1.5 s more than in release 1.1's run.

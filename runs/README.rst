@@ -168,6 +168,16 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 466
      - 0 router markers; DRC 0
      - 1,165,124
+   * - Core clock tree after release 2.0: taps for the late gates (18)
+     - GDS, views, antenna decks, whole sign-off
+     - +0.559
+     - 0
+     - +0.101
+     - 337
+     - 0 router markers; DRC 0
+     - 1,166,920
+
+``vtl_chip_head.png`` is the final layout at the head of the repository, after release 2.0 (18).
 
 ``vtl_chip_final.png`` is release 2.0's final layout, drawn by ``make picture
 PICTURE_STAGE=9_eco``, which the ECO stage of ``make gds`` runs.
