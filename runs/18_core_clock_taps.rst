@@ -213,6 +213,11 @@ The skew printed as 150 ps is 150.5 ps in the measurement's own record
 in ``func`` and ``mbist`` at every corner (worst hold +0.334 ns at the fast corner), and the
 worst clock pin slew is 0.400 ns, as in release 2.0.
 
+Every other own check passed: 13 passed and 2 failed, the second failure being the verdict
+itself, since only SIGNOFF PASS counts as a pass. The scan shift simulation, the reset X check,
+the BIST fault and BIST start tests on the delivered netlist and the four-state runs passed with
+their self-tests.
+
 .. list-table:: Release 2.0 and the head
    :header-rows: 1
 
