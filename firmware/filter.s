@@ -114,8 +114,11 @@ init_lane:
         iaddi   r2, r2, LANE_WORDS
         bne     r2, r3, init_lane
         st      r0, filt, r0, SEQ
+        mfs     r1, S_FIRST
+        beq     r1, r0, init_kept
         iori    r1, r0, 1
         st      r1, filt, r0, PUB
+init_kept:
         st      r0, filt, r0, INIT
         mts     T_FIRST, r0
 init_done:

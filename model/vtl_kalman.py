@@ -102,7 +102,8 @@ def filter_cycle(inputs):
             lane.entries[0][0] = 256
             lane.entries[1][0] = 256
         seq = 0
-        published = 1
+        if inputs.first:
+            published = 1
     out["initialized"] = initialized
     x_start = x.copy()
     half_written = 1 - published

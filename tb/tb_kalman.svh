@@ -158,7 +158,9 @@
         k_lane[n][18] = 32'd256;
       end
       k_seq = 0;
-      k_pub = 1;
+      // The discovery cycle published half 0, which a restart request keeps, so the
+      // initializing cycle writes and publishes half 1
+      k_pub = 0;
       k_init = 1'b0;
     end
     k_xs = k_x;
