@@ -21,6 +21,7 @@ module vtl_clkrst (
   output logic rst_xfer_core_n,
   output logic rst_filt_n,
   output logic quiesce_smp,
+  output logic quiesce_dump_smp,
   output logic quiesce_core,
   output logic lane_reset_active,
   output logic filt_reset_active,
@@ -48,10 +49,47 @@ module vtl_clkrst (
     .clk    (clk_spi)
   );
 
+  // Assert the chip reset in the core domain on a core clock edge
+  // A reset synchronizer catches a chip reset of any length, and two more flops without a reset
+  // pass it on, so that every core register clears in step with the clock and no macro sees its
+  // enable, address or data change inside its setup and hold window.
+  logic chip_caught_n;
+  logic chip_synced_n;
+  logic chip_core_n;
+
+  vtl_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_sync_chip_catch (
+    .clk   (clk_core),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (chip_caught_n)
+  );
+
+  vtl_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_sync_chip_core (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (chip_caught_n),
+    .q     (chip_synced_n)
+  );
+
+  // Take rst_n itself in test mode, so that the shifting flops above cannot reset the chains
+  vtl_clkmux u_bypass_chip (
+    .clk0   (chip_synced_n),
+    .clk1   (rst_n),
+    .select (test_mode),
+    .clk    (chip_core_n)
+  );
+
   // Chip reset, one synchronizer per domain
   vtl_rst_sync u_rst_sync_core (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .chip_n     (chip_core_n),
     .clear      (1'b0),
     .test_mode  (test_mode),
     .rst_sync_n (rst_core_n)
@@ -60,6 +98,7 @@ module vtl_clkrst (
   vtl_rst_sync u_rst_sync_smp (
     .clk        (clk_smp),
     .rst_n      (rst_n),
+    .chip_n     (rst_n),
     .clear      (1'b0),
     .test_mode  (test_mode),
     .rst_sync_n (rst_smp_n)
@@ -68,6 +107,7 @@ module vtl_clkrst (
   vtl_rst_sync u_rst_sync_spi (
     .clk        (clk_spi),
     .rst_n      (rst_n),
+    .chip_n     (rst_n),
     .clear      (1'b0),
     .test_mode  (test_mode),
     .rst_sync_n (rst_spi_n)
@@ -77,6 +117,7 @@ module vtl_clkrst (
   vtl_rst_sync u_rst_sync_lane (
     .clk        (clk_smp),
     .rst_n      (rst_n),
+    .chip_n     (rst_n),
     .clear      (lane_clear),
     .test_mode  (test_mode),
     .rst_sync_n (rst_lane_n)
@@ -85,6 +126,7 @@ module vtl_clkrst (
   vtl_rst_sync u_rst_sync_dump (
     .clk        (clk_smp),
     .rst_n      (rst_n),
+    .chip_n     (rst_n),
     .clear      (dump_clear),
     .test_mode  (test_mode),
     .rst_sync_n (rst_dump_n)
@@ -93,6 +135,7 @@ module vtl_clkrst (
   vtl_rst_sync u_rst_sync_xfer_smp (
     .clk        (clk_smp),
     .rst_n      (rst_n),
+    .chip_n     (rst_n),
     .clear      (xfer_clear),
     .test_mode  (test_mode),
     .rst_sync_n (rst_xfer_smp_n)
@@ -101,6 +144,7 @@ module vtl_clkrst (
   vtl_rst_sync u_rst_sync_xfer_core (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .chip_n     (chip_core_n),
     .clear      (xfer_clear),
     .test_mode  (test_mode),
     .rst_sync_n (rst_xfer_core_n)
@@ -109,6 +153,7 @@ module vtl_clkrst (
   vtl_rst_sync u_rst_sync_filt (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .chip_n     (chip_core_n),
     .clear      (filt_clear),
     .test_mode  (test_mode),
     .rst_sync_n (rst_filt_n)
@@ -123,10 +168,14 @@ module vtl_clkrst (
     .lane_rst_req      (lane_rst_req),
     .filt_rst_req      (filt_rst_req),
     .bist_hold         (bist_hold),
-    .core_released     (rst_filt_n & rst_xfer_core_n),
-    .smp_released      (rst_lane_n & rst_dump_n & rst_xfer_smp_n),
+    .filt_released     (rst_filt_n),
+    .xfer_core_released (rst_xfer_core_n),
+    .lane_released     (rst_lane_n),
+    .dump_released     (rst_dump_n),
+    .xfer_smp_released (rst_xfer_smp_n),
     .quiesce_core      (quiesce_core),
     .quiesce_smp       (quiesce_smp),
+    .quiesce_dump_smp  (quiesce_dump_smp),
     .lane_clear        (lane_clear),
     .filt_clear        (filt_clear),
     .dump_clear        (dump_clear),

@@ -39,6 +39,7 @@ module vtl_core
   logic rst_xfer_core_n;
   logic rst_filt_n;
   logic quiesce_smp;
+  logic quiesce_dump_smp;
   logic quiesce_core;
   logic lane_reset_active;
   logic filt_reset_active;
@@ -70,6 +71,7 @@ module vtl_core
     .rst_xfer_core_n   (rst_xfer_core_n),
     .rst_filt_n        (rst_filt_n),
     .quiesce_smp       (quiesce_smp),
+    .quiesce_dump_smp  (quiesce_dump_smp),
     .quiesce_core      (quiesce_core),
     .lane_reset_active (lane_reset_active),
     .filt_reset_active (filt_reset_active),
@@ -192,6 +194,7 @@ module vtl_core
     .rst_dump_n   (rst_dump_n),
     .rst_xfer_smp_n (rst_xfer_smp_n),
     .quiesce_smp  (quiesce_smp),
+    .quiesce_dump_smp (quiesce_dump_smp),
     .epoch_tick   (epoch_tick),
     .epoch_count  (epoch_count),
     .dump_request (dump_request),

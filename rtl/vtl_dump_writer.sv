@@ -11,6 +11,7 @@ module vtl_dump_writer
   input  logic                     rst_dump_n,
   input  logic                     rst_xfer_smp_n,
   input  logic                     quiesce_smp,
+  input  logic                     quiesce_dump_smp,
 
   input  logic                     epoch_tick,
   input  logic [15:0]              epoch_count,
@@ -72,12 +73,13 @@ module vtl_dump_writer
     end
   end
 
-  // Issue one word per clock unless quiesced. The first word of a record goes out in the clock
-  // that picks it, and the finished lane's request is gone by the next pick.
+  // Issue one word per clock unless a lane or dump buffer reset quiesces the records. The first
+  // word of a record goes out in the clock that picks it, and the finished lane's request is gone
+  // by the next pick.
   assign word_lane = busy ? lane : next_lane;
   assign word_half = busy ? half : dump_half[next_lane];
   assign last_word = (dump_word == LAST_WORD);
-  assign issue = !quiesce_smp && (busy || found);
+  assign issue = !quiesce_dump_smp && (busy || found);
 
   always_ff @(posedge clk_smp or negedge rst_queue_n) begin
     if (!rst_queue_n) begin

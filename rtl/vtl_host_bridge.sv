@@ -92,6 +92,7 @@ module vtl_host_bridge
   logic [31:0] access_capture;
   logic        mem_blocked;
   logic        xfer_blocked;
+  logic        host_reset_active;
   logic [2:0]  seq_hit;
   logic [2:0]  host_grant;
   logic [2:0][31:0] capture;
@@ -147,7 +148,8 @@ module vtl_host_bridge
 
   // Block the filter memories while the filter is reset or under BIST
   assign mem_blocked = filt_reset_active | mbist_busy | ~rst_filt_n;
-  assign xfer_blocked = quiesce_core | ~rst_xfer_core_n | lane_reset_active | filt_reset_active;
+  assign host_reset_active = lane_reset_active | filt_reset_active;
+  assign xfer_blocked = quiesce_core | ~rst_xfer_core_n | host_reset_active;
 
   // One-hot macro of the access (chan, filt, meas)
   assign access_macro = {access_addr[9:8] == 2'd3, access_addr[9:8] == 2'd2, access_addr[9:8] == 2'd1};
@@ -374,10 +376,11 @@ module vtl_host_bridge
                      | (write_lane_band && (access_wdata[11:0] != lane_band));
 
   // Resend the lane control once a lane or filter reset has ended
-  assign reset_ended = reset_active_q & ~(lane_reset_active | filt_reset_active);
+  assign reset_ended = reset_active_q & ~host_reset_active;
 
-  // Accept a rate start only for a lane, with no start waiting and no reset under way
-  assign go_accept = write_rate_go && !xfer_blocked && !rate_waiting && access_wdata[31:4] == 28'd0
+  // Accept a rate start only for a lane, with no start waiting and no host reset under way
+  // A start accepted while the crossings still come out of a reset waits until they are free.
+  assign go_accept = write_rate_go && !host_reset_active && !rate_waiting && access_wdata[31:4] == 28'd0
                      && access_wdata[3:0] < 4'(MAX_LANES);
 
   // Offer one transfer at a time, a rate before a lane control
@@ -399,7 +402,7 @@ module vtl_host_bridge
       in_flight <= 1'b0;
       xfer_is_ctrl <= 1'b0;
     end else begin
-      reset_active_q <= lane_reset_active | filt_reset_active;
+      reset_active_q <= host_reset_active;
 
       if (write_ctrl) begin
         ctrl_filt_run <= access_wdata[0];
@@ -439,7 +442,7 @@ module vtl_host_bridge
       end
 
       // Drop a rate start that a host reset overtakes
-      if (xfer_blocked) begin
+      if (host_reset_active) begin
         go_pending <= 1'b0;
       end
 

@@ -63,10 +63,12 @@ module vtl_rate_xfer
   logic        deliver;
 
   // Accept one request at a time, sequencer first
+  // While a host reset or a BIST hold quiesces the crossing, the sequencer's offer is taken and
+  // dropped, so that the filter cycle goes on without it.
   assign busy = request_toggle ^ ack_seen;
   assign accept = (seq_valid || host_valid) && !busy && !quiesce_core;
   assign take_seq = seq_valid;
-  assign seq_ready = !busy && !quiesce_core;
+  assign seq_ready = !busy;
   assign host_ready = !busy && !quiesce_core && !seq_valid;
 
   assign offer_index = take_seq ? seq_index : host_index;
@@ -138,7 +140,7 @@ module vtl_rate_xfer
     end else begin
       seq_dropped <= seq_waiting && !busy && !ack_event && !seq_dropped;
       host_dropped <= host_waiting && !busy && !ack_event && !host_dropped;
-      if (accept && take_seq) begin
+      if (seq_valid && seq_ready) begin
         seq_waiting <= 1'b1;
       end else if (seq_done || seq_dropped) begin
         seq_waiting <= 1'b0;

@@ -3,6 +3,7 @@
 module vtl_rst_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic chip_n,
   input  logic clear,
   input  logic test_mode,
   output logic rst_sync_n
@@ -12,9 +13,9 @@ module vtl_rst_sync (
   logic released;
 
   // Ignore the clear in test mode so that scan shifting cannot reset the chain
-  assign assert_n = rst_n & ~(clear & ~test_mode);
+  assign assert_n = chip_n & ~(clear & ~test_mode);
 
-  // Assert at once, release after two clock edges
+  // Assert with the chip reset or the clear, release after two clock edges
   vtl_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)

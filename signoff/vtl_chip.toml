@@ -83,13 +83,13 @@ reason = "the SPI frame logic is cleared by rst_n and by spi_cs_n high; the host
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage1", "u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage2"]
+to = ["u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage1", "u_core.u_clkrst.u_rst_sync_*.u_sync_release.stage2", "u_core.u_clkrst.u_sync_chip_catch.stage1", "u_core.u_clkrst.u_sync_chip_catch.stage2"]
 modes = ["func", "mbist"]
-reason = "chip reset, asserted at once in every domain and released through the two-flop reset synchronizer of each domain"
+reason = "chip reset, asserted at once in the sample and SPI domains and released through the two-flop reset synchronizer of each; the core domain catches it in a reset synchronizer of its own and asserts it two core clock edges later, so that its registers clear in step with the clock"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clkrst.u_rst_ctrl.lane_clear", "u_core.u_clkrst.u_rst_ctrl.dump_clear", "u_core.u_clkrst.u_rst_ctrl.xfer_clear"]
+from = ["u_core.u_clkrst.u_rst_ctrl.clear[0]", "u_core.u_clkrst.u_rst_ctrl.clear[2]", "u_core.u_clkrst.u_rst_ctrl.clear[3]"]
 modes = ["func", "mbist"]
 reason = "host lane reset, host filter reset and BIST hold: the core-domain reset controller asserts the sample-domain resets at once, after both domains are quiesced, and each is released through its own two-flop reset synchronizer on clk_smp"
 
@@ -97,7 +97,7 @@ reason = "host lane reset, host filter reset and BIST hold: the core-domain rese
 scheme = "reset"
 from = ["u_core.u_clkrst.u_rst_sync_lane.u_sync_release.stage2", "u_core.u_clkrst.u_rst_sync_dump.u_sync_release.stage2", "u_core.u_clkrst.u_rst_sync_xfer_smp.u_sync_release.stage2"]
 to = ["u_core.u_clkrst.u_rst_ctrl.u_sync_smp_status.stage1"]
-reason = "the released sample-domain resets, ANDed, return to the reset controller through a two-flop synchronizer; all three only fall while asserted and only rise while released, so the AND does not pulse"
+reason = "each released sample-domain reset returns to the reset controller through a two-flop synchronizer of its own; each only falls while asserted and only rises while released"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,8 +106,8 @@ reason = "static mode pin, synchronized into clk_core before it starts a BIST ru
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clkrst.u_rst_ctrl.quiesce_core", "u_core.u_clkrst.u_rst_ctrl.smp_wait[1]"]
-reason = "quiesce request of the reset controller and its sample-domain acknowledge, levels held for the whole reset sequence"
+from = ["u_core.u_clkrst.u_rst_ctrl.quiesce_core", "u_core.u_clkrst.u_rst_ctrl.smp_wait[1]", "u_core.u_clkrst.u_rst_ctrl.quiesce_dump", "u_core.u_clkrst.u_rst_ctrl.smp_dump_wait[1]"]
+reason = "quiesce requests of the reset controller, for the crossings and for the dump writer's records, and their sample-domain acknowledges, levels held for the whole reset sequence"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -58,6 +58,12 @@ module bist_gate_tb;
   localparam int CLOSE_WATCH_CYCLES = 300;
   localparam int HOLD_CYCLES = 2000;
   localparam int RESET_CYCLES = 9;
+
+  // Edges from the first edge after rst_n rises to the one that sees rst_core_n high: the chip
+  // reset's catching synchronizer and the two flops that assert it on a clock edge come before the
+  // release synchronizer
+  localparam int CORE_RELEASE_AFTER = 5;
+  localparam int CORE_ASSERT_AFTER = 2;
   localparam logic [9:0] MBIST_GOOD = 10'h100;
   localparam logic [9:0] MBIST_FP0_FAIL = 10'h104;
 
@@ -209,9 +215,9 @@ module bist_gate_tb;
     end
   end
 
-  // Mark where the chip reset clears the pins
+  // Mark where the chip reset clears the pins, which the core domain asserts at the second edge
   always @(negedge rst_n) begin
-    if (armed) reset_marks.push_back(edge_index + 1);
+    if (armed) reset_marks.push_back(edge_index + CORE_ASSERT_AFTER);
   end
 
   // Rises of the pin
@@ -246,7 +252,7 @@ module bist_gate_tb;
   function automatic longint sync_edge_after(input longint edge_number);
     longint first;
     first = edge_number + 2;
-    if (first < release_edge + 3) first = release_edge + 3;
+    if (first < release_edge + CORE_RELEASE_AFTER + 2) first = release_edge + CORE_RELEASE_AFTER + 2;
     return first;
   endfunction
 
@@ -484,7 +490,7 @@ module bist_gate_tb;
       longint expect_sync[$];
       longint expect_core[$];
       foreach (rises[i]) expect_sync.push_back(rises[i].sync_edge);
-      foreach (release_edges[i]) expect_core.push_back(release_edges[i] + 1);
+      foreach (release_edges[i]) expect_core.push_back(release_edges[i] + CORE_RELEASE_AFTER);
       check(sync_rise_edge == expect_sync, $sformatf("synchronized pin rose at %p, expected %p", sync_rise_edge, expect_sync));
       check(core_release_edges == expect_core, $sformatf("core reset released at %p, expected %p", core_release_edges, expect_core));
     end
@@ -534,10 +540,11 @@ module bist_gate_tb;
   endtask
 
   // Rise around the end of the chip reset
-  // The core reset ends at the second edge after rst_n rises. A rise in the cycle before that
-  // is taken with the first synchronizer edge, at the third edge.
+  // The core reset ends at the sixth edge after rst_n rises. A rise before that is taken with the
+  // first synchronizer edge, two edges later.
   task automatic case_reset_release();
     int run;
+    longint edge_number;
     string labels[4] = '{"rise before the first edge after rst_n", "rise after the first edge after rst_n",
                          "rise in the first cycle after the core reset", "rise in the second cycle after the core reset"};
     power_up_bench();
@@ -550,8 +557,9 @@ module bist_gate_tb;
         mbist_en = 1'b1;
         run = add_rise(labels[0], sync_edge_after(release_edge - 1), 1'b1);
       end else begin
-        set_pin_after(release_edge + offset, 1'b1);
-        run = add_rise(labels[offset + 1], sync_edge_after(release_edge + offset), 1'b1);
+        edge_number = release_edge + offset + (offset > 0 ? CORE_RELEASE_AFTER - 1 : 0);
+        set_pin_after(edge_number, 1'b1);
+        run = add_rise(labels[offset + 1], sync_edge_after(edge_number), 1'b1);
       end
       $display("bist_gate_tb: %s: synchronized at edge %0d, %0d after the release", rises[run].label,
                rises[run].sync_edge, rises[run].sync_edge - release_edge);
@@ -566,10 +574,10 @@ module bist_gate_tb;
     int run;
     mbist_en = 1'b1;
     power_up_bench();
-    run = add_rise("held through the power-up reset", release_edge + 3, 1'b1);
+    run = add_rise("held through the power-up reset", release_edge + CORE_RELEASE_AFTER + 2, 1'b1);
     complete_run(run, 1'b1);
     bench_reset();
-    run = add_rise("held through a chip reset after a run", release_edge + 3, 1'b1);
+    run = add_rise("held through a chip reset after a run", release_edge + CORE_RELEASE_AFTER + 2, 1'b1);
     complete_run(run, 1'b1);
     mbist_en = 1'b0;
   endtask

@@ -101,18 +101,29 @@ module fourstate_tb;
   vtl_chip_tb bench ();
 
   bit reset_seen = 1'b0;
+  bit core_reset_seen = 1'b0;
+  int core_reset_edges = 0;
 
   always @(negedge bench.rst_n) begin
     reset_seen = 1'b1;
   end
 
-  // Stop at the first unknown output once the chip reset has been asserted. MISO is judged
-  // while spi_cs_n holds the frame logic cleared, and scan_out while rst_n is low, because
-  // otherwise they carry data that may be a copy of a memory word never written: MISO the word
-  // read, and scan_out the register at the end of each stitched chain. The bench judges the
-  // words that it reads.
+  // The core domain asserts the chip reset at the second core clock edge after rst_n falls
+  always @(posedge bench.clk_core) begin
+    if (reset_seen && !core_reset_seen) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 2) core_reset_seen = 1'b1;
+    end
+  end
+
+  // Stop at the first unknown output once the chip reset has been asserted, for the BIST pins
+  // once the core domain has asserted it. MISO is judged while spi_cs_n holds the frame logic
+  // cleared, and scan_out while rst_n is low, because otherwise they carry data that may be a
+  // copy of a memory word never written: MISO the word read, and scan_out the register at the
+  // end of each stitched chain. The bench judges the words that it reads.
   always @(negedge bench.clk_core) begin
-    if (reset_seen && (\$isunknown({bench.pps, bench.epoch_irq, bench.mbist_done, bench.mbist_fail})
+    if (reset_seen && (\$isunknown({bench.pps, bench.epoch_irq})
+                       || (core_reset_seen && \$isunknown({bench.mbist_done, bench.mbist_fail}))
                        || (bench.spi_cs_n === 1'b1 && \$isunknown(bench.spi_miso))
                        || (bench.rst_n === 1'b0 && \$isunknown(bench.scan_out)))) begin
       \$display("UNKNOWN %0d ns: spi_miso %b (spi_cs_n %b) pps %b epoch_irq %b mbist_done %b mbist_fail %b scan_out %b (rst_n %b)",

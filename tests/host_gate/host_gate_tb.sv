@@ -37,6 +37,10 @@ module host_gate_tb;
   localparam logic [2:0] STATE_MEM_WAIT = 3'd2;
   localparam logic [1:0] RESET_HOLD = 2'd2;
 
+  // Core clock edges from the rise of rst_n to the rise of rst_core_n: the chip reset's catching
+  // synchronizer, the two flops that assert it on a clock edge, and the release synchronizer
+  localparam int CORE_RELEASE_EDGES = 6;
+
   // The sample clock is exactly four core clocks, and its edges never meet a core edge
   localparam real CORE_HALF_NS = 3.571;
   localparam real FE_HALF_NS = 14.284;
@@ -197,7 +201,10 @@ module host_gate_tb;
   longint first_accept = -1;
   bit     watch_first_accept = 1'b0;
   int     collisions = 0;
-  int     seq_first_after_reset = 0;
+  int     seq_refused = 0;
+  longint refused_at = -1;
+  int     seq_refused_dropped = 0;
+  bit     seq_refused_last = 1'b0;
   int     seq_accepts = 0;
   int     waited_reads = 0;
 
@@ -379,8 +386,8 @@ module host_gate_tb;
     end
 
     // Reset ends that the cases time against
-    if (dut.u_clkrst.u_rst_ctrl.state == RESET_HOLD && !last_hold) hold_start = cycle;
-    last_hold = (dut.u_clkrst.u_rst_ctrl.state == RESET_HOLD);
+    if (dut.u_clkrst.u_rst_ctrl.state[3] == RESET_HOLD && !last_hold) hold_start = cycle;
+    last_hold = (dut.u_clkrst.u_rst_ctrl.state[3] == RESET_HOLD);
     if (dut.rst_xfer_core_n && !last_rst_xfer) xfer_release = cycle;
     reset_active = dut.lane_reset_active | dut.filt_reset_active;
     if (!reset_active && last_reset_active) status_clear = cycle;
@@ -413,6 +420,19 @@ module host_gate_tb;
       if (last_seq_accept) collisions++;
     end
 
+    // A sequencer offer taken while a reset quiesces the crossing is dropped two cycles later
+    if (dut.rst_core_n && seq_refused_last) begin
+      if (dut.seq_xfer_dropped) seq_refused_dropped++;
+      else fail("a sequencer offer taken during a host reset was not dropped");
+    end
+    seq_refused_last = 1'b0;
+    if (dut.rst_core_n && dut.seq_xfer_valid && dut.seq_xfer_ready && dut.quiesce_core) begin
+      if (dut.u_rate_xfer.accept) fail("the rate transfer launched a sequencer transfer during a host reset");
+      seq_refused++;
+      refused_at = cycle;
+    end
+    if (dut.rst_core_n && refused_at >= 0 && cycle == refused_at + 1) seq_refused_last = 1'b1;
+
     // An accept loads the held data at the next edge
     last_seq_accept = 1'b0;
     if (dut.rst_core_n && dut.u_rate_xfer.accept) begin
@@ -424,7 +444,6 @@ module host_gate_tb;
         t.from_seq = 1'b1;
         last_seq_accept = 1'b1;
         seq_accepts++;
-        if (cycle == status_clear) seq_first_after_reset++;
       end else if (!offer_valid) begin
         fail("the rate transfer accepted a host offer that the bench did not see");
         t = ctrl_transfer(12'hfff, 12'hfff, 5'h1f);
@@ -743,12 +762,14 @@ module host_gate_tb;
         backdoor_fill(target * 8 + shift + 2);
         chip_reset(released);
 
-        // rst_core_n rises two edges after rst_n, and a flip up to then is decoded in the third cycle after
-        while (cycle < released + 2 + shift) step();
+        // rst_core_n rises six edges after rst_n, and a flip up to then is decoded in the third cycle after
+        while (cycle < released + CORE_RELEASE_EDGES + shift) step();
         watch_first_accept = 1'b1;
         target_accesses(target, target * 8 + shift + 2, first);
         wait_answered(first);
-        if (core_release != released + 2) fail($sformatf("rst_core_n rose in cycle %0d, expected %0d", core_release, released + 2));
+        if (core_release != released + CORE_RELEASE_EDGES) begin
+          fail($sformatf("rst_core_n rose in cycle %0d, expected %0d", core_release, released + CORE_RELEASE_EDGES));
+        end
         if (requests[first].decode == core_release + 3) earliest[target]++;
         if (requests[first].decode != core_release + 3 + (shift > 0 ? shift : 0)) begin
           fail($sformatf("%s: decode in cycle %0d after the release, expected %0d", target_name(target),
@@ -1023,7 +1044,8 @@ module host_gate_tb;
     settle("before the filter run");
     backdoor_fill(300);
     collisions = 0;
-    seq_first_after_reset = 0;
+    seq_refused = 0;
+    seq_refused_dropped = 0;
     waited_reads = 0;
     write_now(A_LANE_EN, 32'h0ff);
     write_now(A_FILT + 10'd255, 32'd1);
@@ -1054,7 +1076,7 @@ module host_gate_tb;
         poll_status(32'h20, 32'h0, 200, "the rate start");
         iteration++;
 
-        // Hold a lane reset over a sequencer transfer, so that the next one waits for its end
+        // Hold a lane reset over the sequencer's transfers, so that those it offers meanwhile are dropped
         if (run > 0 && !reset_done && seq_accepts > accepts_before) begin
           $display("HOST lane reset during the sequencer's transfers in cycle %0d", cycle);
           status_clear = -1;
@@ -1078,10 +1100,10 @@ module host_gate_tb;
     settle("after the filter run");
     if (seq_deliveries == 0) fail("case not reached: no sequencer transfer arrived");
     if (collisions == 0) fail("case not reached: no host offer came in the cycle after a sequencer accept");
-    if (seq_first_after_reset == 0) fail("case not reached: no sequencer transfer accepted in the first cycle after the lane reset");
+    if (seq_refused == 0) fail("case not reached: the sequencer offered no transfer during the lane reset");
     if (waited_reads == 0) fail("case not reached: no host window read waited on the sequencer");
-    $display("HOST filter run: %0d sequencer transfers, %0d host offers in the cycle after a sequencer accept, %0d sequencer accepts in the first cycle after the lane reset, %0d cycles of host reads waiting on the sequencer",
-             seq_deliveries, collisions, seq_first_after_reset, waited_reads);
+    $display("HOST filter run: %0d sequencer transfers, %0d host offers in the cycle after a sequencer accept, %0d sequencer offers dropped during the lane reset, %0d cycles of host reads waiting on the sequencer",
+             seq_deliveries, collisions, seq_refused_dropped, waited_reads);
     case_end($sformatf("%0d sequencer transfers, %0d host offers right behind a sequencer accept", seq_deliveries, collisions));
 
     // The sequencer wrote its own words, so reload the windows

@@ -168,7 +168,7 @@ edit "$work/selftest/quiesce/rtl/vtl_core.sv" \
   "s/assign quiesce_filt = quiesce_core & filt_reset_active;/assign quiesce_filt = 1'b0 \\& filt_reset_active;/" \
   "assign quiesce_filt = 1'b0 & filt_reset_active;"
 edit "$work/selftest/dump_quiesce/rtl/vtl_dump_writer.sv" \
-  "s/assign issue = !quiesce_smp && (busy || found);/assign issue = busy || found;/" \
+  "s/assign issue = !quiesce_dump_smp && (busy || found);/assign issue = busy || found;/" \
   "assign issue = busy || found;"
 edit "$work/selftest/bist_clock/rtl/vtl_sram_sp.sv" \
   "s/^module vtl_sram_sp (/module vtl_sram_sp #(parameter bit BIST_CLOCK_INVERTED = 1'b0) (/" \
