@@ -23,9 +23,8 @@ set_timing_derate -late 1.05 -net_delay
 # Hold the test pins low, so that every domain runs on its own clock and no register shifts.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-# Hold the BIST start after its synchronizer rather than at the pad, so that the pad's
-# own path into the first stage stays under its bound in every mode.
-set_case_analysis $mbist_level [get_pins -of_objects [get_cells *u_sync_mbist_en.stage2*] -filter "direction == output"]
+# mbist_en is static in both mission modes, but it is held by no constant, so that its
+# synchronizer's path into the BIST controller's edge detect and start request stays timed.
 
 # Board
 # The clock pads are driven by clock buffers with 0.3 ns edges (20 to 80%), which the pads'
@@ -71,8 +70,9 @@ set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk_core] -to [get_
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # Asynchronous inputs
-# rst_n asserts at once and is released through a synchronizer in each domain, and
-# mbist_en enters through its own synchronizer, so both are bounded and not checked for hold.
+# rst_n is released through a synchronizer in each domain and asserts the core domain's
+# resets through a synchronizer of its own, and mbist_en enters through its own synchronizer,
+# so both are bounded and not checked for hold.
 set_max_delay 7.1428 -ignore_clock_latency -from [get_ports {rst_n mbist_en}]
 set_false_path -hold -from [get_ports {rst_n mbist_en}]
 

@@ -17,11 +17,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode pins
-# Hold test mode and scan enable high, so that every chain shifts on clk_scan.
+# Hold test mode and scan enable high, so that every chain shifts on clk_scan. Scan enable
+# alone stops the functional paths, so the links of the chains, the synchronizers' stages
+# among them, are all timed.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
-# Hold the BIST start low after its synchronizer, so that the pad's path into the first stage stays timed.
-set_case_analysis 0 [get_pins -of_objects [get_cells *u_sync_mbist_en.stage2*] -filter "direction == output"]
 
 # Board
 # The clock pads are driven by clock buffers with 0.3 ns edges (20 to 80%), which the pads'
