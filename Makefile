@@ -104,6 +104,7 @@ clean-layout:
 -include tests/half_drop/half_drop.mk
 -include tests/bist_gate/bist_gate.mk
 -include tests/host_gate/host_gate.mk
+-include tests/host_reset/host_reset.mk
 -include tests/bist_bg_proof/bist_bg_proof.mk
 -include flow/release.mk
 

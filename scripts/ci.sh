@@ -82,6 +82,8 @@ check bist_gate make --no-print-directory bist-gate
 check bist_gate_self_test make --no-print-directory bist-gate-self-test
 check host_gate make --no-print-directory host-gate
 check host_gate_self_test make --no-print-directory host-gate-self-test
+check host_reset make --no-print-directory host-reset
+check host_reset_self_test make --no-print-directory host-reset-self-test
 
 # Lock, design description and the bench with its coverage and mutants
 check signoff_bench signoff_verdict build/ci/signoff_bench.log \
