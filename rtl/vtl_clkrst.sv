@@ -26,6 +26,7 @@ module vtl_clkrst (
   output logic lane_reset_active,
   output logic filt_reset_active,
   output logic bist_held,
+  output logic chip_core_n,
   output logic mbist_en_sync
 );
 
@@ -55,7 +56,6 @@ module vtl_clkrst (
   // enable, address or data change inside its setup and hold window.
   logic chip_caught_n;
   logic chip_synced_n;
-  logic chip_core_n;
 
   vtl_sync #(
     .WIDTH       (1),

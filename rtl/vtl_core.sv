@@ -45,6 +45,7 @@ module vtl_core
   logic filt_reset_active;
   logic bist_hold;
   logic bist_held;
+  logic chip_core_n;
   logic mbist_en_sync;
   logic ctrl_lane_rst;
   logic ctrl_filt_rst;
@@ -76,6 +77,7 @@ module vtl_core
     .lane_reset_active (lane_reset_active),
     .filt_reset_active (filt_reset_active),
     .bist_held         (bist_held),
+    .chip_core_n       (chip_core_n),
     .mbist_en_sync     (mbist_en_sync)
   );
 
@@ -602,6 +604,7 @@ module vtl_core
   vtl_host_bridge u_host_bridge (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .chip_core_n       (chip_core_n),
     .test_enable       (test_enable),
     .spi_req_toggle    (spi_req_toggle),
     .spi_req_write     (spi_req_write),

@@ -5,6 +5,7 @@ module vtl_host_bridge
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              chip_core_n,
   input  logic              test_enable,
 
   // SPI side, held between toggles
@@ -308,11 +309,14 @@ module vtl_host_bridge
   end
 
   // Sequencer first, the host takes a cycle the sequencer leaves free
+  // Every access stops on the core clock edge that asserts the chip reset in the core domain. The
+  // clears then reach the request registers through the reset tree, late in that cycle or in the
+  // next, while the enables are already low.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       seq_hit[m] = seq_req & (seq_sel == 2'(m));
       host_grant[m] = (state == MEM_WAIT) & access_macro[m] & ~seq_hit[m] & ~mem_blocked;
-      mem_men[m] = seq_hit[m] | host_grant[m];
+      mem_men[m] = (seq_hit[m] | host_grant[m]) & chip_core_n;
       mem_wen[m] = seq_hit[m] ? seq_we : access_write;
       mem_ren[m] = seq_hit[m] ? ~seq_we : ~access_write;
       mem_addr[m] = seq_hit[m] ? seq_addr : access_addr[7:0];
