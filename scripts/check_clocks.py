@@ -46,6 +46,14 @@ MODES = {
 GATED_MODES = ("func", "mbist")
 # Limits of the clock plan, as clock, corner, modes, skew and insertion in ns
 TREE_LIMITS = [("clk_core", "slow", ("func", "mbist"), 0.150, 1.5)]
+# Named paths that the chip's layout must hold in these modes, with the checks that each must meet:
+# the BIST start synchronizer's output; the core domain's chip reset into the enables of the SRAMs
+# behind the host bridge; and its clears into their other pins, which only must not change them
+# before the hold time after that edge, since the enables are low by the next one
+NAMED_PATHS = {"bist_start": (("func", "mbist", "shift"), ("setup", "hold")),
+               "bist_start_link": (("shift",), ("setup", "hold")),
+               "chip_reset_enable": (("func", "mbist"), ("setup", "hold")),
+               "chip_reset_clear": (("func", "mbist"), ("hold",))}
 
 
 def parse_results(text):
@@ -93,7 +101,7 @@ def extract(def_file, log_dir):
     return spef
 
 
-def measure(def_file, corners, modes, spefs, placement, log_dir, jobs, tree_limits):
+def measure(def_file, corners, modes, spefs, placement, log_dir, jobs, tree_limits, named_paths=True):
     problems = []
     if not placement:
         missing = [corner for corner in corners if corner not in spefs]
@@ -149,6 +157,16 @@ def measure(def_file, corners, modes, spefs, placement, log_dir, jobs, tree_limi
                           f"{float(fields['late']):.3f} ns, skew {float(fields['skew']) * 1000:.0f} ps")
                 elif kind == "gate":
                     gates.append(fields)
+                elif kind == "path":
+                    print(f"check_clocks:   path {fields['name']} from {fields['from']}: setup {fields['setup']} ns "
+                          f"to {fields['setup_to']}, hold {fields['hold']} ns to {fields['hold_to']}")
+                    path_modes, judged = NAMED_PATHS.get(fields["name"], ((mode,), ("setup", "hold")))
+                    for check in (judged if mode in path_modes else ()):
+                        if fields[check] == "none":
+                            problems.append(f"{mode}/{corner}: path {fields['name']} has no {check} check")
+                        elif float(fields[check]) < 0:
+                            problems.append(f"{mode}/{corner}: path {fields['name']} misses {check} by "
+                                            f"{float(fields[check]):.3f} ns at {fields[check + '_to']}")
                 elif kind == "unclocked":
                     problems.append(f"{mode}/{corner}: no clock arrival at {fields['pin']}")
                 elif kind == "slews":
@@ -182,6 +200,11 @@ def measure(def_file, corners, modes, spefs, placement, log_dir, jobs, tree_limi
                         elif min(float(gate["setup"]), float(gate["hold"])) < 0:
                             problems.append(f"{mode}/{corner}: the enable of {gate['name']} misses by "
                                             f"{min(float(gate['setup']), float(gate['hold'])):.3f} ns")
+            if named_paths:
+                for name, (path_modes, _) in NAMED_PATHS.items():
+                    if mode in path_modes and not any(kind == "path" and fields["name"] == name
+                                                      for kind, fields in results):
+                        problems.append(f"{mode}/{corner}: path {name} was not found")
             for clock, limit_corner, limit_modes, _, _ in tree_limits:
                 if corner == limit_corner and mode in limit_modes and not any(
                         kind == "clock" and fields["name"] == clock and fields["sinks"] != "0"
@@ -205,7 +228,8 @@ set_max_transition 0.05 -clock_path [all_clocks]
 
 
 def self_test(log_dir):
-    """Build a two-flop layout with one flop 1.9 mm down an unbuffered clock wire; it must fail."""
+    """Build a two-flop layout with one flop 1.9 mm down an unbuffered clock wire and none of the named
+    paths; it must fail on the skew, the slew and the missing paths."""
     work = Path(log_dir) / "self_test"
     work.mkdir(parents=True, exist_ok=True)
     (work / "clock_bad.v").write_text(SELF_TEST_NETLIST)
@@ -231,7 +255,8 @@ def self_test(log_dir):
                        TREE_LIMITS)
     for problem in problems:
         print(f"check_clocks: self-test found: {problem}")
-    caught = any("skew" in problem for problem in problems) and any("slew" in problem for problem in problems)
+    caught = (any("skew" in problem for problem in problems) and any("slew" in problem for problem in problems)
+              and any("was not found" in problem for problem in problems))
     print(f"check_clocks: self-test {'PASS, the bad layout fails' if caught else 'FAIL, the bad layout was not caught'}")
     return 0 if caught else 1
 

@@ -82,6 +82,62 @@ foreach gate $gates {
     result gate name [get_full_name $gate] sinks $behind setup [lindex $slacks 0] hold [lindex $slacks 1]
 }
 
+# Time the paths out of the BIST start synchronizer, with the constraints' derates
+# Its output feeds the BIST controller's edge detect and start request, and in shift the next
+# element of its scan chain through that element's scan input.
+proc named_path {name from to} {
+    set fields {}
+    foreach {check delay} {setup max hold min} {
+        set path [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1]
+        if {[llength $path]} {
+            lappend fields $check [format %.4f [get_property [lindex $path 0] slack]] \
+                ${check}_to [get_full_name [get_property [lindex $path 0] endpoint]]
+        } else {
+            lappend fields $check none ${check}_to none
+        }
+    }
+    result path name $name from [get_full_name $from] {*}$fields
+}
+
+foreach flop [get_cells -quiet -hierarchical *u_sync_mbist_en.stage2*] {
+    set output [get_pins -of_objects $flop -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set links {}
+    set starts {}
+    foreach load $loads {
+        if {[get_property $load lib_pin_name] eq "SCD"} {
+            lappend links $load
+        } else {
+            lappend starts $load
+        }
+    }
+    if {[llength $starts]} {
+        named_path bist_start $output $starts
+    }
+    if {[llength $links]} {
+        named_path bist_start_link $output $links
+    }
+}
+
+# Time the core domain's chip reset at the pins of the SRAMs behind the host bridge
+# The flop that asserts it drops their enables through ordinary logic, timed as usual. Its clears
+# reach the other pins through the reset pins and the registers that drive them, so that path is
+# timed with the preset and clear arcs enabled, and must change no pin before the macros' hold
+# time after the same edge. In test mode rst_n takes the flop's place, so there is no path.
+set chip_flops [get_cells -quiet -hierarchical *u_sync_chip_core.stage2*]
+set bridge_macros [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13*" \
+    {*u_mem_chan.u_macro *u_mem_filt.u_macro *u_mem_meas.u_macro}]
+set enable_pins [get_pins -quiet -of_objects $bridge_macros -filter "lib_pin_name == A_MEN"]
+set data_pins [get_pins -quiet -of_objects $bridge_macros \
+    -filter "direction == input && lib_pin_name !~ *CLK* && lib_pin_name != A_MEN"]
+if {[llength $chip_flops] && [llength $enable_pins] && [llength $data_pins]} {
+    set output [get_pins -of_objects $chip_flops -filter "direction == output"]
+    named_path chip_reset_enable $output $enable_pins
+    sta::set_preset_clr_arcs_enabled 1
+    named_path chip_reset_clear $output $data_pins
+    sta::set_preset_clr_arcs_enabled 0
+}
+
 # Time the trees without derates, so that skew is that of the tree alone
 unset_timing_derate
 
