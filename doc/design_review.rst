@@ -413,3 +413,48 @@ These points were found while revision C's clock gates were added and tested.
   together with the filter reset when that is selected. The sample end's release passes two
   sample-clock flops and a two-flop core synchronizer, so it is seen no earlier, and the
   255-cycle time-out comes far later. This too rests on reading the RTL.
+
+After release 2.0
+-----------------
+
+These defects were found after release 2.0, by simulation at the chip's ports and by reading the
+RTL and constraints. Releases 1.0 to 2.0 share all five. Each is mended at its cause and built
+into the layout at the head of the repository (run record *Reset and transfer mends after release
+2.0*).
+
+* A restart request, ``u_mem_filt`` word 255 set again without a reset, made the next filter
+  cycle write the published measurement half, because the initialization stored 1 to word 209
+  every time. A host read of the published half could then mix two epochs and still find
+  MEAS_PUB unchanged. The initialization now stores word 209 only when the filter starts from a
+  reset, and the sequencer document's step 2 says so. The chip testbench's workload and dr5 runs
+  fail on the old firmware, and the host reset test (``tests/host_reset``) watches the
+  ``u_mem_meas`` pins through restart requests with either half published.
+* The reset controller ran one quiesce, hold and release sequence for all its clears, so a lane
+  reset stayed asserted, with STATUS[0] high, while a filter reset or a BIST run was held, and a
+  filter reset while a lane reset was held, with every memory window write lost. Each clear now
+  has its own sequence and is held by its own requests only, the crossings stay in reset while
+  any reset holds them, and the dump writer's records wait only for the lane and dump buffer
+  clears. The host reset test ends each reset while the other or a BIST run is held, and each
+  ends 20 to 22 sample clocks after its own bit is written 0.
+* The rate transfer answered the sequencer only while no host reset quiesced it, so a lane reset
+  during a filter cycle held the cycle in its rate transfers for the whole reset, and a cycle took
+  219,677 core cycles in one case. An offer made during a reset is now taken and dropped, and the
+  cycle goes on. The host reset test holds lane resets of 49,000 samples and of the minimum length
+  over the transfers, and the cycles take 21,557 and 21,613 core cycles against 21,658 and 21,657
+  undisturbed.
+* The registers behind the SRAM pins cleared asynchronously on the chip reset, each at its own
+  time through the reset tree, so a chip reset asserted near a core clock edge could enable
+  ``u_mem_chan`` or ``u_mem_filt`` with a partly cleared address or data and corrupt a
+  host-written word. The core domain now catches ``rst_n`` in a reset synchronizer and asserts
+  its resets through two more flops on a core clock edge. A zero-delay simulation cannot show
+  this case. The checklist times the assertion from the last of those flops through the reset
+  pins into every SRAM input pin, with the preset and clear arcs enabled.
+* The shift constraints held the BIST start synchronizer's output at 0, so its scan link into the
+  next chain element was never timed, and the mission constraints held it at 0 or 1, which left
+  its path into the BIST controller untimed. No constant is set on it now. The checklist reports
+  the setup and hold slack of both paths in every mode and corner.
+
+From a random start state with ``rst_n`` falling before the first core clock edge, the reset
+controller's two assertions can fire before the core domain has asserted its reset, because their
+disable input is itself still random. A run must give the chip reset two core clock edges, as the
+integration notes' reset sequence requires, before it judges them.

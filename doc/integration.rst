@@ -172,7 +172,9 @@ falling SCLK edge, the low phase of ``spi_sclk`` must last at least 50 ns.
 reset. ``fe_clk`` must run during the chip reset and whenever the lanes or the
 epoch timer are expected to work. If it stops, the epoch timer and the lanes
 stop with it, no filter cycle starts, and a host reset completes without the
-sample domain after 255 core cycles. ``spi_sclk`` runs only inside a frame.
+sample domain after 255 core cycles. A lane reset made while ``fe_clk`` is stopped
+still resets the lanes, and they leave the reset through their synchronizer once
+``fe_clk`` runs again. ``spi_sclk`` runs only inside a frame.
 
 Port delays count from each clock's edge at its pad, so the insertion delay of
 the clock tree is inside the chip's budget. The table gives the trees as the
@@ -202,8 +204,9 @@ be high. The SPI frame logic is released by the fall of ``spi_cs_n``, which is
 timed against ``spi_sclk``, and not by the rise of ``rst_n``, so keep
 ``spi_cs_n`` high while ``rst_n`` rises.
 
-After ``rst_n`` rises, give ``clk_core`` and ``fe_clk`` at least four periods
-before you use the chip. An SPI frame may start at once, because the frame
+After ``rst_n`` rises, give ``clk_core`` at least eight periods and ``fe_clk``
+at least four before you use the chip, because the core domain is released at
+the sixth core clock edge. An SPI frame may start at once, because the frame
 logic takes its first request at the 16th SCLK edge. A rise of ``mbist_en``
 while the reset is released starts a BIST run, so keep it low unless you want
 one.

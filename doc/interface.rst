@@ -313,12 +313,18 @@ The bits of MBIST[7:0] and their macros are: 0 ``u_mem_cov0``, 1
 copies of ``mbist_done`` and ``mbist_fail``.
 
 A write to LANE_EN, LANE_BAND or CTRL that changes a lane bit, PPS_EN or IRQ_EN
-sends the new lane control to the sample clock domain at once. Bits of lanes at
-or above N_LANES are stored and have no effect.
+sends the new lane control to the sample clock domain at once. With ``clk_core``
+at 140 MHz and no other transfer in flight, the lanes load the new enables and
+bands at sample clock edge 4 to 6 after SCLK edge 64 of the write, counting the
+first sample clock edge after it as edge 1. A transfer in flight delays them by
+up to one transfer, about four sample clocks. Bits of lanes at or above N_LANES
+are stored and have no effect.
 
 A write of HOST_RATE_GO is ignored when bits 31:4 are not all 0, when the index
 is 12 or more, while STATUS[5] shows the previous host transfer still waiting,
-and while a host reset is active. Poll STATUS[5] before the next one. A transfer
+and while a host reset is active. STATUS[5] is high from the write of
+HOST_RATE_GO until the rate transfer accepts it. An accepted transfer completes
+whole, unless a host reset drops it. Poll STATUS[5] before the next one. A transfer
 to a lane at or above N_LANES has no effect. Rates sent by the host carry rate
 sequence number 0.
 
@@ -331,8 +337,12 @@ state and code-epoch count, and has its clock stopped. After a chip or lane rese
 a lane stands at code phase 0, carrier phase 0, half-chip 0 and code-epoch count
 0. Enabling a lane (a 0 to 1 change of its LANE_EN bit) restarts its integrators
 and applies its pending rates and band, and the lane resumes from the state it
-held. A band change of a lane that is already enabled is held pending with its
-rates and applied with them (see Rates). A lane reset keeps the band that the
+held. The first sample after the enable is still mixed with the band, and stepped
+with the rates, that were active before it. A band change of a lane that is
+already enabled is held pending with its rates and applied wherever pending rates
+are applied (the lane's next code epoch, or the first sample of a filter epoch
+that follows one without a code epoch), whether or not new rates have arrived
+(see Rates). A lane reset keeps the band that the
 lane works on. A lane that is disabled in mid-epoch dumps nothing for the part of the
 epoch that it ran.
 
@@ -362,7 +372,10 @@ rate R thus has a code epoch every 1022 carries, about 1022 x 2^32 / R samples.
 
 Code rates are clamped on application to the range CODE_RATE_MIN to
 CODE_RATE_MAX, which is 125,413,045 (two half-chips per chip at 511 kchip/s and
-35 Msample/s) plus and minus a sixteenth, rounded down. The carrier rate is a
+35 Msample/s) minus and plus a sixteenth, with the sixteenth rounded down before
+it is subtracted or added: CODE_RATE_MIN is 117,574,730 and CODE_RATE_MAX is
+133,251,360. The clamp compares the code rate as an unsigned word, so a word of
+2^31 or more is clamped to CODE_RATE_MAX. The carrier rate is a
 signed frequency in units of 35 MHz / 2^32, and a signal at +f is wiped off by a
 rate of f / 35 MHz x 2^32. After a lane reset the active rates are the nominal
 code rate and carrier rate 0, with rate sequence number 0.
@@ -442,11 +455,13 @@ timer adds a fixed latency of one to four sample clocks, the same for every lane
 every epoch and after every reset.
 
 With CTRL.IRQ_EN set, ``epoch_irq`` is high for the first 64 samples of each
-filter epoch. With CTRL.PPS_EN set, ``pps`` is high for 3,500 samples (100 us)
-once a second, starting at the sample and the epoch (modulo 1000) given by the last PPS
-phase transfer, or at sample 0 of an epoch whose count modulo 1000 is 0 before
-the first. Both outputs are low while their enable bit is 0 and during the chip
-reset.
+filter epoch. It is high in samples 0 to 63 of an epoch while IRQ_EN is set, so
+an enable set inside that window raises it for the rest of the window. With
+CTRL.PPS_EN set, ``pps`` is high for 3,500 samples (100 us) once a second,
+starting at the sample and the epoch (modulo 1000) given by the last PPS phase
+transfer, or at sample 0 of an epoch whose count modulo 1000 is 0 before the
+first. A ``pps`` pulse starts only if PPS_EN is set at its first sample. Both
+outputs are low while their enable bit is 0 and during the chip reset.
 
 Filter cycle
 ------------
@@ -468,7 +483,11 @@ is 70,000 at every lane count from 8 to 12.
 A lane gets no update, and its LANE_SKIP bit is set, when it is disabled, when
 its record was not written in epoch e (its bit of the half ready's mask is
 clear), when its record does not carry epoch e, when its early-plus-late power
-is zero, or when the reciprocal of its innovation variance is flagged. Its
+is zero, when the rate sequence number of its record differs from that of its
+rate entry, or when the reciprocal of its innovation variance is flagged. The
+sequence numbers differ in the first two cycles after an initialization, for a
+record that ran on host rates, and for a lane enabled since the filter last sent
+it rates. Its
 frequency update is skipped, without setting LANE_SKIP, when its code-epoch
 count is not exactly one above that of the previous prompt.
 
@@ -564,7 +583,9 @@ Resets
      - Minimum length
    * - chip
      - ``rst_n`` low
-     - every register of every domain. Outputs go low at once
+     - every register of every domain. ``pps``, ``epoch_irq`` and ``spi_miso`` go
+       low at once, ``mbist_done`` and ``mbist_fail`` at the second ``clk_core``
+       edge
      - SRAM contents
      - 60 ns
    * - lane
@@ -589,28 +610,48 @@ Resets
      - every register and every access already issued
      - 100 ns
 
-The chip reset is asserted asynchronously in every domain and released through
-a two-flop synchronizer in each clock domain. ``clk_core`` and ``fe_clk`` must
-run for at least four periods after it rises before the chip is used, but an SPI
-frame may start in the first SCLK cycle after the rise, because the frame logic
-takes its reset from ``spi_cs_n`` and the first request is issued at edge 16.
+The chip reset is asserted asynchronously in the sample and SPI domains. The
+core domain catches it in a reset synchronizer of its own and asserts it at the
+second ``clk_core`` edge after ``rst_n`` falls, so that every core register
+clears in step with the clock and no SRAM is enabled, or sees its address or
+data change while enabled, because the reset asserts. A pulse of any length is
+caught. Each domain is released through a two-flop synchronizer, the core domain
+at the sixth ``clk_core`` edge after ``rst_n`` rises. ``clk_core`` must run for
+at least eight periods and ``fe_clk`` for at least four after the rise before
+the chip is used, but an SPI frame may start in the first SCLK cycle after the
+rise, because the frame logic takes its reset from ``spi_cs_n`` and the first
+request is issued at edge 16.
 
 A host reset is requested by writing 1 to its CTRL bit and ended by writing 0.
 The chip first stops the memory accesses and crossing transfers of the logic
 concerned, then asserts the reset at both ends of each crossing together, holds
 it for at least 16 sample clocks and for as long as the bit is 1, and releases
-each end through its own synchronizer. STATUS[0] or STATUS[1] is high from the
-write of 1 until the release is complete, about 20 sample clocks after the write
-of 0 at the earliest. A write of 1 followed at once by a write of 0 is a full
-reset. Both bits may be set together.
+each end through its own synchronizer. The hold ends 73 core cycles after the
+write of 0 is decoded, or after the reset was asserted if that comes later. With
+``clk_core`` at 140 MHz and the reset already asserted, the lanes leave a lane
+reset at sample clock edge 21 to 23 after SCLK edge 64 of the write of 0,
+counting the first sample clock edge after it as edge 1. STATUS[0] or STATUS[1]
+is high from the write of 1 until the release is complete, a few core cycles
+later. A write of 1 followed at once by a write of 0 is a full reset. Both bits may be set together. Each reset is held and released on its own
+bit alone, so a lane reset ends while a filter reset or a BIST run goes on, and a
+filter reset ends while a lane reset goes on. The half-ready and rate-transfer
+crossings stay in reset while either host reset or a BIST run holds them.
 
 No port accepts a transfer while the logic behind it is in reset:
 
 * During the chip reset the SPI frame logic is held cleared, so no frame is
   received, and MISO is 0.
 * While STATUS[0] or STATUS[1] is high, a write of HOST_RATE_GO is ignored. A
-  write to LANE_EN or LANE_BAND is stored, and the lane control is sent when the
-  reset ends, so the lanes follow the registers after every host reset.
+  write to LANE_EN or LANE_BAND is stored, and the lane control is sent once
+  neither host reset is active, so the lanes follow the registers after every
+  host reset. The lanes keep their enables and bands through a lane reset, so
+  lanes whose reset ends while a filter reset goes on run and dump their records
+  again, and the half ready follows once the filter reset has ended.
+* While STATUS[0] or STATUS[1] is high, or a BIST run holds the crossings, a
+  rate or PPS phase transfer that the sequencer offers is dropped at once, and
+  the filter cycle goes on without it. A lane reset during a filter cycle
+  therefore never stretches the cycle, which ends and publishes in its usual
+  time.
 * While the lanes are in reset the front-end pins are not used and no record is
   dumped. While the filter is in reset no half ready is taken and no cycle runs.
 * While STATUS[1] is high a read of a memory window returns 0 and a write to it
@@ -664,7 +705,8 @@ Colliding requests
        last depends on their order of arrival, which is free
    * - a write to LANE_EN or LANE_BAND during a filter cycle
      - taken at once, and the lane control is sent at once. A lane disabled in
-       mid-epoch dumps nothing for that epoch
+       mid-epoch dumps nothing for that epoch. The cycle reads LANE_EN once, at
+       step 3 of the sequencer document, and steps 4 and 9 use that mask
    * - half ready while a filter cycle runs
      - dropped, and its epoch is not filtered. The running cycle completes, and
        the next one starts with the first half ready after it. Revisions B and C
@@ -677,6 +719,8 @@ Colliding requests
    * - host reset during a rate transfer or a half-ready transfer
      - the transfer is dropped at both ends. A lane keeps its old rates or
        takes the new ones whole, never a mixture
+   * - the sequencer offers a rate or PPS phase transfer during a host reset
+     - the offer is dropped, and the filter cycle goes on without it
    * - SPI write of CTRL with LANE_RST or FILT_RST while a memory window access
        is pending
      - the accesses take effect in frame order, so the earlier access completes

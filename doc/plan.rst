@@ -54,19 +54,19 @@ Modes
 ============ ============================================= ============================================ ======================================
 Mode         What runs                                     Clocks (SDC names)                           Held by case analysis
 ============ ============================================= ============================================ ======================================
-``func``     tracking and filtering                        ``clk_core`` 7.1428 ns on port ``clk_core``, ``test_mode`` = 0, ``scan_en`` = 0,
-                                                           ``clk_smp`` 28.5714 ns on ``fe_clk``,        ``mbist_en`` = 0
+``func``     tracking and filtering                        ``clk_core`` 7.1428 ns on port ``clk_core``, ``test_mode`` = 0, ``scan_en`` = 0
+                                                           ``clk_smp`` 28.5714 ns on ``fe_clk``,
                                                            ``clk_spi`` 100 ns on ``spi_sclk``
-``shift``    scan shift on four chains                     ``clk_scan`` 50 ns on port ``clk_core``      ``test_mode`` = 1, ``scan_en`` = 1,
-                                                                                                        ``mbist_en`` = 0
-``mbist``    March C- on all eight macros at core speed    as ``func``                                  ``test_mode`` = 0, ``scan_en`` = 0,
-                                                                                                        ``mbist_en`` = 1
+``shift``    scan shift on four chains                     ``clk_scan`` 50 ns on port ``clk_core``      ``test_mode`` = 1, ``scan_en`` = 1
+``mbist``    March C- on all eight macros at core speed    as ``func``                                  ``test_mode`` = 0, ``scan_en`` = 0
 ============ ============================================= ============================================ ======================================
 
 In ``shift`` the test clock muxes give every domain ``clk_core`` and the reset
-synchronizers are bypassed. The ``mbist`` constraints are those of ``func``
-with the synchronized ``mbist_en`` held at 1, so every functional port budget
-holds in both modes.
+synchronizers are bypassed. ``mbist_en`` is low in ``func`` and ``shift`` and
+high in ``mbist``, but no constant holds it, so the paths out of its
+synchronizer into the BIST controller and, in ``shift``, into the next element
+of its scan chain are timed. The ``mbist`` constraints are therefore those of
+``func``, and every functional port budget holds in both modes.
 
 Clocks and resets
 -----------------
@@ -86,16 +86,23 @@ Clock           Frequency Source           Domain
                           mux
 =============== ========= ================ ======================================================
 
-The chip reset ``rst_n`` is asserted asynchronously everywhere and released
-through a two-flop synchronizer in each domain. The host can also reset the
+The chip reset ``rst_n`` is asserted asynchronously in the sample and SPI
+domains and released through a two-flop synchronizer in each domain. The core
+domain catches it in a reset synchronizer and asserts it through two more flops
+on the second ``clk_core`` edge after ``rst_n`` falls, so that every register
+behind an SRAM pin clears in step with the clock. Port A of ``u_mem_dump``, on
+the sample clock, holds only records that the lanes write again. The host can also reset the
 lanes or the filter alone through CTRL. A host reset first drops the memory
 enables and stops new crossing transfers of the logic concerned, synchronously
 in each port's own clock domain, waits one idle cycle of that clock, and only
 then asserts the reset at both ends of every crossing between the core and
 sample domains. It holds the reset for at least 16 sample clocks and while the
 CTRL bit is 1, and releases each end through its own synchronizer. No
-SRAM is ever enabled while its reset is asserted or released, so host-written
-words survive every reset. What each reset clears, what it keeps and its
+SRAM that holds host-written words is ever enabled, or sees its address or data
+change while enabled, as its reset is asserted or released, so host-written
+words survive every reset. Each clear is held by its own requests only, so a
+lane reset ends while a filter reset or a BIST run goes on, and the crossings
+stay in reset while any of them holds them. What each reset clears, what it keeps and its
 minimum length are given in *Lherzolite-VTL interface*, section "Resets".
 
 The SPI frame logic is cleared while ``spi_cs_n`` is high and by ``rst_n``, so
@@ -315,7 +322,9 @@ spi        core       register or memory access                toggle handshake 
 core       spi        read data                                held data, qualified by the synchronized
                                                                acknowledge
 core       smp        reset controller quiesce                 two-flop synchronizer, acknowledged back
-pad        all        ``rst_n``                                asynchronous assertion, synchronized release
+pad        smp, spi   ``rst_n``                                asynchronous assertion, synchronized release
+pad        core       ``rst_n``                                caught by a reset synchronizer, asserted
+                                                               through two flops, synchronized release
 pad        core       ``mbist_en``                             two-flop synchronizer
 ========== ========== ======================================== =============================================
 
@@ -722,15 +731,15 @@ at the slow corner for a 0.5 ns edge.
      - pad 0.05, flop hold -0.1
      - about 2 ns
    * - ``spi_mosi``, ``spi_cs_n``, setup or recovery
-     - 45 ns after the SCLK edge
-     - 100 - 45 - 3 = 52 ns
+     - valid 45 ns after the falling SCLK edge, sampled at the rising edge
+     - 50 - 45 - 3 = 2 ns
      - pad 0.93, wire 0.1, setup 0.35
-     - about 50 ns
+     - about 0.6 ns
    * - ``spi_mosi``, ``spi_cs_n``, hold (fast)
-     - held 0 ns
-     - 0.05 ns uncertainty
+     - held until the falling SCLK edge
+     - 50 ns, half a period, less 0.05 ns uncertainty
      - pad 0.05, flop hold -0.1
-     - about 0.1 ns
+     - about 50 ns
    * - ``spi_miso``
      - 40 ns output delay
      - 100 - 40 - 3 = 57 ns

@@ -152,10 +152,13 @@ of subroutine call per link register.
 as an unsigned number, so that ``-NaN < -inf < ... < -0 < +0 < ... < +inf <
 +NaN``. On equal keys ``FMIN`` and ``FMAX`` return ``R[ra]``.
 
-``RCP`` gives the seed of ``vtl_recip_seed`` (biased exponent ``253 - e``,
-eight mantissa bits from the seed table, the sign of the operand). For zero,
-subnormal, infinite or NaN operands it returns ``0x7F7FFFFF`` with the
-operand's sign and sets ``F``. Two Newton-Raphson steps on the multiply-add
+``RCP`` gives the seed of ``vtl_recip_seed``: biased exponent ``253 - e``,
+eight mantissa bits from the seed table and the sign of the operand. The table's
+index is mantissa bits 22:16 of the operand. Entry i is 256 x (255 - 2i) / (257 +
+2i) rounded to the nearest integer, at most 255, and gives mantissa bits 22:15 of
+the seed. An operand with a biased exponent of 253 or 254 gives a zero seed with
+its sign and ``F`` clear. For zero, subnormal, infinite or NaN operands it returns
+``0x7F7FFFFF`` with the operand's sign and sets ``F``. Two Newton-Raphson steps on the multiply-add
 complete the reciprocal: ``e = fms(x, y, 1.0)``, ``y = fma(y, e, y)``, twice.
 
 ``ITOF`` and ``FTOI`` follow the converter rules of the arithmetic units
@@ -226,8 +229,11 @@ its fourth cycle it asserts ``xfer_valid`` with the index, sequence number and
 both words, and holds them until a cycle in which ``xfer_valid`` and
 ``xfer_ready`` are both 1. ``xfer_valid`` stays low while ``quiesce`` is 1. The
 instruction then waits for ``xfer_done`` or ``xfer_dropped`` and completes in
-that cycle. A transfer that a lane or filter reset clears ends with
-``xfer_dropped``, and the sequencer goes on with no retry.
+that cycle. ``xfer_ready`` is 1 whenever no transfer is in flight. An offer taken
+while a host reset or a BIST hold quiesces the crossing is not sent, and ends
+with ``xfer_dropped`` two cycles later. A transfer that a lane or filter reset
+clears in flight ends with ``xfer_dropped`` too. In both cases the sequencer goes
+on with no retry.
 
 Memory access and the host
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,8 +499,9 @@ half that is not published and publishes it at the end of the cycle.
 Word (in half)  Unit      Content
 =============== ========= ====================================================
 0               integer   filter epoch
-1               integer   code updates applied (bits 11:0), frequency updates
-                          applied (bits 27:16)
+1               integer   code updates applied (bits 11:0, bit n for lane n),
+                          frequency updates applied (bits 27:16, bit 16 + n
+                          for lane n)
 2-23                      state ``x`` after the updates, before propagation
 32 + 8n         m         lane ``n`` code residual ``rc``
 33 + 8n         m/s       frequency residual ``rf``
@@ -545,10 +552,14 @@ The program runs the steps below once per event. ``x`` is ``u_mem_filt`` words
 
 2. Initialize if ``first`` is 1 or ``u_mem_filt`` word 255 is nonzero:
    ``g(i) = P0(i)`` for every state, ``VINIT``, and for every lane word 13 = 0,
-   word 14 = 0, words 15 and 18 = 256. Then word 208 = 0, word 209 = 1, word
-   255 = 0 and ``first`` = 0. ``x`` is not changed.
+   word 14 = 0, words 15 and 18 = 256. Then word 208 = 0, word 209 = 1 if
+   ``first`` is 1, word 255 = 0 and ``first`` = 0. ``x`` is not changed. After a
+   chip, filter or BIST reset MEAS_PUB is clear and the cycle writes half 0. On a
+   restart request word 209 keeps the published half, so the cycle writes the
+   other one.
 
-3. Copy ``x`` to ``xs``. The measurement half is ``m = 1 - word 209``.
+3. Copy ``x`` to ``xs``. The measurement half is ``m = 1 - word 209``. The cycle
+   reads LANE_EN once, here, and steps 4 and 9 use that mask.
 
 4. Discriminators, for lane ``n`` = 0 to 11 in order. The lane's flags,
    ``rc`` and ``rf`` start at 0. A lane that is not enabled is left here, and
@@ -654,7 +665,8 @@ window:
 
 The sequencer initializes by itself in the first cycle after a filter reset.
 To restart the filter without a reset, write the new state and set word 255
-again. A lane that you enable later gets no update until the filter has sent
+again. The initializing cycle then writes and publishes the half that is not
+published, as every cycle does. A lane that you enable later gets no update until the filter has sent
 it one set of rates and its next dump arrives.
 
 
