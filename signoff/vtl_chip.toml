@@ -44,12 +44,13 @@ sdc = ["constraints/vtl_chip_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/vtl_chip_mbist.sdc"]
 
-# Bench that watches the macro pins at every domain reset and injects a BIST fault into a kit model
+# Bench that watches the macro pins at every domain reset, injects a BIST fault into a kit model and
+# checks the reset synchronizers' and clock muxes' bypass in test mode
 [[extra_bench]]
 top = "vtl_chip_pins_tb"
 files = ["tests/pins/pins_watch.sv", "tests/pins/vtl_chip_pins_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=filter_reset", "+test=filter_reset_stopped", "+test=lane_reset", "+test=bist_hold", "+test=bist_fault +fault_word=0", "+test=bist_fault +fault_word=128"]
+plusargs = ["+test=filter_reset", "+test=filter_reset_stopped", "+test=lane_reset", "+test=bist_hold", "+test=bist_fault +fault_word=0", "+test=bist_fault +fault_word=128", "+test=test_bypass"]
 
 # Bench that times MEAS_PUB's publication and the dump records around a tick at the ports
 [[extra_bench]]

@@ -149,7 +149,8 @@ fi
 # quiesce: the sequencer's and the covariance path's quiesce held low
 # dump_quiesce: the dump writer deaf to its quiesce
 # bist_clock: the BIST clock of u_mem_fp0 inverted at its pin
-faults=(quiesce dump_quiesce bist_clock)
+# bypass: the reset synchronizers' test bypass never selected
+faults=(quiesce dump_quiesce bist_clock bypass)
 for fault in "${faults[@]}"; do
   rm -rf "$work/selftest/$fault/rtl"
   mkdir -p "$work/selftest/$fault/rtl"
@@ -179,6 +180,10 @@ edit "$work/selftest/bist_clock/rtl/vtl_sram_sp.sv" \
 edit "$work/selftest/bist_clock/rtl/vtl_core.sv" \
   "s/^  vtl_sram_sp u_mem_fp0 (/  vtl_sram_sp #(.BIST_CLOCK_INVERTED(1'b1)) u_mem_fp0 (/" \
   "vtl_sram_sp #(.BIST_CLOCK_INVERTED(1'b1)) u_mem_fp0 ("
+
+edit "$work/selftest/bypass/rtl/vtl_rst_sync.sv" \
+  "s/    .select (test_mode),/    .select (1'b0),/" \
+  "    .select (1'b0),"
 
 for fault in "${faults[@]}"; do
   build "$work/selftest/$fault/rtl" "$work/selftest/$fault"
@@ -210,6 +215,7 @@ for args in "${runs[@]}"; do
   quiesce=""
   dump_quiesce=""
   bist_clock=""
+  bypass=""
   case $args in
     "+test=filter_reset"|"+test=filter_reset_stopped")
       quiesce="^PINS ERROR .*rst_filt_n asserted, A_MEN"
@@ -223,10 +229,14 @@ for args in "${runs[@]}"; do
     "+test=bist_fault +fault_word=0")
       bist_clock="MBIST register: 0x008 read 00000100, expected 00000104"
       ;;
+    "+test=test_bypass")
+      bypass="^ERROR .*test mode, at once after rst_n changed to 1: resets core smp spi lane dump xfer_smp xfer_core filt 00000000"
+      ;;
   esac
   expect quiesce "$args" "$quiesce"
   expect dump_quiesce "$args" "$dump_quiesce"
   expect bist_clock "$args" "$bist_clock"
+  expect bypass "$args" "$bypass"
 done
 elapsed=$(( $(date +%s) - started ))
 if [ "$wrong" -eq 0 ]; then

@@ -344,6 +344,48 @@ module vtl_chip_pins_tb;
     check(pins_pkg::fault_hits > 0, "the BIST never wrote the pattern that excites the fault");
   endtask
 
+  // Test mode: every reset synchronizer is bypassed and both test clock muxes pass clk_core
+  // The chip reset then reaches every register past the synchronizers, so each reset of the core
+  // must follow rst_n at once, high and low, and the sample and SPI clocks must be clk_core.
+  task automatic check_bypass(input string when);
+    logic [7:0] resets;
+    resets = {dut.u_core.rst_core_n, dut.u_core.rst_smp_n, dut.u_core.rst_spi_n, dut.u_core.rst_lane_n,
+              dut.u_core.rst_dump_n, dut.u_core.rst_xfer_smp_n, dut.u_core.rst_xfer_core_n, dut.u_core.rst_filt_n};
+    check(resets === {8{rst_n}}, $sformatf("test mode, %s: resets core smp spi lane dump xfer_smp xfer_core filt %b with rst_n %b",
+                                           when, resets, rst_n));
+    check(dut.u_core.clk_smp === clk_core && dut.u_core.clk_spi === clk_core,
+          $sformatf("test mode, %s: clk_smp %b and clk_spi %b with clk_core %b", when, dut.u_core.clk_smp,
+                    dut.u_core.clk_spi, clk_core));
+  endtask
+
+  task automatic run_test_bypass();
+    watchdog_ns = 1.0e5;
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    core_cycles(4);
+    for (int step = 0; step < 8; step++) begin
+      // Change rst_n a third of a period after an edge, away from the clock
+      @(posedge clk_core);
+      #(core_period / 3.0);
+      rst_n = ~rst_n;
+      #(0.01);
+      check_bypass($sformatf("at once after rst_n changed to %b", rst_n));
+      @(posedge clk_core);
+      #(0.01);
+      check_bypass("after the next core edge");
+      @(negedge clk_core);
+      #(0.01);
+      check_bypass("after the next falling edge");
+      core_cycles(3);
+      #(0.01);
+      check_bypass("three edges later");
+    end
+    $display("PINS test mode: every reset followed rst_n through %0d changes, and both clocks followed clk_core", 8);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+  endtask
+
   // Report every domain reset and the checker's verdict
   task automatic finish_pins();
     for (int d = 0; d < pins_pkg::DOMAINS; d++) begin
@@ -364,6 +406,7 @@ module vtl_chip_pins_tb;
       "lane_reset": run_lane_reset();
       "bist_hold": run_bist_hold();
       "bist_fault": run_bist_fault();
+      "test_bypass": run_test_bypass();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_pins();
