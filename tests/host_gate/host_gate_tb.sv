@@ -88,10 +88,16 @@ module host_gate_tb;
   // Start the sample clock at a phase that the run gives, never on a core edge
   real fe_start_ns;
 
+  // A case may hold the sample clock low; its edges stay on the same grid when it runs again
+  bit fe_hold = 1'b0;
+
   initial begin
     if (!$value$plusargs("fe_start_ns=%f", fe_start_ns)) fe_start_ns = 1.1;
     #(fe_start_ns);
-    forever #(FE_HALF_NS) fe_clk = ~fe_clk;
+    forever begin
+      #(FE_HALF_NS);
+      if (!fe_hold || fe_clk) fe_clk = ~fe_clk;
+    end
   end
 
   // Core cycle n is the time after the n-th rising edge
@@ -202,6 +208,10 @@ module host_gate_tb;
   bit     watch_first_accept = 1'b0;
   int     collisions = 0;
   int     seq_refused = 0;
+  longint seq_take_cycles [$];
+  int     seq_first_after_quiesce = 0;
+  longint quiesce_fall = -1;
+  bit     last_quiesce = 1'b0;
   longint refused_at = -1;
   int     seq_refused_dropped = 0;
   bit     seq_refused_last = 1'b0;
@@ -419,6 +429,14 @@ module host_gate_tb;
       end
       if (last_seq_accept) collisions++;
     end
+
+    // Sequencer offers taken, and the first cycle after each quiesce
+    if (dut.rst_core_n && dut.seq_xfer_valid && dut.seq_xfer_ready) begin
+      seq_take_cycles.push_back(cycle);
+      if (dut.u_rate_xfer.accept && last_quiesce && !dut.quiesce_core) seq_first_after_quiesce++;
+    end
+    if (!dut.quiesce_core && last_quiesce) quiesce_fall = cycle;
+    last_quiesce = dut.quiesce_core;
 
     // A sequencer offer taken while a reset quiesces the crossing is dropped two cycles later
     if (dut.rst_core_n && seq_refused_last) begin
@@ -1138,6 +1156,129 @@ module host_gate_tb;
     poll_status(32'h20, 32'h0, 3, "no rate start waiting");
   endtask
 
+  // Case 2b: a sequencer offer in the first cycle after a lane reset's quiesce
+  // The sequencer's offers during a reset are dropped, so only an offer that comes in exactly
+  // that cycle is sent through the held data's gate right as the reset ends. With the sample
+  // clock held, the reset's acknowledge and release end on their 255-cycle time-outs, so the
+  // cycle in which the quiesce falls follows from the decode of the write of 0 alone, and the
+  // write is timed onto a predicted offer. Refused offers come at a steady spacing while the
+  // sequencer sends its rates, which gives the prediction.
+  task automatic issue_decoded_at(input logic [9:0] addr, input logic [31:0] data, input longint target,
+                                  input int latency, output int id);
+    while (cycle < target - latency) step();
+    issue(1'b1, addr, data, id);
+  endtask
+
+  task automatic offer_after_reset_case();
+    int id;
+    int hits;
+    int attempts;
+    int latency;
+    longint end_delay;
+    longint spacing;
+    longint target;
+    longint waited;
+    int takes_before;
+    case_begin("2b filter run: a sequencer offer in the first cycle after a lane reset");
+    settle("before the offer case");
+    backdoor_fill(310);
+    write_now(A_LANE_EN, 32'h0ff);
+    write_now(A_FILT + 10'd255, 32'd1);
+
+    // Calibrate, with the sample clock held: the write's issue-to-decode latency and the cycles
+    // from the decode of the write of 0 to the first unquiesced cycle
+    fe_hold = 1'b1;
+    steps(8);
+    write_now(A_CTRL, {27'd0, CTRL_LANE_RST});
+    waited = 0;
+    while (dut.u_clkrst.u_rst_ctrl.state[3] != RESET_HOLD && waited < 2000) begin
+      step();
+      waited++;
+    end
+    steps(4);
+    issue(1'b1, A_CTRL, 32'd0, id);
+    latency = int'(cycle);
+    wait_answered(id);
+    latency = int'(requests[id].decode) - latency;
+    quiesce_fall = -1;
+    waited = 0;
+    while (quiesce_fall < 0 && waited < 2000) begin
+      step();
+      waited++;
+    end
+    end_delay = quiesce_fall - requests[id].decode;
+    fe_hold = 1'b0;
+    settle("after the calibration reset");
+    $display("HOST offer case: decode %0d cycles after the issue, quiesce off %0d cycles after the decode of the write of 0",
+             latency, end_delay);
+    if (quiesce_fall < 0) fail("the calibration reset never ended");
+
+    // Up to six filter cycles, one attempt in each
+    hits = 0;
+    attempts = 0;
+    write_now(A_CTRL, {27'd0, CTRL_FILT_RUN});
+    while (attempts < 6 && hits == 0) begin
+      waited = 0;
+      while (!dut.filt_busy && waited < 200000) begin
+        step();
+        waited++;
+      end
+      if (!dut.filt_busy) begin
+        fail("no filter cycle started");
+        break;
+      end
+
+      // Hold the sample clock once the second offer is done, and start the lane reset
+      takes_before = seq_take_cycles.size();
+      while (dut.filt_busy && seq_take_cycles.size() < takes_before + 2) step();
+      while (dut.filt_busy && (dut.u_rate_xfer.busy || dut.u_rate_xfer.seq_waiting)) step();
+      if (!dut.filt_busy) continue;
+      fe_hold = 1'b1;
+      attempts++;
+      write_now(A_CTRL, {27'd0, CTRL_FILT_RUN | CTRL_LANE_RST});
+      while (dut.filt_busy && !dut.quiesce_core) step();
+
+      // Take the spacing of two refused offers once every clear holds, and aim the write of 0 at
+      // an offer to come
+      while (dut.filt_busy && !(dut.u_clkrst.u_rst_ctrl.state[0] == RESET_HOLD
+                                && dut.u_clkrst.u_rst_ctrl.state[2] == RESET_HOLD
+                                && dut.u_clkrst.u_rst_ctrl.state[3] == RESET_HOLD)) step();
+      takes_before = seq_take_cycles.size();
+      while (dut.filt_busy && seq_take_cycles.size() < takes_before + 2) step();
+      if (!dut.filt_busy) begin
+        fe_hold = 1'b0;
+        write_now(A_CTRL, {27'd0, CTRL_FILT_RUN});
+        $display("HOST offer case: attempt %0d, the cycle ended before two refused offers", attempts);
+        continue;
+      end
+      spacing = seq_take_cycles[$] - seq_take_cycles[$ - 1];
+      target = seq_take_cycles[$] + spacing;
+      while (target - end_delay < cycle + latency + 2) target += spacing;
+      issue_decoded_at(A_CTRL, {27'd0, CTRL_FILT_RUN}, target - end_delay, latency, id);
+      takes_before = seq_first_after_quiesce;
+      waited = 0;
+      while (cycle < target + 2 && waited < 20000) begin
+        step();
+        waited++;
+      end
+      fe_hold = 1'b0;
+      if (seq_first_after_quiesce > takes_before) hits++;
+      $display("HOST offer case: attempt %0d, offers %0d cycles apart, aimed at cycle %0d, quiesce off in %0d, %s",
+               attempts, spacing, target, quiesce_fall, seq_first_after_quiesce > takes_before ? "hit" : "missed");
+      while (dut.filt_busy) step();
+    end
+    write_now(A_CTRL, 32'd0);
+    write_now(A_LANE_EN, 32'd0);
+    settle("after the offer case");
+    if (hits == 0) fail($sformatf("case not reached: no sequencer offer in the first cycle after a lane reset in %0d attempts",
+                                  attempts));
+    case_end($sformatf("%0d of %0d aimed lane resets ended on a sequencer offer, sent through the held data", hits,
+                       attempts));
+
+    // The sequencer wrote its own words, so reload the windows
+    backdoor_fill(311);
+  endtask
+
   task automatic held_case();
     logic [31:0] data;
     int waited;
@@ -1211,6 +1352,7 @@ module host_gate_tb;
     back_to_back_case();
     random_stream_case(seed);
     filter_run_case();
+    offer_after_reset_case();
     held_case();
 
     $display("RESULT host_gate: %0d errors, %0d deliveries (%0d rate starts, %0d sequencer)", errors, deliveries,

@@ -21,7 +21,7 @@ models=(
 bench=(tests/host_gate/host_gate_spi.sv tests/host_gate/host_gate_tb.sv)
 
 # Every run must pass each of these cases
-cases=7
+cases=8
 
 # Copies of the RTL that the self-test must see fail, each with a case that must fail on it
 faults=(
@@ -43,7 +43,7 @@ declare -A fault_case=(
   [capture_late]="2 back-to-back writes and reads"
   [held_late]="2 filter run"
   [held_host_only]="2 filter run"
-  [held_after_reset]="2 filter run"
+  [held_after_reset]="2b filter run: a sequencer offer in the first cycle after a lane reset"
   [lane_band_late]="1 chip reset"
   [lane_en_blocked]="3 accesses during"
   [go_late]="2 back-to-back writes and reads"
