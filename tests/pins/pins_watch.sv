@@ -58,6 +58,17 @@ package pins_pkg;
   int faults_armed = 0;
   int fault_hits = 0;
 
+  // Test-mode bypass: the bench sets the expected values and triggers a sample, and each
+  // bypass and test clock mux compares its output
+  logic test_rst_n = 1'b1;
+  logic test_clk = 1'b0;
+  event test_sample;
+  int   test_bypasses = 0;
+  int   test_clock_muxes = 0;
+  int   test_samples = 0;
+  int   test_mismatches = 0;
+  string test_first = "";
+
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
       if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
@@ -337,6 +348,42 @@ module pins_cell_fault #(
 
 endmodule
 
+// Compare a mux cell's output in test mode: a reset synchronizer's bypass must pass rst_n, and
+// a test clock mux clk_core. Other mux cells are not watched.
+module pins_test_watch (
+  input wire x
+);
+
+  int kind = 0;
+  string expected_name = "";
+
+  initial begin
+    if (pins_pkg::contains($sformatf("%m"), "u_bypass")) begin
+      kind = 1;
+      expected_name = "rst_n";
+      pins_pkg::test_bypasses++;
+    end else if (pins_pkg::contains($sformatf("%m"), "u_clkmux_")) begin
+      kind = 2;
+      expected_name = "clk_core";
+      pins_pkg::test_clock_muxes++;
+    end
+  end
+
+  always @(pins_pkg::test_sample) begin
+    if (kind != 0) begin
+      pins_pkg::test_samples++;
+      if (x !== (kind == 1 ? pins_pkg::test_rst_n : pins_pkg::test_clk)) begin
+        pins_pkg::test_mismatches++;
+        if (pins_pkg::test_first == "") begin
+          pins_pkg::test_first = $sformatf("%m gives %b, expected %s %b", x, expected_name,
+                                           kind == 1 ? pins_pkg::test_rst_n : pins_pkg::test_clk);
+        end
+      end
+    end
+  end
+
+endmodule
+
 // Attach the watchers to the kit cells, whose instance names are the same in the RTL and in a flat netlist
 bind RM_IHPSG13_1P_256x32_c2_bm_bist pins_macro_watch #(
   .TWO_PORT (1'b0)
@@ -367,6 +414,10 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist pins_macro_watch #(
 bind sg13g2_mux2_2 pins_reset_watch u_pins_reset (
   .rst_sync_n (X),
   .chip_rst_n (A1)
+);
+
+bind sg13g2_mux2_2 pins_test_watch u_pins_test (
+  .x (X)
 );
 
 bind SRAM_1P_behavioral_bm_bist pins_cell_fault #(

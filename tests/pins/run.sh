@@ -230,7 +230,7 @@ for args in "${runs[@]}"; do
       bist_clock="MBIST register: 0x008 read 00000100, expected 00000104"
       ;;
     "+test=test_bypass")
-      bypass="^ERROR .*test mode, at once after rst_n changed to 1: resets core smp spi lane dump xfer_smp xfer_core filt 00000000"
+      bypass="^ERROR .*test mode, at once after rst_n changed to 1: .* muxes differ, first .*u_bypass.* gives 0, expected rst_n 1"
       ;;
   esac
   expect quiesce "$args" "$quiesce"

@@ -345,17 +345,18 @@ module vtl_chip_pins_tb;
   endtask
 
   // Test mode: every reset synchronizer is bypassed and both test clock muxes pass clk_core
-  // The chip reset then reaches every register past the synchronizers, so each reset of the core
-  // must follow rst_n at once, high and low, and the sample and SPI clocks must be clk_core.
+  // The chip reset then reaches every register past the synchronizers, so each bypass must follow
+  // rst_n at once, high and low, and the test clock muxes must pass clk_core. Watchers bound to
+  // the mux cells compare them, since the bench may not reach inside the design by name.
   task automatic check_bypass(input string when);
-    logic [7:0] resets;
-    resets = {dut.u_core.rst_core_n, dut.u_core.rst_smp_n, dut.u_core.rst_spi_n, dut.u_core.rst_lane_n,
-              dut.u_core.rst_dump_n, dut.u_core.rst_xfer_smp_n, dut.u_core.rst_xfer_core_n, dut.u_core.rst_filt_n};
-    check(resets === {8{rst_n}}, $sformatf("test mode, %s: resets core smp spi lane dump xfer_smp xfer_core filt %b with rst_n %b",
-                                           when, resets, rst_n));
-    check(dut.u_core.clk_smp === clk_core && dut.u_core.clk_spi === clk_core,
-          $sformatf("test mode, %s: clk_smp %b and clk_spi %b with clk_core %b", when, dut.u_core.clk_smp,
-                    dut.u_core.clk_spi, clk_core));
+    int mismatches_before;
+    mismatches_before = pins_pkg::test_mismatches;
+    pins_pkg::test_rst_n = rst_n;
+    pins_pkg::test_clk = clk_core;
+    -> pins_pkg::test_sample;
+    #(0.001);
+    check(pins_pkg::test_mismatches == mismatches_before, $sformatf("test mode, %s: %0d muxes differ, first %s", when,
+                                                         pins_pkg::test_mismatches - mismatches_before, pins_pkg::test_first));
   endtask
 
   task automatic run_test_bypass();
@@ -364,7 +365,10 @@ module vtl_chip_pins_tb;
     test_mode = 1'b1;
     scan_en = 1'b1;
     core_cycles(4);
-    for (int step = 0; step < 8; step++) begin
+    check(pins_pkg::test_bypasses >= 9 && pins_pkg::test_clock_muxes == 2,
+          $sformatf("test mode: %0d reset bypasses and %0d test clock muxes found, expected at least 9 and 2",
+                    pins_pkg::test_bypasses, pins_pkg::test_clock_muxes));
+    for (int change = 0; change < 8; change++) begin
       // Change rst_n a third of a period after an edge, away from the clock
       @(posedge clk_core);
       #(core_period / 3.0);
@@ -381,7 +385,8 @@ module vtl_chip_pins_tb;
       #(0.01);
       check_bypass("three edges later");
     end
-    $display("PINS test mode: every reset followed rst_n through %0d changes, and both clocks followed clk_core", 8);
+    $display("PINS test mode: %0d reset bypasses and %0d test clock muxes compared %0d times, %0d differences",
+             pins_pkg::test_bypasses, pins_pkg::test_clock_muxes, pins_pkg::test_samples, pins_pkg::test_mismatches);
     test_mode = 1'b0;
     scan_en = 1'b0;
   endtask
