@@ -116,16 +116,17 @@ module fourstate_tb;
     end
   end
 
-  // Stop at the first unknown output once the chip reset has been asserted, for the BIST pins
-  // once the core domain has asserted it. MISO is judged while spi_cs_n holds the frame logic
+  // Stop at the first unknown output once the chip reset has been asserted, for the core domain's
+  // outputs once that domain has asserted it. MISO is judged while spi_cs_n holds the frame logic
   // cleared, and scan_out while rst_n is low, because otherwise they carry data that may be a
   // copy of a memory word never written: MISO the word read, and scan_out the register at the
-  // end of each stitched chain. The bench judges the words that it reads.
+  // end of each stitched chain, which lies in the core domain on some chains. The bench judges
+  // the words that it reads.
   always @(negedge bench.clk_core) begin
     if (reset_seen && (\$isunknown({bench.pps, bench.epoch_irq})
                        || (core_reset_seen && \$isunknown({bench.mbist_done, bench.mbist_fail}))
                        || (bench.spi_cs_n === 1'b1 && \$isunknown(bench.spi_miso))
-                       || (bench.rst_n === 1'b0 && \$isunknown(bench.scan_out)))) begin
+                       || (core_reset_seen && bench.rst_n === 1'b0 && \$isunknown(bench.scan_out)))) begin
       \$display("UNKNOWN %0d ns: spi_miso %b (spi_cs_n %b) pps %b epoch_irq %b mbist_done %b mbist_fail %b scan_out %b (rst_n %b)",
                \$time, bench.spi_miso, bench.spi_cs_n, bench.pps, bench.epoch_irq, bench.mbist_done,
                bench.mbist_fail, bench.scan_out, bench.rst_n);
