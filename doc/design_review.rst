@@ -272,8 +272,9 @@ layout runs and the other documents.
   ninth word per lane does not fit a half at twelve lanes.
 * A filter reset request that arrived while a lane reset was held asserted the filter reset
   without first quiescing the sequencer's memories. It was found by reasoning. The reset
-  controller now returns to its quiesce state for a request that joins during the hold, its
-  assertions fail a run that breaks the order, and the testbench's resets run drives the case.
+  controller now takes every clear through a quiesce of its own, also one whose request joins
+  while another is held, its assertions fail a run that breaks the order, and the testbench's
+  resets run drives the case.
 * After power-up the dump buffer holds random words, and before a lane's first dump a stale word
   whose tag carried the current filter epoch would have been taken as that lane's record. The
   same held for a record written before a lane reset or a BIST run, and for one 65,536 epochs
@@ -395,9 +396,12 @@ These points were found while revision C's clock gates were added and tested.
   release 2.0* gives: the routed ECO had timed vias at the platform RC script's 2 ohm a cut,
   where the technology LEF that sign-off and the checklist extract with gives 20, and now takes
   the LEF's value; the late gates get taps of their own higher in the tree, and the tree stage
-  balances on global routes. The layout at the head of the repository still misses both
-  targets, narrowly: 150.5 ps of skew and 1.530 ns of insertion delay. Its latest registers are
-  in the filter datapath's branch, behind five buffer levels after its gate.
+  balances on global routes. That layout still missed both targets, narrowly, with 150.5 ps of
+  skew and 1.530 ns of insertion delay, its latest registers in the filter datapath's branch.
+  The layout at the head of the repository, built again after the reset mends with the same
+  tree stage, misses them with 281 ps and 1.618 ns (run record *Reset and transfer mends after
+  release 2.0*). Its latest registers are in the same branch, six buffer levels behind the
+  branch's gate.
 * No host write can be decoded in the first core cycle after the chip reset ends, because the
   SPI request's synchronizer is reset with the bridge. The host access test makes each gated
   register's first write at the earliest decode, in the third core cycle, and for the rate
@@ -407,12 +411,13 @@ These points were found while revision C's clock gates were added and tested.
   mutant differs only in MBIST[9] read during a run, and only after a run whose signature
   register failed its own check. That needs a faulty compactor, which the chip testbench has
   no way to make. This rests on reading the RTL, not on a proof.
-* Mutant 29, the core end of the transfer reset left out of ``core_released``, survives as in
-  release 1.0. It would need the core end released after the sample end is seen released.
-  Both clears fall on one core edge and the core end is released two core edges later,
-  together with the filter reset when that is selected. The sample end's release passes two
-  sample-clock flops and a two-flop core synchronizer, so it is seen no earlier, and the
-  255-cycle time-out comes far later. This too rests on reading the RTL.
+* In release 2.0's draw, mutant 29, the core end of the transfer reset left out of
+  ``core_released``, survived as in release 1.0. It would have needed the core end released
+  after the sample end was seen released. Both clears fell on one core edge and the core end was
+  released two core edges later, while the sample end's release passed two sample-clock flops
+  and a two-flop core synchronizer, so it was seen no earlier, and the 255-cycle time-out came
+  far later. This too rested on reading the RTL. The reset controller that followed the release
+  has no such term.
 
 After release 2.0
 -----------------
@@ -435,7 +440,7 @@ into the layout at the head of the repository (run record *Reset and transfer me
   has its own sequence and is held by its own requests only, the crossings stay in reset while
   any reset holds them, and the dump writer's records wait only for the lane and dump buffer
   clears. The host reset test ends each reset while the other or a BIST run is held, and each
-  ends 20 to 22 sample clocks after its own bit is written 0.
+  ends 19.8 to 21.6 sample clocks after its own bit is written 0.
 * The rate transfer answered the sequencer only while no host reset quiesced it, so a lane reset
   during a filter cycle held the cycle in its rate transfers for the whole reset, and a cycle took
   219,677 core cycles in one case. An offer made during a reset is now taken and dropped, and the
@@ -453,6 +458,29 @@ into the layout at the head of the repository (run record *Reset and transfer me
   next chain element was never timed, and the mission constraints held it at 0 or 1, which left
   its path into the BIST controller untimed. No constant is set on it now. The checklist reports
   the setup and hold slack of both paths in every mode and corner.
+
+The tests moved with the mends, and the mutants were drawn again from the mended RTL:
+
+* With the sequencer's offers dropped during a reset, no transfer went through the rate
+  transfer's held data in the first cycle after a reset any more, so the host access test's
+  copy whose held-data gate misses that cycle passed its self-test. The test now holds the sample
+  clock, so that a lane reset ends on its time-outs in a known cycle, and aims that cycle at a
+  sequencer offer (case 2b); the copy fails there.
+* One survivor of the new draw held ``rst_n`` off the SPI reset synchronizer's test bypass, which
+  only test mode shows. The macro pin bench's run test_bypass compares every bypass with ``rst_n``
+  and both test clock muxes with ``clk_core`` in test mode, and catches it.
+* Mutant 6, the reset controller's ``continuing`` term stuck at 1, keeps the quiesce one core
+  cycle longer after a reset's last release. A transfer after the reset then starts one cycle
+  later, and a lane applies its rates or control at its next code epoch anyway, so no port shows
+  the cycle unless it meets a code epoch. This rests on reading the RTL.
+* Mutant 16, bit 9 of the integer converter's normalized value stuck at 0, changes only integers
+  of 2^22 or more in magnitude. The firmware converts only the dump's integrator words, and a
+  mixed sample is at most 9 in magnitude, so an integrator stays under 2^19 over a code epoch of
+  at most 37,334 samples and no input at the ports reaches the bit. This too rests on reading the
+  RTL and the firmware.
+* Control mutant 105 ends a clear's sequence as soon as the clear falls, not once its release is
+  seen, which ends STATUS[0] or STATUS[1] two or three sample clocks early. No bench times the
+  STATUS bits against the sample-side release that closely.
 
 From a random start state with ``rst_n`` falling before the first core clock edge, the reset
 controller's two assertions can fire before the core domain has asserted its reset, because their

@@ -600,9 +600,12 @@ beside a tree buffer higher up whose output comes early enough, sized for the
 gate's registers. Taps beside a buffer on the trunk hang on a second root
 buffer on the clock pad, so that their loads do not slow the trunk. The tree
 stage balances on global routes, and copies the heavy buffers above the latest
-registers. The layout at the head of the repository misses the skew target by
-0.5 ps and the insertion delay target by 30 ps, in the filter datapath's
-branch; the run record *Core clock tree after release 2.0* gives the trials.
+registers. With those changes the layout of the run record *Core clock tree
+after release 2.0* missed the skew target by 0.5 ps and the insertion delay
+target by 30 ps. The layout at the head of the repository, built again after
+the reset mends with the same tree stage, misses them by far more, with 281 ps
+and 1.618 ns: its latest registers are in the filter datapath's branch, six
+buffer levels behind the branch's clock gate, whose own cell takes 0.31 ns.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,38 @@
 Releases
 ========
 
+Errata of releases 1.0 to 2.0
+-----------------------------
+
+Every release so far has the five defects below. The head of the repository mends them and is
+built and signed off again (run record *Reset and transfer mends after release 2.0*), but it is
+not a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - What the host sees
+     - What to do on a released chip
+   * - A restart request makes the next filter cycle write the published measurement half
+     - a set of measurement words read between two equal MEAS_PUB reads can mix two epochs
+     - restart the filter with a filter reset instead of word 255
+   * - A lane reset is held as long as a filter reset or a BIST run, and a filter reset as long
+       as a lane reset
+     - STATUS[0] or STATUS[1] stays high until both bits are 0, and memory window accesses
+       are lost meanwhile
+     - end both host resets together, and do not start a BIST run during a lane reset
+   * - The rate transfer does not answer the sequencer during a host reset
+     - a lane reset during a filter cycle stretches the cycle by the reset's length
+     - make lane resets between filter cycles, or with FILT_RUN clear
+   * - The chip reset clears the registers behind the SRAM pins each at its own time
+     - a chip reset asserted near a core clock edge can corrupt one host-written word of
+       ``u_mem_chan`` or ``u_mem_filt``
+     - write the lane and filter words again after a chip reset
+   * - The BIST start synchronizer's output is held constant in the constraints
+     - nothing at the ports; its scan link and start path were not timed in those releases
+     - none
+
 Release 2.0
 -----------
 
@@ -67,8 +99,9 @@ same build ended in SIGNOFF FAIL with 29 groups passing and two failing.
      - 242 ps and 1.634 ns, against 150 ps and 1.5 ns
      - The tree builder hangs the small gated branches of the BIST engines and host registers
        too deep; the run record gives the trials and the design review the finding. After the
-       release, the head of the repository reaches 150.5 ps and 1.530 ns with taps for the late
-       gates (run record *Core clock tree after release 2.0*); that layout is not released.
+       release, a layout with taps for the late gates reached 150.5 ps and 1.530 ns (run record
+       *Core clock tree after release 2.0*). The head of the repository, built again after the
+       errata's mends, has 281 ps and 1.618 ns. Neither layout is released.
    * - Testbench time
      - 41.5 s in the release run, against 40 s
      - The ten runs of the locked testbench took 1.5 s more than in release 1.1's run.

@@ -176,8 +176,17 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 337
      - 0 router markers; DRC 0
      - 1,166,920
+   * - Reset and transfer mends after release 2.0 (19)
+     - synthesis to GDS, views, antenna decks, whole sign-off
+     - +0.450
+     - 0
+     - +0.088
+     - 110
+     - 0 router markers; DRC 0
+     - 1,181,090
 
-``vtl_chip_head.png`` is the final layout at the head of the repository, after release 2.0 (18).
+``vtl_chip_head.png`` is the final layout at the head of the repository, after the reset and
+transfer mends (19).
 
 ``vtl_chip_final.png`` is release 2.0's final layout, drawn by ``make picture
 PICTURE_STAGE=9_eco``, which the ECO stage of ``make gds`` runs.
