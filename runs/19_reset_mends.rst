@@ -262,8 +262,8 @@ The kit's antenna deck and its strict copy found no marker on the final GDS, in 
 CI, ``.ci/run`` in a fresh clone of 625b4fb with an empty HOME, passed 32 of 32 checks in 30.4
 minutes beside the sign-off. The clone of the commit before it, 312366e, had failed two: the
 host access test's self-test (above) and the mutant check of the first test_bypass. A fresh
-clone of 0f12857, which adds the four-state runs' fix, passed 32 of 32 in 34.7 minutes with the
-antenna decks beside it. The later commits change documents only.
+clone of 0f12857, which adds the four-state runs' fix, passed 32 of 32 in 34.7 minutes, with the
+antenna decks beside it for its first ten minutes. The later commits change documents only.
 
 Mutants
 -------
