@@ -295,7 +295,7 @@ global-route estimate of the latest register (kept stage: 1.569 ns), found nothi
    * - Trial
      - Latest register, global routes
      - Outcome
-   * - gate copies allowed (``-clone_clock_gates``)
+   * - clock gate copies allowed in the tree builder
      - 1.569 ns
      - no effect: the option does nothing while the mux copies are barred
    * - gate copies allowed, the test clock muxes kept by ``set_dont_touch`` instead
@@ -308,7 +308,7 @@ global-route estimate of the latest register (kept stage: 1.569 ns), found nothi
      - 2.805 ns
      - far later, and setup failed by 0.62 ns
 
-Each trial took about 6.5 minutes on four threads. The issue of the clock tree stays open.
+Each trial took about 6.5 minutes on four threads. The clock tree stays an open item.
 
 What went wrong in the runs
 ---------------------------
