@@ -88,6 +88,79 @@ puts "cts: $gates_moved clock gates moved to the centre of their sinks"
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters -no_timing \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8} -no_gate_clones
 
+# Fold the surplus levels at the top of each core clock gate's tree
+# The builder joins a gate's branch buffers level by level, and how many levels it takes follows
+# the placement rather than the fanout limit. Under the filter datapath's gate, with 3,136
+# registers spread alike, one placement got four levels of branches over the leaves and the next
+# five, with buffers of one or two loads at the top, and the builder then padded every other
+# branch of clk_core to the deeper one. A level is folded into the buffer above it, its loads
+# moved up, while every load below that buffer is a buffer and their loads fit within the limit
+# of 8. The gate keeps its one buffer, since the gate cell is too weak to drive a branch net.
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc fold_levels {buffer} {
+    set net [[$buffer findITerm X] getNet]
+    set folded 0
+    while 1 {
+        set children [input_loads $net]
+        set grandchildren {}
+        foreach iterm $children {
+            if {![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+                return $folded
+            }
+            lappend grandchildren {*}[input_loads [[[$iterm getInst] findITerm X] getNet]]
+        }
+        if {[llength $grandchildren] > 8} {
+            return $folded
+        }
+        foreach iterm $children {
+            set child [$iterm getInst]
+            set child_net [[$child findITerm X] getNet]
+            foreach load [input_loads $child_net] {
+                $load disconnect
+                $load connect $net
+            }
+            odb::dbInst_destroy $child
+            odb::dbNet_destroy $child_net
+            incr folded
+        }
+    }
+}
+set core_gates {}
+set pending [list $core_root]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [input_loads $net] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sg13g2_buf* $master]} {
+            lappend pending [[[$iterm getInst] findITerm X] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            lappend core_gates [$iterm getInst]
+        }
+    }
+}
+set folds 0
+foreach gate $core_gates {
+    set loads [input_loads [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    set count [fold_levels $first]
+    if {$count} {
+        puts "cts: [$gate getName]: $count buffers folded into [$first getName]"
+        incr folds $count
+    }
+}
+puts "cts: $folds buffers folded under [llength $core_gates] clk_core gates"
+
 # Fold the repeater at the centre of the core tree into the root buffer
 # The builder puts its root buffer at the core edge below the clk_core pad, and repeats the
 # 1 mm trunk to the sinks' centre with a second buffer that drives only the first branches and
