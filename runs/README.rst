@@ -184,9 +184,16 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 110
      - 0 router markers; DRC 0
      - 1,181,090
+   * - Core clock tree levels after the reset mends (20)
+     - clock trees to GDS, views, antenna decks, whole sign-off
+     - +0.621
+     - 0
+     - +0.086
+     - 118
+     - 0 router markers; DRC 0
+     - 1,176,950
 
-``vtl_chip_head.png`` is the final layout at the head of the repository, after the reset and
-transfer mends (19).
+``vtl_chip_head.png`` is the final layout at the head of the repository (20).
 
 ``vtl_chip_final.png`` is release 2.0's final layout, drawn by ``make picture
 PICTURE_STAGE=9_eco``, which the ECO stage of ``make gds`` runs.
