@@ -384,24 +384,21 @@ These points were found while revision C's clock gates were added and tested.
   the write's, so no port shows the late load. A gate left open one cycle too long loads the
   same write data again and changes no value. The test checks values, not the gate, and has no
   bad copy for either case.
-* The core clock tree misses the clock plan's skew and insertion targets in release 2.0,
-  with 242 ps and 1.634 ns at the slow corner against 150 ps and 1.5 ns. The tree builder hangs
-  a clock gate on the tree as if it were a register. It balances the filter datapath's large
-  gated branch, but hangs the small gates of the BIST engines and host registers two or three
-  trunk levels down, and behind each of them the weak gate cell and a root buffer put the
-  registers 50 to 140 ps after the median one. The routed ECO resizes only buffers above a
-  gate's registers, and its own extraction reads these paths up to 150 ps earlier than the
-  checklist's. The trials and their figures are in the run record *Release 2.0 sign-off
-  (revision C)*. After the release both were built, as the run record *Core clock tree after
-  release 2.0* gives: the routed ECO had timed vias at the platform RC script's 2 ohm a cut,
-  where the technology LEF that sign-off and the checklist extract with gives 20, and now takes
-  the LEF's value; the late gates get taps of their own higher in the tree, and the tree stage
-  balances on global routes. That layout still missed both targets, narrowly, with 150.5 ps of
-  skew and 1.530 ns of insertion delay, its latest registers in the filter datapath's branch.
-  The layout at the head of the repository, built again after the reset mends with the same
-  tree stage, misses them with 281 ps and 1.618 ns (run record *Reset and transfer mends after
-  release 2.0*). Its latest registers are in the same branch, six buffer levels behind the
-  branch's gate.
+* The core clock tree misses the clock plan's skew and insertion targets, with 203 ps and
+  1.580 ns at the slow corner on the layout at the head of the repository against 150 ps and
+  1.5 ns (release 2.0: 242 ps and 1.634 ns). The tree builder hangs a clock gate on the tree as
+  if it were a register, and hangs the small gates of the BIST engines and host registers two
+  or three trunk levels down, where the weak gate cell and a root buffer put their registers
+  50 to 140 ps after the median one. It also chooses the number of branch levels under a gate
+  from the placement: under the filter datapath's gate it built one level more on the
+  placement after the reset mends than on the one before, with registers spread alike, and
+  padded every other branch to match. The tree stage gives the late gates taps higher in the
+  tree, folds such surplus levels and balances on global routes, and the routed ECO times vias
+  at the technology LEF's resistance. The latest registers are in the filter datapath's branch,
+  five buffer levels behind its gate. Trials that copied that gate for parts of its registers
+  brought the branch to four levels and came within 3 ps of the insertion target, but they
+  needed the builder to build the tree above the gates again, and that tree moved with the
+  placement (run record *Core clock tree levels after the reset mends*).
 * No host write can be decoded in the first core cycle after the chip reset ends, because the
   SPI request's synchronizer is reset with the bridge. The host access test makes each gated
   register's first write at the earliest decode, in the third core cycle, and for the rate

@@ -178,20 +178,22 @@ still resets the lanes, and they leave the reset through their synchronizer once
 
 Port delays count from each clock's edge at its pad, so the insertion delay of
 the clock tree is inside the chip's budget. The table gives the trees as the
-checklist measured them on the final layout, for reference.
+checklist measured them on the final layout at the head of the repository, for
+reference.
 
 ========================== ============= ============= =============
 Clock tree insertion       Slow          Typical       Fast
 ========================== ============= ============= =============
-``clk_core``               1.634 ns      1.153 ns      0.865 ns
-``clk_smp``                1.914 ns      1.254 ns      0.859 ns
-``clk_spi``                0.926 ns      0.607 ns      0.421 ns
-``clk_scan`` (``shift``)   3.116 ns      2.067 ns      1.450 ns
+``clk_core``               1.580 ns      1.098 ns      0.829 ns
+``clk_smp``                2.028 ns      1.312 ns      0.890 ns
+``clk_spi``                0.959 ns      0.625 ns      0.430 ns
+``clk_scan`` (``shift``)   2.986 ns      1.985 ns      1.399 ns
 ========================== ============= ============= =============
 
-These are release 2.0's figures. Its ``clk_core`` tree misses the plan's targets
-of 150 ps of skew and 1.5 ns of insertion delay at the slow corner (242 ps and
-1.634 ns); release 1.1's met them with 128 ps and 1.476 ns.
+The ``clk_core`` tree misses the plan's targets of 150 ps of skew and 1.5 ns of
+insertion delay at the slow corner, with 203 ps and 1.580 ns (run record *Core
+clock tree levels after the reset mends*). Release 2.0 had 242 ps and 1.634 ns,
+and release 1.1 met the targets with 128 ps and 1.476 ns.
 
 Reset sequence
 --------------
@@ -726,8 +728,9 @@ what the sign-off checks.
    * - ``clk_core`` skew and insertion delay at the slow corner (own check)
      - 242 ps and 1.634 ns in revision C against the plan's 150 ps and 1.5 ns.
        The tree builder hangs the small gated branches of the BIST engines and
-       host registers too deep
-     - Release 2.0 sign-off
+       host registers too deep. The layout at the head of the repository has
+       203 ps and 1.580 ns
+     - Release 2.0 sign-off; head: Core clock tree levels after the reset mends
    * - Routing layer check
      - fails on the 30 signal pads' bond pads. The check counts ports as well
        as wires, as its documentation states, and the chip's ports are its

@@ -589,23 +589,21 @@ a start request that the synchronized rise of ``mbist_en`` sets on the free
 clock, and close on the second edge after the controller is back in IDLE.
 
 Each gate is placed at the centre of its registers before the trees are built,
-and the tree behind it is built from the gate. The tree builder hangs a gate
-on the tree as if it were a register. It balances the filter datapath's large
-gated branch, but the branches of the BIST engines and host registers, with
-the gate cell's own 0.26 to 0.30 ns and a root buffer behind it, reached their
-registers 50 to 140 ps after the median register, and in release 2.0 the skew
-and insertion targets above are missed (242 ps and 1.634 ns at the slow
-corner). After release 2.0, each late gate gets a tap: a buffer of its own
-beside a tree buffer higher up whose output comes early enough, sized for the
-gate's registers. Taps beside a buffer on the trunk hang on a second root
-buffer on the clock pad, so that their loads do not slow the trunk. The tree
-stage balances on global routes, and copies the heavy buffers above the latest
-registers. With those changes the layout of the run record *Core clock tree
-after release 2.0* missed the skew target by 0.5 ps and the insertion delay
-target by 30 ps. The layout at the head of the repository, built again after
-the reset mends with the same tree stage, misses them by far more, with 281 ps
-and 1.618 ns: its latest registers are in the filter datapath's branch, six
-buffer levels behind the branch's clock gate, whose own cell takes 0.31 ns.
+and the tree behind it is built from the gate. The tree builder chooses the
+number of branch levels under a gate from the placement, so the tree stage
+folds a level into the buffer above it wherever the loads below fit within the
+fanout limit of 8. The builder also hangs a gate on the tree as if it were a
+register, and the branches of the BIST engines and host registers, with the
+gate cell's own 0.26 to 0.30 ns and a root buffer behind it, would reach their
+registers 50 to 140 ps after the median register. Each late gate therefore gets
+a tap: a buffer of its own beside a tree buffer higher up whose output comes
+early enough, sized for the gate's registers. Taps beside a buffer on the trunk
+hang on a second root buffer on the clock pad, so that their loads do not slow
+the trunk. The tree stage balances on global routes, and copies the heavy
+buffers above the latest registers. The layout at the head of the repository
+misses both targets, with 203 ps and 1.580 ns at the slow corner. Its latest
+registers are in the filter datapath's branch, five buffer levels behind the
+branch's clock gate, and its earliest behind the host bridge's taps.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
