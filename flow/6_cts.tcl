@@ -47,55 +47,19 @@ foreach iterm $test_inputs {
 }
 puts "cts: [llength $test_inputs] clock mux test inputs set aside"
 
-# Move each clock gate to the centre of its sinks
-# The tree behind a gate is built from the gate, so a gate at the centre of its registers keeps
-# that tree short and balanced against the ungated leaves, and all of its buffers stop with it.
-set gates_moved 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "cts: clock gate [$inst getName] drives no sinks"
-    }
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {round($sum_x / $count - $width / 2)}] [expr {round($sum_y / $count - $height / 2)}]
-    incr gates_moved
-}
-detailed_placement
-check_placement
-puts "cts: $gates_moved clock gates moved to the centre of their sinks"
-
-# Build the trees
-# The library's fanout limit of 8 holds on clocks too, so leaf clusters take 8 sinks at most.
-# Only the two strongest buffers, a slew aim of 0.2 ns and a tree built without regard to the
-# data paths keep clk_core to about nine levels. With the default aim of about 0.09 ns the tree
-# took up to thirteen, and its insertion delay ran further past the 1.5 ns of the clock plan.
-# The test clock muxes must not be copied: a copy made while their test inputs are set aside
-# keeps a floating test input, which the equivalence and structure checks refuse.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters -no_timing \
-    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8} -no_gate_clones
-
-# Fold the surplus levels at the top of each core clock gate's tree
-# The builder joins a gate's branch buffers level by level, and how many levels it takes follows
-# the placement rather than the fanout limit. Under the filter datapath's gate, with 3,136
-# registers spread alike, one placement got four levels of branches over the leaves and the next
-# five, with buffers of one or two loads at the top, and the builder then padded every other
-# branch of clk_core to the deeper one. A level is folded into the buffer above it, its loads
-# moved up, while every load below that buffer is a buffer and their loads fit within the limit
-# of 8. The gate keeps its one buffer, since the gate cell is too weak to drive a branch net.
+# The core clock tree
+# The tree builder chooses the branch levels of a tree from the placement, and pads every other
+# branch to the deepest one: under the filter datapath's gate, with 3,136 registers, one
+# placement got one level more than the next, and with it every branch of clk_core. The stage
+# therefore builds the top of clk_core itself and leaves the builder only the subtrees below
+# it, each from one driver to at most a few hundred registers in one part of the die:
+# - the datapath gate is copied, one copy for each of eight parts of its registers;
+# - the ungated sinks are split into parts of at most 96, each with a driver of its own;
+# - the builder builds the subtree below each gate and each ungated driver;
+# - root buffers at the clock pad drive the gates and the ungated drivers directly;
+# - a tap buffer before each branch that comes early delays it to the latest branches.
+# A datapath register is behind a root buffer, its gate and three buffer levels, whatever the
+# placement. The run record "Core clock tree built from the pad" gives the trials.
 proc input_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -105,6 +69,157 @@ proc input_loads {net} {
     }
     return $loads
 }
+proc is_buffer {inst} {
+    return [string match sg13g2_buf* [[$inst getMaster] getName]]
+}
+proc is_gate {inst} {
+    return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
+# Split items {object x y} into groups of at most limit, halving along the wider side each time
+proc bisect {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set items [lsort -integer -index $axis $items]
+    set groups [expr {([llength $items] + $limit - 1) / $limit}]
+    set cut [expr {(($groups + 1) / 2) * [llength $items] / $groups}]
+    return [concat [bisect [lrange $items 0 [expr {$cut - 1}]] $limit] [bisect [lrange $items $cut end] $limit]]
+}
+proc centre {items} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+proc pin_items {iterms} {
+    return [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+}
+proc new_clock_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The loads of clk_core before the tree: the gates and the ungated sinks
+set core_gates {}
+set ungated {}
+foreach iterm [input_loads $core_root] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+        lappend core_gates $inst
+    } elseif {[is_buffer $inst]} {
+        error "cts: buffer [$inst getName] on [$core_root getName] before the tree"
+    } else {
+        lappend ungated $iterm
+    }
+}
+
+# Copy the filter datapath's gate, the one with the most registers, for each eighth of them
+# With three buffer levels below a gate, a fanout of 8 serves 512 registers.
+set datapath ""
+set most 0
+foreach gate $core_gates {
+    set count [llength [input_loads [[$gate findITerm GCLK] getNet]]]
+    if {$count > $most} {
+        set most $count
+        set datapath $gate
+    }
+}
+set gate_copies 8
+set gate_net [[$datapath findITerm GCLK] getNet]
+set index 0
+foreach group [bisect [pin_items [input_loads $gate_net]] [expr {($most + $gate_copies - 1) / $gate_copies}]] {
+    if {$index > 0} {
+        set copy [odb::dbInst_create $block [$datapath getMaster] "[$datapath getName]_copy$index"]
+        foreach pin [$datapath getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+            }
+        }
+        set net [odb::dbNet_create $block "[$gate_net getName]_copy$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $net
+        }
+        $copy setPlacementStatus PLACED
+        lappend core_gates $copy
+    }
+    incr index
+}
+puts "cts: [$datapath getName] copied [expr {$index - 1}] times"
+
+# Move each clock gate to the centre of its sinks, so that the builder starts each subtree there
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+        continue
+    }
+    set loads [input_loads [[$inst findITerm GCLK] getNet]]
+    if {[llength $loads] == 0} {
+        error "cts: clock gate [$inst getName] drives no sinks"
+    }
+    lassign [centre [pin_items $loads]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved to the centre of their sinks"
+
+# Take the gates and the ungated sinks off clk_core, and give each part of the ungated sinks a
+# driver at its centre
+foreach gate $core_gates {
+    [$gate findITerm CLK] disconnect
+}
+set ungated_drivers {}
+foreach group [bisect [pin_items $ungated] 96] {
+    lassign [centre $group] x y
+    set driver [new_clock_buffer sg13g2_buf_16 clkbuf_core_ungated_[llength $ungated_drivers] $x $y]
+    foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect [[$driver findITerm X] getNet]
+    }
+    lappend ungated_drivers $driver
+}
+puts "cts: [llength $ungated] ungated sinks in [llength $ungated_drivers] parts"
+detailed_placement
+check_placement
+
+# Build the trees
+# The library's fanout limit of 8 holds on clocks too, so leaf clusters take 8 sinks at most.
+# Only the two strongest buffers and a slew aim of 0.2 ns keep the levels few. The test clock
+# muxes must not be copied: a copy made while their test inputs are set aside keeps a floating
+# test input, which the equivalence and structure checks refuse. The first run builds the other
+# clocks, which clk_core no longer reaches; the second builds the core subtrees, each on its own
+# net, and leaves the other trees as they are.
+set tree_options {-sink_clustering_size 8 -max_skew 0.1 -max_slew 0.2 -no_inverters -no_timing
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8} -no_gate_clones}
+clock_tree_synthesis {*}$tree_options
+set subtree_nets [lmap driver $ungated_drivers {[[$driver findITerm X] getNet] getName}]
+foreach gate $core_gates {
+    lappend subtree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis {*}$tree_options -clk_nets $subtree_nets
+
+# Fold the surplus levels at the top of each subtree
+# A level is folded into the buffer above it, its loads moved up, while every load below that
+# buffer is a buffer and their loads fit within the limit of 8. Each gate keeps its one buffer,
+# since the gate cell is too weak to drive a branch net.
 proc fold_levels {buffer} {
     set net [[$buffer findITerm X] getNet]
     set folded 0
@@ -112,7 +227,7 @@ proc fold_levels {buffer} {
         set children [input_loads $net]
         set grandchildren {}
         foreach iterm $children {
-            if {![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+            if {![is_buffer [$iterm getInst]]} {
                 return $folded
             }
             lappend grandchildren {*}[input_loads [[[$iterm getInst] findITerm X] getNet]]
@@ -133,74 +248,65 @@ proc fold_levels {buffer} {
         }
     }
 }
-set core_gates {}
-set pending [list $core_root]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [input_loads $net] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_buf* $master]} {
-            lappend pending [[[$iterm getInst] findITerm X] getNet]
-        } elseif {[string match sg13g2_*lgcp* $master]} {
-            lappend core_gates [$iterm getInst]
-        }
-    }
-}
 set folds 0
+set top_loads {}
+foreach driver $ungated_drivers {
+    incr folds [fold_levels $driver]
+    lappend top_loads [list [$driver findITerm A] $driver]
+}
 foreach gate $core_gates {
     set loads [input_loads [[$gate findITerm GCLK] getNet]]
-    if {[llength $loads] != 1 || ![string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        continue
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        error "cts: clock gate [$gate getName] drives no single buffer"
     }
     set first [[lindex $loads 0] getInst]
-    set count [fold_levels $first]
-    if {$count} {
-        puts "cts: [$gate getName]: $count buffers folded into [$first getName]"
-        incr folds $count
-    }
+    incr folds [fold_levels $first]
+    lappend top_loads [list [$gate findITerm CLK] $first]
 }
-puts "cts: $folds buffers folded under [llength $core_gates] clk_core gates"
+puts "cts: $folds surplus buffers folded in [llength $top_loads] subtrees"
 
-# Fold the repeater at the centre of the core tree into the root buffer
-# The builder puts its root buffer at the core edge below the clk_core pad, and repeats the
-# 1 mm trunk to the sinks' centre with a second buffer that drives only the first branches and
-# the filter datapath's clock gate. The root buffer drives that trunk, on Metal4 and Metal5,
-# and those few pins well within the slew aim, so the repeater only adds a stage to every sink.
-proc only_load {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+# Drive the subtrees from root buffers at the clock pad
+# The pad's core output is weak, about 1.1 kohm, so the root buffers sit under it. Each root
+# buffer takes up to eight subtrees that lie in one direction from the pad, so that its net runs
+# one way. Each gate and its first buffer, or each ungated driver, moves three quarters of the way
+# from the pad towards that first buffer. Nearer the pad, the first buffer's net runs long to
+# its part, whose far registers come late behind slow edges; at the part itself, the root
+# buffers' nets run long to the gates, whose edges then come slow.
+set pad_inst ""
+foreach iterm [$core_root getITerms] {
+    if {[[$iterm getInst] findITerm p2c] ne "NULL"} {
+        set pad_inst [$iterm getInst]
     }
-    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
-set root_pin [only_load $core_root]
-if {$root_pin eq "" || ![string match sg13g2_buf* [[[$root_pin getInst] getMaster] getName]]} {
-    error "cts: $clock_pad drives no single root buffer"
-}
-set root_buffer [$root_pin getInst]
-set trunk [[$root_buffer findITerm X] getNet]
-set repeater_pin [only_load $trunk]
-if {$repeater_pin ne "" && [string match sg13g2_buf* [[[$repeater_pin getInst] getMaster] getName]]} {
-    set repeater [$repeater_pin getInst]
-    set branch [[$repeater findITerm X] getNet]
-    set moved {}
-    foreach iterm [$branch getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend moved $iterm
-        }
+set pad_box [$pad_inst getBBox]
+set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMax] - 4 * round($row_height * $dbu)}]
+set subtree_items {}
+foreach load $top_loads {
+    lassign $load input first
+    lassign [$input getAvgXY] found x y
+    lappend subtree_items [list $input $x $y [expr {atan2($root_y - $y, $x - $root_x)}]]
+    lassign [$first getLocation] x y
+    set x [expr {round($root_x + 0.75 * ($x - $root_x))}]
+    set y [expr {round($root_y + 0.75 * ($y - $root_y))}]
+    $first setLocation $x $y
+    if {[is_gate [$input getInst]]} {
+        [$input getInst] setLocation $x [expr {$y + 2 * round($row_height * $dbu)}]
     }
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $trunk
-    }
-    puts "cts: repeater [$repeater getName] folded into [$root_buffer getName], [llength $moved] pins moved to [$trunk getName]"
-    odb::dbInst_destroy $repeater
-    odb::dbNet_destroy $branch
-} else {
-    puts "cts: no repeater behind [$root_buffer getName]"
 }
+set subtree_items [lsort -real -index 3 $subtree_items]
+set roots [expr {([llength $subtree_items] + 7) / 8}]
+set per_root [expr {([llength $subtree_items] + $roots - 1) / $roots}]
+for {set index 0} {$index < $roots} {incr index} {
+    set root [new_clock_buffer sg13g2_buf_16 clkbuf_core_root_$index $root_x $root_y]
+    [$root findITerm A] connect $core_root
+    foreach item [lrange $subtree_items [expr {$index * $per_root}] [expr {($index + 1) * $per_root - 1}]] {
+        [lindex $item 0] connect [[$root findITerm X] getNet]
+    }
+}
+puts "cts: $roots root buffers at the $clock_pad pad drive [llength $top_loads] subtrees"
+detailed_placement
+check_placement
 
 # Hang each mux test input on the nearest core tree net with room and no inversion
 set tree_nets {}
@@ -336,19 +442,11 @@ set_mode func
 estimate_parasitics -placement
 report_clock_latency -scenes func_slow -digits 3
 
-# Feed the late clock gates from taps, and balance the core tree on global routes
-# The builder hangs a gate on the tree as if it were a register, so the registers of the small
-# gated branches (the BIST engines and the host registers) came up to 140 ps after the median
-# one, behind the gate cell, a root buffer and two levels of branches. Each gate whose registers
-# come late gets a tap: a new buffer beside the tree buffer whose output comes early enough by
-# up to 0.3 ns and that lies nearest the gate, on that buffer's input net, so that the net only
-# gains a pin beside one it has. Gates of one such buffer within 500 um whose needs differ by less
-# than 60 ps share a tap, six at most.
-# The trees are then timed on global routes, with the technology LEF's via resistance and the
+# Balance the core tree on global routes
+# The trees are timed on global routes, with the technology LEF's via resistance and the
 # extraction rules. On release 2.0's layout these read each branch 26 to 55 ps before this tool's
 # extraction of the routed wires, where the placement estimate was off by -100 to +60 ps from
-# branch to branch. Each tap is sized for its registers, and the tree buffers above outlying
-# registers are resized.
+# branch to branch.
 source [file join [file dirname [info script]] clock_balance.tcl]
 puts "cts: [use_lef_via_resistance $tech_lef] via layers at the technology LEF's resistance"
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -375,283 +473,54 @@ set clock_high 1.43
 set clock_low 1.30
 set clock_aim 1.39
 
-# Find the late gates and the clock arrival that each one needs
-# The filter datapath's gate, with over a thousand registers, sits next to the root already.
-set late_gates {}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [core_clock_arrival [sta::db_to_sta_pin [$inst findITerm CLK]]]
-    set pins [clock_cell_sinks $inst]
-    if {$clock eq "" || [llength $pins] > 1000} {
-        continue
-    }
-    lassign [arrival_range $pins] earliest latest mean
-    if {$mean - $clock_aim > 0.03} {
-        lappend late_gates [list $inst [expr {$clock - ($mean - $clock_aim)}]]
-        puts "cts: [$inst getName] clock [format %.3f $clock] ns, registers [format %.3f $earliest] to\
-            [format %.3f $latest] ns, needs [format %.3f [expr {$clock - ($mean - $clock_aim)}]] ns"
-    }
+# Delay the early branches with taps
+# A tap is a buffer before a subtree's gate or ungated driver, beside it, on the same root net.
+# The branches are timed on global routes, and each branch whose registers come, on their mean,
+# 70 ps or more before the latest branch's mean (at most the aim of 1.39 ns) gets a tap,
+# which is then sized for the aim; a branch still early after that gets a second, and a third.
+# A tap costs 0.1 to 0.2 ns, so the branches within 70 ps of the aim are left to the resizing
+# after.
+proc branch_mean {inst} {
+    lassign [arrival_range [clock_cell_sinks $inst]] earliest latest mean
+    return $mean
 }
-
-# The tree buffers above the gates, with their output arrivals
-set tree_buffers {}
-set pending [list $core_root]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-            set inst [$iterm getInst]
-            lappend tree_buffers [list $inst [core_clock_arrival [sta::db_to_sta_pin [$inst findITerm X]]]]
-            lappend pending [[$inst findITerm X] getNet]
-        }
-    }
-}
-
-# Pick each gate's tree buffer: the nearest whose output comes 0.05 to 0.35 ns before the gate's
-# need. Gates of one buffer within 500 um whose needs differ by less than 60 ps share a tap, six at
-# most. A tap is a load on its buffer's input net, which the fanout limit of 8 holds; where a net
-# has no room left for its taps, the gates of its last taps take their next buffer. Taps beside
-# buffers on the root buffer's own net hang on a second root buffer, eight at most.
-proc net_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        incr loads [$iterm isInputSignal]
-    }
-    return $loads
-}
-proc tap_groups {buffer entries} {
-    lassign [$buffer getLocation] bx by
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set left [lsort -real -index 2 [lmap entry $entries {
-        lassign [[lindex $entry 0] getLocation] x y
-        list {*}$entry [expr {abs($x - $bx) + abs($y - $by)}]
-    }]]
-    set groups {}
-    while {[llength $left]} {
-        set left [lassign $left seed]
-        lassign [[lindex $seed 0] getLocation] sx sy
-        set group [list $seed]
-        set rest {}
-        foreach entry $left {
-            lassign [[lindex $entry 0] getLocation] x y
-            if {[llength $group] < 6 && abs($x - $sx) + abs($y - $sy) < 500 * $dbu
-                    && abs([lindex $entry 1] - [lindex $seed 1]) < 0.06} {
-                lappend group $entry
-            } else {
-                lappend rest $entry
-            }
-        }
-        set left $rest
-        lappend groups $group
-    }
-    return $groups
-}
-set banned [dict create]
-while 1 {
-    set by_buffer [dict create]
-    foreach entry $late_gates {
-        lassign $entry gate need
-        lassign [$gate getLocation] gx gy
-        set best ""
-        set best_distance 1e30
-        foreach buffer $tree_buffers {
-            lassign $buffer inst out
-            lassign [$inst getLocation] bx by
-            set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
-            if {$out <= $need - 0.05 && $out >= $need - 0.35 && $distance < $best_distance
-                    && ![dict exists $banned "[$gate getName] [$inst getName]"]} {
-                set best $inst
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            puts "cts: no tree buffer comes early enough for [$gate getName]"
+set branches [lmap load $top_loads {[lindex $load 0] getInst}]
+set means [lmap inst $branches {branch_mean $inst}]
+set tap_aim [expr {min($clock_aim, [tcl::mathfunc::max {*}$means])}]
+puts "cts: branches from [format %.3f [tcl::mathfunc::min {*}$means]] to\
+    [format %.3f [tcl::mathfunc::max {*}$means]] ns on their mean, taps aim at [format %.3f $tap_aim]"
+set taps 0
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach inst $branches mean $means {
+        if {$mean >= $tap_aim - 0.07} {
             continue
         }
-        dict lappend by_buffer $best $entry
-    }
-    # Count the taps on each input net, and send the gates of the taps over the limit elsewhere
-    set net_taps [dict create]
-    dict for {buffer entries} $by_buffer {
-        set input [[$buffer findITerm A] getNet]
-        foreach group [tap_groups $buffer $entries] {
-            dict lappend net_taps [expr {$input eq $trunk ? "" : [$input getName]}] [list $buffer $group]
-        }
-    }
-    set over 0
-    dict for {key taps_on_net} $net_taps {
-        set room [expr {8 - ($key eq "" ? 0 : [net_loads [$block findNet $key]])}]
-        foreach tap [lrange $taps_on_net $room end] {
-            lassign $tap buffer group
-            foreach entry $group {
-                dict set banned "[[lindex $entry 0] getName] [$buffer getName]" 1
-            }
-            incr over
-        }
-    }
-    if {$over == 0} {
-        break
-    }
-    puts "cts: $over taps over the fanout limit, their gates take their next buffer"
-}
-
-# Put the taps in
-# Taps beside a buffer on the root buffer's own net hang on a second root buffer beside the first:
-# on that net, 1.2 mm long, their loads slowed the edge at the filter datapath's gate, whose branch
-# is the longest, by 70 ps. The second root's input on the clock pad makes the pad's edge 22 ps
-# later and the root buffer's 19 ps later at every register; a small buffer before it made the
-# engines' registers about 0.15 ns later, too late.
-set tap_root_net ""
-set taps 0
-dict for {buffer entries} $by_buffer {
-    lassign [$buffer getLocation] bx by
-    set input [[$buffer findITerm A] getNet]
-    if {$input eq $trunk} {
-        if {$tap_root_net eq ""} {
-            lassign [$root_buffer getLocation] root_x root_y
-            set tap_root [odb::dbInst_create $block [$root_buffer getMaster] clkbuf_tap_root]
-            $tap_root setLocation $root_x $root_y
-            $tap_root setPlacementStatus PLACED
-            set tap_root_net [odb::dbNet_create $block clknet_tap_root]
-            $tap_root_net setSigType CLOCK
-            [$tap_root findITerm A] connect $core_root
-            [$tap_root findITerm X] connect $tap_root_net
-            puts "cts: clkbuf_tap_root beside [$root_buffer getName] feeds the taps beside [$buffer getName]"
-        }
-        set input $tap_root_net
-    }
-    foreach group [tap_groups $buffer $entries] {
-        set tap [odb::dbInst_create $block [$buffer getMaster] clkbuf_tap_$taps]
-        $tap setLocation $bx $by
-        $tap setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clknet_tap_$taps]
-        $net setSigType CLOCK
-        [$tap findITerm A] connect $input
-        [$tap findITerm X] connect $net
-        foreach entry $group {
-            set clock [[lindex $entry 0] findITerm CLK]
-            $clock disconnect
-            $clock connect $net
-        }
-        puts "cts: clkbuf_tap_$taps beside [$buffer getName] feeds\
-            [join [lmap entry $group {[lindex $entry 0] getName}] {, }]"
+        set input [expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        set net [$input getNet]
+        lassign [$inst getLocation] x y
+        set tap [new_clock_buffer sg13g2_buf_4 clkbuf_tap_$taps $x $y]
+        [$tap findITerm A] connect $net
+        $input disconnect
+        $input connect [[$tap findITerm X] getNet]
+        puts "cts: clkbuf_tap_$taps before [$inst getName], its branch at [format %.3f $mean] ns"
         incr taps
+        incr added
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_tap_* [$inst getName]]} {
-        set net [[$inst findITerm X] getNet]
-        if {[span $net] >= 200 * $dbu} {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-        }
-    }
-}
-route_and_estimate
-report_core_spread "$taps taps"
-
-# Split the heavy tree buffers above late registers
-# The longest branches of the filter datapath's tree run through buffers that drive seven others
-# over long wires, 0.2 ns a stage. A copy of such a buffer on the same input net, placed at the
-# centre of the loads it takes over, takes the half of them that lie furthest along the wider side
-# of their spread. Each split is timed on new global routes and kept only if the latest register comes earlier by 5 ps
-# or more; else it is taken back. A buffer whose input net has eight loads is not copied.
-clock_tune_taps cts $clock_aim $clock_high
-proc split_buffer {buffer index} {
-    set block [ord::get_db_block]
-    set output [[$buffer findITerm X] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
-        }
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-    set sum_x 0
-    set sum_y 0
-    foreach load $moved {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-    }
-    set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$index]
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $copy setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_split_$index]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm X] connect $net
-    foreach load $moved {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $net
-    }
-    return [list $copy $net [lmap load $moved {lindex $load 0}] $output]
-}
-proc unsplit_buffer {split} {
-    lassign $split copy net moved output
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$copy findITerm A] disconnect
-    [$copy findITerm X] disconnect
-    odb::dbInst_destroy $copy
-    odb::dbNet_destroy $net
-}
-set splits 0
-set tried {}
-for {set round 0} {$round < 12} {incr round} {
-    lassign [core_clock_spread] median earliest latest
-    # The heavy buffer above the latest register that has not been tried
-    set candidate ""
-    set pins [lsort -real -decreasing -index 0 [lmap pin [dict values [core_clock_sinks]] {
-        list [core_clock_arrival $pin] $pin
-    }]]
-    foreach item [lrange $pins 0 199] {
-        set cell [clock_driver [sta::sta_to_db_pin [lindex $item 1]]]
-        while {$cell ne "" && [string match sg13g2_buf* [[$cell getMaster] getName]]} {
-            set fanout [expr {[llength [[[$cell findITerm X] getNet] getITerms]] - 1}]
-            if {$fanout >= 6 && [lsearch -exact $tried [$cell getName]] < 0
-                    && ![string match clkbuf_leaf_* [$cell getName]]
-                    && [net_loads [[$cell findITerm A] getNet]] < 8} {
-                set candidate $cell
-                break
-            }
-            set cell [clock_driver [$cell findITerm A]]
-        }
-        if {$candidate ne ""} {
-            break
-        }
-    }
-    if {$candidate eq ""} {
+    if {$added == 0} {
         break
     }
-    lappend tried [$candidate getName]
-    set split [split_buffer $candidate $splits]
     route_and_estimate
-    lassign [core_clock_spread] new_median new_earliest new_latest
-    if {$new_latest < $latest - 0.005} {
-        puts "cts: [$candidate getName] split, clk_core registers up to [format %.3f $new_latest] ns from [format %.3f $latest]"
-        incr splits
-    } else {
-        unsplit_buffer $split
-        route_and_estimate
-        puts "cts: [$candidate getName] not split, registers up to [format %.3f $new_latest] ns with it"
-    }
+    clock_tune_taps cts $tap_aim $clock_high
+    set means [lmap inst $branches {branch_mean $inst}]
+    report_core_spread "taps, round [expr {$round + 1}]"
 }
-report_core_spread "$splits buffers split"
+puts "cts: $taps taps"
 
 # Pull the outlying registers into the window, and size the taps again
 clock_window_resize cts $clock_low $clock_high
 puts "cts: [clock_relieve_late cts 50 3] tree buffers made smaller above the latest registers"
-clock_tune_taps cts $clock_aim $clock_high
+clock_tune_taps cts $tap_aim $clock_high
 report_core_spread "balanced"
 foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
