@@ -155,6 +155,44 @@ def gate_cones(text, models, stages=2):
     return cones
 
 
+def gate_copies(text):
+    # Map each copy that the tree stage made of a clock gate, named after it with _copyN, to the
+    # gate, where the copy's inputs but its clock come from the gate's own nets, through buffers
+    # and delay cells that repairs put in. A copy whose enable or test enable comes from another
+    # net is no copy and stays unmapped.
+    cells = list(instances(text))
+    repeaters = {plain(pins["X"]): plain(pins["A"]) for match, cell, pins in cells
+                 if re.match(r"sg13g2_(buf|dlygate)\w*$", cell) and "X" in pins and "A" in pins}
+
+    def source(net):
+        seen = set()
+        while net in repeaters and net not in seen:
+            seen.add(net)
+            net = repeaters[net]
+        return net
+
+    gates = {plain(match.group(2)): {pin: source(plain(net)) for pin, net in pins.items()}
+             for match, cell, pins in cells if cell == GATE_CELL}
+    copies = {}
+    for name, pins in gates.items():
+        found = re.match(r"^(.*)_copy\d+$", name)
+        if not found or found.group(1) not in gates:
+            continue
+        original = gates[found.group(1)]
+        if all(pins.get(pin, "") == original.get(pin, "") for pin in set(pins) | set(original)
+               if pin not in ("CLK", "GCLK")):
+            copies[name] = found.group(1)
+    return copies
+
+
+GATE_COPY_SAMPLE = """
+  sg13g2_buf_2 enable_repeater  (.A(enable), .X(enable_far));
+  sg13g2_slgcp_1 \\u_core.u_gate.u_cell  (.CLK(clk_a), .GATE(enable), .SCE(test), .GCLK(gclk_a));
+  sg13g2_slgcp_1 \\u_core.u_gate.u_cell_copy1  (.CLK(clk_b), .GATE(enable_far), .SCE(test), .GCLK(gclk_b));
+  sg13g2_slgcp_1 \\u_core.u_gate.u_cell_copy2  (.CLK(clk_c), .GATE(other), .SCE(test), .GCLK(gclk_c));
+"""
+
+
 def cut_reset(text, pin):
     # Tie high the reset of the flop that drives the pad of PIN, through any buffers
     cells = list(instances(text))
@@ -354,17 +392,28 @@ def check_netlist(arguments, rtl_gates, verdicts):
     else:
         log(f"netlist_fault: FAIL, the unknown {FAULT_PIN} was not found, see {fault_log}")
 
+    # The RTL run probes each RTL gate once, so the tree stage's copies of a gate count as that
+    # gate there; the mapping must refuse a copy on another enable net
+    copies = gate_copies(text)
+    sample = gate_copies(GATE_COPY_SAMPLE)
+    verdicts["gate_copies"] = sample == {"u_core.u_gate.u_cell_copy1": "u_core.u_gate.u_cell"}
+    log(f"gate_copies: {'PASS' if verdicts['gate_copies'] else 'FAIL'}, {len(copies)} copies of "
+        f"{len(set(copies.values()))} gates in the netlist ({', '.join(sorted(copies)[:3])}); "
+        f"in the sample, mapped {sorted(sample)} where only the copy on the gate's enable net may be")
+
     # Hold the probed gates of both runs to the netlist's list
     for name, probed in (("netlist", gates), ("rtl", rtl_gates)):
-        missing = sorted(set(cones) - set(probed))
-        extra = sorted(set(probed) - set(cones))
+        expected = set(cones) if name == "netlist" else {copies.get(gate, gate) for gate in cones}
+        missing = sorted(expected - set(probed))
+        extra = sorted(set(probed) - expected)
         verdicts[f"{name}_gate_list"] = bool(cones) and not missing and not extra
         if missing or extra:
             log(f"{name}_gate_list: FAIL, the {len(probed)} gates probed in the {name} run differ from the netlist's "
-                f"{len(cones)}: {len(missing)} missing ({', '.join(missing[:5])}), "
+                f"{len(expected)}: {len(missing)} missing ({', '.join(missing[:5])}), "
                 f"{len(extra)} more ({', '.join(extra[:5])})")
         else:
-            log(f"{name}_gate_list: PASS, the {len(probed)} gates probed in the {name} run are the netlist's")
+            log(f"{name}_gate_list: PASS, the {len(probed)} gates probed in the {name} run are the netlist's "
+                f"{len(expected)}" + (f", its {len(copies)} copies counted as their gates" if name == "rtl" else ""))
 
     # Cut the reset of one register in a gate enable's cone for each gate fault
     for name, register in GATE_FAULTS:
