@@ -384,21 +384,17 @@ These points were found while revision C's clock gates were added and tested.
   the write's, so no port shows the late load. A gate left open one cycle too long loads the
   same write data again and changes no value. The test checks values, not the gate, and has no
   bad copy for either case.
-* The core clock tree misses the clock plan's skew and insertion targets, with 203 ps and
-  1.580 ns at the slow corner on the layout at the head of the repository against 150 ps and
-  1.5 ns (release 2.0: 242 ps and 1.634 ns). The tree builder hangs a clock gate on the tree as
-  if it were a register, and hangs the small gates of the BIST engines and host registers two
-  or three trunk levels down, where the weak gate cell and a root buffer put their registers
-  50 to 140 ps after the median one. It also chooses the number of branch levels under a gate
-  from the placement: under the filter datapath's gate it built one level more on the
-  placement after the reset mends than on the one before, with registers spread alike, and
-  padded every other branch to match. The tree stage gives the late gates taps higher in the
-  tree, folds such surplus levels and balances on global routes, and the routed ECO times vias
-  at the technology LEF's resistance. The latest registers are in the filter datapath's branch,
-  five buffer levels behind its gate. Trials that copied that gate for parts of its registers
-  brought the branch to four levels and came within 3 ps of the insertion target, but they
-  needed the builder to build the tree above the gates again, and that tree moved with the
-  placement (run record *Core clock tree levels after the reset mends*).
+* The core clock tree misses the clock plan's skew target and meets its insertion target, with
+  162 ps and 1.468 ns at the slow corner on the layout at the head of the repository against
+  150 ps and 1.5 ns (release 2.0: 242 ps and 1.634 ns). The tree builder chooses the branch
+  levels of a whole tree from the placement and pads every branch to the deepest one, so the
+  tree stage builds the top of ``clk_core`` itself: copies of the filter datapath's gate, one for
+  each eighth of its registers, drivers for four parts of the ungated sinks, a subtree from the
+  builder below each, and root buffers at the pad that drive them all, with taps for the early
+  branches. On the placement before the reset mends the same stage gives 136 ps and 1.450 ns.
+  The extraction that the routed ECO balances on reads some branches up to 70 ps later than
+  the checklist's extraction of the routed DEF, and trials that balanced on the latter did not
+  bring the skew down (run record *Core clock tree built from the pad*).
 * No host write can be decoded in the first core cycle after the chip reset ends, because the
   SPI request's synchronizer is reset with the bridge. The host access test makes each gated
   register's first write at the earliest decode, in the third core cycle, and for the rate

@@ -184,16 +184,16 @@ reference.
 ========================== ============= ============= =============
 Clock tree insertion       Slow          Typical       Fast
 ========================== ============= ============= =============
-``clk_core``               1.580 ns      1.098 ns      0.829 ns
-``clk_smp``                2.028 ns      1.312 ns      0.890 ns
-``clk_spi``                0.959 ns      0.625 ns      0.430 ns
-``clk_scan`` (``shift``)   2.986 ns      1.985 ns      1.399 ns
+``clk_core``               1.468 ns      1.031 ns      0.768 ns
+``clk_smp``                2.100 ns      1.360 ns      0.923 ns
+``clk_spi``                0.923 ns      0.598 ns      0.409 ns
+``clk_scan`` (``shift``)   3.230 ns      2.142 ns      1.512 ns
 ========================== ============= ============= =============
 
-The ``clk_core`` tree misses the plan's targets of 150 ps of skew and 1.5 ns of
-insertion delay at the slow corner, with 203 ps and 1.580 ns (run record *Core
-clock tree levels after the reset mends*). Release 2.0 had 242 ps and 1.634 ns,
-and release 1.1 met the targets with 128 ps and 1.476 ns.
+The ``clk_core`` tree meets the plan's target of 1.5 ns of insertion delay at
+the slow corner and misses its 150 ps of skew, with 162 ps and 1.468 ns (run
+record *Core clock tree built from the pad*). Release 2.0 had 242 ps and
+1.634 ns, and release 1.1 met both targets with 128 ps and 1.476 ns.
 
 Reset sequence
 --------------
@@ -729,8 +729,8 @@ what the sign-off checks.
      - 242 ps and 1.634 ns in revision C against the plan's 150 ps and 1.5 ns.
        The tree builder hangs the small gated branches of the BIST engines and
        host registers too deep. The layout at the head of the repository has
-       203 ps and 1.580 ns
-     - Release 2.0 sign-off; head: Core clock tree levels after the reset mends
+       162 ps and 1.468 ns
+     - Release 2.0 sign-off; head: Core clock tree built from the pad
    * - Routing layer check
      - fails on the 30 signal pads' bond pads. The check counts ports as well
        as wires, as its documentation states, and the chip's ports are its

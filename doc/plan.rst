@@ -588,22 +588,24 @@ registers on ``clk_core``, so no crossing ends at a gate. The BIST gates open on
 a start request that the synchronized rise of ``mbist_en`` sets on the free
 clock, and close on the second edge after the controller is back in IDLE.
 
-Each gate is placed at the centre of its registers before the trees are built,
-and the tree behind it is built from the gate. The tree builder chooses the
-number of branch levels under a gate from the placement, so the tree stage
-folds a level into the buffer above it wherever the loads below fit within the
-fanout limit of 8. The builder also hangs a gate on the tree as if it were a
-register, and the branches of the BIST engines and host registers, with the
-gate cell's own 0.26 to 0.30 ns and a root buffer behind it, would reach their
-registers 50 to 140 ps after the median register. Each late gate therefore gets
-a tap: a buffer of its own beside a tree buffer higher up whose output comes
-early enough, sized for the gate's registers. Taps beside a buffer on the trunk
-hang on a second root buffer on the clock pad, so that their loads do not slow
-the trunk. The tree stage balances on global routes, and copies the heavy
-buffers above the latest registers. The layout at the head of the repository
-misses both targets, with 203 ps and 1.580 ns at the slow corner. Its latest
-registers are in the filter datapath's branch, five buffer levels behind the
-branch's clock gate, and its earliest behind the host bridge's taps.
+The tree stage builds the top of the ``clk_core`` tree itself, because the tree
+builder chooses the branch levels of a whole tree from the placement and pads
+every branch to the deepest one. The filter datapath's gate gets seven copies,
+one for each eighth of its registers, and the ungated sinks four drivers, one
+for each part of at most 96. Each gate is placed at the centre of its
+registers, and the builder builds only the subtree below each gate and each
+ungated driver, so that its choice of levels stays within one part of the die.
+Five root buffers beside the ``clk_core`` pad drive the 33 subtrees directly,
+and each gate with its first buffer, or each ungated driver, then moves three
+quarters of the way from the pad to its part, which splits the long wires
+between the root buffers' nets and the first buffers' nets. A datapath register
+is behind a root buffer, its gate and three buffer levels. Each branch that
+comes 70 ps or more before the latest one gets a tap, a buffer before its gate
+or driver sized for the aim, and the tree buffers are then resized on global
+routes and again in the routed ECO. The layout at the head of the repository
+meets the insertion target and misses the skew target, with 162 ps and
+1.468 ns at the slow corner. Its earliest registers are in a datapath branch
+and its latest in BIST engine 6's.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ Errata of releases 1.0 to 2.0
 
 Every release so far has the five defects below. The head of the repository mends them and is
 built and signed off again (run records *Reset and transfer mends after release 2.0* and *Core
-clock tree levels after the reset mends*), but it is not a release.
+clock tree built from the pad*), but it is not a release.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +101,8 @@ same build ended in SIGNOFF FAIL with 29 groups passing and two failing.
        too deep; the run record gives the trials and the design review the finding. After the
        release, a layout with taps for the late gates reached 150.5 ps and 1.530 ns (run record
        *Core clock tree after release 2.0*). The head of the repository, built again after the
-       errata's mends, has 203 ps and 1.580 ns (run record *Core clock tree levels after the
-       reset mends*). Neither layout is released.
+       errata's mends with a tree stage that builds the top of the tree itself, has 162 ps and
+       1.468 ns (run record *Core clock tree built from the pad*). Neither layout is released.
    * - Testbench time
      - 41.5 s in the release run, against 40 s
      - The ten runs of the locked testbench took 1.5 s more than in release 1.1's run.

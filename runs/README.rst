@@ -192,8 +192,16 @@ Overflow is the global router's, DRC the detailed router's count of markers.
      - 118
      - 0 router markers; DRC 0
      - 1,176,950
+   * - Core clock tree built from the pad (21)
+     - clock trees to GDS, views, antenna decks, whole sign-off
+     - +0.513
+     - 0
+     - +0.099
+     - 144
+     - 0 router markers; DRC 0
+     - 1,182,530
 
-``vtl_chip_head.png`` is the final layout at the head of the repository (20).
+``vtl_chip_head.png`` is the final layout at the head of the repository (21).
 
 ``vtl_chip_final.png`` is release 2.0's final layout, drawn by ``make picture
 PICTURE_STAGE=9_eco``, which the ECO stage of ``make gds`` runs.
