@@ -197,7 +197,8 @@ gates that the RTL run probes to the netlist's 61. Commit 4228117 counts a copy 
 gate as that gate where its enables come from the gate's own nets, with a sample that must
 refuse a copy on another enable net, and ``make reset-xcheck`` then passed all 11 of its checks
 on the same layout. The run's own checks ended in ``12 passed, 3 failed``: the verdict itself,
-since only SIGNOFF PASS counts, the checklist and the reset unknowns check.
+since only SIGNOFF PASS counts, the checklist and the reset unknowns check. CI, ``.ci/run`` in a fresh clone of 0ccddfd
+with an empty HOME, passed 32 of 32 checks in 42.3 minutes.
 
 What was not done
 -----------------
